@@ -1,0 +1,365 @@
+Agrigento-CHAN interface
+========================
+
+This document gives everything that can be seen at the ports and registers of
+``agrigento_chan``. Number formats and the datapath's function are in
+:doc:`specification`.
+
+Ports
+-----
+
+Every input is timed as driven by sg13g2_buf_4 and every output as loaded with
+10 fF. Budgets are given against the mean clock arrival at the block's
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Budget (func)
+     - Function
+   * - core_clk
+     - in
+     - 1
+     -
+     - west
+     -
+     - datapath clock, 115 MHz
+   * - axi_clk
+     - in
+     - 1
+     -
+     - west
+     -
+     - AXI4-Lite clock, 57.5 MHz
+   * - core_rst_n
+     - in
+     - 1
+     - async
+     - west
+     -
+     - core reset, active low
+   * - axi_rst_n
+     - in
+     - 1
+     - async
+     - west
+     -
+     - AXI reset, active low
+   * - test_mode
+     - in
+     - 1
+     - static
+     - west
+     -
+     - bypasses the reset synchronizers
+   * - scan_en
+     - in
+     - 1
+     - core_clk
+     - west
+     - 10 ns in shift
+     - scan shift enable and clock-gate test enable
+   * - scan_in
+     - in
+     - 8
+     - core_clk, [7] axi_clk
+     - west
+     - 10 ns in shift
+     - scan chain inputs
+   * - scan_out
+     - out
+     - 8
+     - core_clk, [7] axi_clk
+     - west
+     - 10 ns in shift
+     - scan chain outputs; low in the RTL
+   * - ddc_tvalid
+     - in
+     - 1
+     - core_clk
+     - west
+     - 3.5 ns
+     - input pair valid
+   * - ddc_tdata
+     - in
+     - 16
+     - core_clk
+     - west
+     - 3.5 ns
+     - sample 0 in 7:0, sample 1 in 15:8; I in the low nibble of each
+   * - chan_tvalid
+     - out
+     - 1
+     - core_clk
+     - east
+     - 3.9 ns
+     - output beat valid
+   * - chan_tdata
+     - out
+     - 32
+     - core_clk
+     - east
+     - 3.9 ns
+     - lane 0 in 15:0, lane 1 in 31:16; I in the low byte of each
+   * - chan_tuser
+     - out
+     - 5
+     - core_clk
+     - east
+     - 3.9 ns
+     - 4: frame start; 3:0: lane-0 channel
+   * - fb_in_data
+     - in
+     - 128
+     - core_clk
+     - north
+     - 4.3 ns
+     - frame bus from the formatter
+   * - fb_in_side
+     - in
+     - 16
+     - core_clk
+     - north
+     - 4.3 ns
+     - frame bus sideband
+   * - fb_out_data
+     - out
+     - 128
+     - core_clk
+     - south
+     - 4.3 ns
+     - frame bus to the MAC, two cycles after fb_in_data
+   * - fb_out_side
+     - out
+     - 16
+     - core_clk
+     - south
+     - 4.3 ns
+     - sideband, two cycles after fb_in_side
+   * - s_axil_awvalid, s_axil_awready, s_axil_awaddr[12:0]
+     - in, out, in
+     -
+     - axi_clk
+     - west
+     - 8.7 ns
+     - write address
+   * - s_axil_wvalid, s_axil_wready, s_axil_wdata[31:0], s_axil_wstrb[3:0]
+     - in, out, in, in
+     -
+     - axi_clk
+     - west
+     - 8.7 ns
+     - write data
+   * - s_axil_bvalid, s_axil_bready, s_axil_bresp[1:0]
+     - out, in, out
+     -
+     - axi_clk
+     - west
+     - 8.7 ns
+     - write response
+   * - s_axil_arvalid, s_axil_arready, s_axil_araddr[12:0]
+     - in, out, in
+     -
+     - axi_clk
+     - west
+     - 8.7 ns
+     - read address
+   * - s_axil_rvalid, s_axil_rready, s_axil_rdata[31:0], s_axil_rresp[1:0]
+     - out, in, out, out
+     -
+     - axi_clk
+     - west
+     - 8.7 ns
+     - read data
+
+Stream ports
+------------
+
+The input and output streams are valid-only AXI4-Stream: a beat is taken on
+every rising core_clk edge with the valid high. The block never stalls the
+input. Samples presented during a core reset, or in any state other than
+RUNNING, are not processed. They are still counted outside a core reset.
+
+The channel stream gives one beat per accepted input cycle on average: each
+complete frame of 8 input pairs gives 8 output beats. The latency from an
+input pair to the beats of its frame is fixed, and the gaps of the input
+stream appear in the output stream, moved by the FFT's reordering within a
+frame.
+
+Register port
+-------------
+
+The register port is an AXI4-Lite slave with 13-bit byte addresses, 32-bit
+data and no PROT signals. Address bits 1:0 are ignored. The bridge takes one
+transfer at a time: AWREADY and WREADY rise together, in one cycle, when both
+AWVALID and WVALID are high and the bridge is idle, and ARREADY when ARVALID
+is high and the bridge is idle. If a write and a read are presented in the
+same cycle, the write is taken first. The next transfer is taken only after
+the response handshake (BVALID with BREADY, or RVALID with RREADY).
+
+Byte strobes are honored on every writable register and table word. A write
+with no strobe set completes with OKAY and has no effect.
+
+Responses are OKAY (00) or SLVERR (10). A transfer with SLVERR has no effect
+and reads as zero. SLVERR is returned for:
+
+* an address that the map below does not name;
+* a write to a read-only register;
+* a write to a SEG register while a segment is armed;
+* a PFB_COEF write, or any table access, when the state is not HELD in the
+  core cycle in which the access is performed;
+* every transfer that is in flight or accepted when the AXI side sees a core
+  reset.
+
+Register map
+------------
+
+All registers are 32 bits and reset by a core reset to zero unless stated.
+Bits not named read as zero and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+   * - 0x0000
+     - ID
+     - RO
+     - 31:16 0x4348, 15:8 0x01 (version), 3:0 TAPS
+   * - 0x0004
+     - CONTROL
+     - RW
+     - 0 run
+   * - 0x0008
+     - STATUS
+     - RO
+     - 1:0 state (0 HELD, 1 WAIT_START, 2 RUNNING, 3 DRAINING), 2 armed
+   * - 0x000C
+     - FLAGS
+     - W1C
+     - 0 delay_clamp, 1 swap_late
+   * - 0x0010
+     - SWAP_COUNT
+     - RO
+     - 31:0 swaps since the core reset, run starts included
+   * - 0x0014
+     - SEG_CTRL
+     - WO
+     - 0 arm, 1 cancel (cancel wins if both are set); reads as zero
+   * - 0x0018
+     - SNAP_CTRL
+     - WO
+     - 0 take a snapshot; reads as zero
+   * - 0x0020, 0x0024
+     - SEG_DELAY_LO, _HI
+     - RW
+     - D0 47:0 (LO 31:0, HI 15:0)
+   * - 0x0028, 0x002C
+     - SEG_DRATE_LO, _HI
+     - RW
+     - D1 47:0
+   * - 0x0030, 0x0034
+     - SEG_DACCEL_LO, _HI
+     - RW
+     - D2 47:0
+   * - 0x0038, 0x003C
+     - SEG_PHASE_LO, _HI
+     - RW
+     - P0 47:0
+   * - 0x0040, 0x0044
+     - SEG_PRATE_LO, _HI
+     - RW
+     - P1 47:0
+   * - 0x0048, 0x004C
+     - SEG_PACCEL_LO, _HI
+     - RW
+     - P2 47:0
+   * - 0x0050, 0x0054
+     - SEG_COUNT_LO, _HI
+     - RW
+     - swap count 47:0; bits 3:0 read as zero
+   * - 0x0060, 0x0064
+     - SNAP_COUNT_LO, _HI
+     - RO
+     - sample count 47:0; HI 17:16 state at the snapshot
+   * - 0x0068, 0x006C
+     - SNAP_DELAY_LO, _HI
+     - RO
+     - delay 47:0 (12.36)
+   * - 0x0070, 0x0074
+     - SNAP_PHASE_LO, _HI
+     - RO
+     - phase 47:0
+   * - 0x0400 + 4i
+     - PFB_COEF[i], i < 16 TAPS
+     - RW, write in HELD
+     - 7:0 h(i), two's complement
+   * - 0x0800 + 4a
+     - TABLE0[a], a < 512
+     - RW in HELD
+     - 11:0 Ti, 27:16 Tq; all 32 bits are stored
+   * - 0x1000 + 4a
+     - TABLE1[a], a < 512
+     - RW in HELD
+     - as TABLE0
+
+The tables are SRAM and are not cleared by a reset. No other address is
+mapped.
+
+Snapshot
+~~~~~~~~
+
+A write of 1 to SNAP_CTRL.take copies the sample count, the delay and the phase
+of the model stage into the SNAP registers in the core cycle in which the write
+is performed. The count is the even count ``n`` of the next input pair. In
+RUNNING, SNAP_DELAY and SNAP_PHASE are ``D(n)`` and ``P(n)`` of that count
+exactly. In other states they hold the values of the pair after the last one
+accepted, and SNAP_COUNT_HI bits 17:16 tell the state. The SNAP registers
+change only at the next snapshot, so a 48-bit value read in two halves is
+always one value.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - a write and a read presented in the same axi_clk cycle
+     - the write is taken first, the read after the write's response
+   * - a table or PFB_COEF access against the running datapath
+     - SLVERR unless the state is HELD in the cycle of the access; the state leaves HELD only by a CONTROL write or a reset, so no access meets a run start
+   * - PFB_COEF or table access while DRAINING
+     - SLVERR; the same access after HELD is reported succeeds
+   * - SEG_CTRL.arm against a frame start that matches SEG_COUNT
+     - an arm performed in core cycle t takes part in frame starts from cycle t + 3; for a frame start in cycles t to t + 2, whether that frame or the next takes the swap is free
+   * - SEG_CTRL.cancel against the swap
+     - a cancel performed in cycle t is seen by frame starts from t + 3; for a frame start in cycles t to t + 2, whether the swap takes place is free; SWAP_COUNT and STATUS.armed tell which
+   * - a SEG write while armed
+     - SLVERR, no effect
+   * - a second arm while armed
+     - no effect, OKAY
+   * - a FLAGS clear and a flag event in one core cycle
+     - the flag stays set
+   * - CONTROL.run = 0 against a valid input pair
+     - pairs presented after the core cycle in which the write is performed are not accepted
+   * - a 48-bit SNAP or SEG value read in two halves
+     - SNAP: one value until the next snapshot; SEG: changes only by writes
+   * - a core reset during a bridge transfer
+     - from the axi_clk edge on which the synchronized reset is seen, the transfer completes with SLVERR and has no effect (its effect, if the core performed it, is cleared by the reset); a response already given stands
+   * - an AXI reset during a bridge transfer
+     - the transfer gets no response; a write whose request was raised is performed once or not at all, and no other register changes
+   * - both resets together
+     - both sides clear; no transfer is performed after the resets end
+
+After each reset the port is closed until its synchronizer releases: an access
+presented in the first axi_clk cycle after the reset ends waits for the ready
+and then completes normally.

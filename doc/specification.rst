@@ -1,0 +1,514 @@
+Agrigento-CHAN specification
+============================
+
+Agrigento-CHAN is the coarse channelizer of one polarization in the VLBI
+digital backend. It takes 230 MS/s of 4-bit complex samples from the
+downconverter, removes the integer and fractional model delay and the fringe
+phase, splits the band into 16 critically sampled channels and sends two
+channel samples per cycle to the formatter. The formatter's 144-bit frame bus
+crosses the block from north to south through two register stages.
+
+The block is hardened flat as one level, ``agrigento_chan``, in IHP SG13G2 at
+115 MHz. It contains about 32,000 placed cells and four SRAM macros. Ports and
+registers are specified in :doc:`interface`; this document gives the function,
+the number formats, the clocks and resets, the floorplan and the budgets.
+
+Data path
+---------
+
+Data flows west to east through the units below. Every stage carries a valid
+bit with its data and changes its state only on a valid cycle, so a gap in the
+input stream passes through as a gap, and the throughput is two samples per
+valid input cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Function
+   * - u_input
+     - chan_input
+     - port registers of the stream input, sample count
+   * - u_model
+     - chan_model
+     - delay and phase polynomials, segment swap, per-frame integer delay and delay bin
+   * - u_delay
+     - chan_delay_buffer
+     - write and read addressing of the two 2P banks, read capture, bank multiplexer
+   * - u_rotator
+     - chan_rotator
+     - two lanes of fringe rotation
+   * - u_pfb
+     - chan_pfb
+     - 16-branch polyphase filter, ``TAPS`` taps per branch
+   * - u_fft
+     - chan_fft
+     - 16-point FFT, 2-parallel radix-2 pipeline
+   * - u_fraction
+     - chan_fraction
+     - per-channel fractional delay and calibration phase from the two 1P tables
+   * - u_output
+     - chan_output
+     - port registers of the channel stream
+   * - u_frame_bus
+     - chan_frame_bus
+     - two register stages of the formatter's frame bus
+   * - u_regs
+     - chan_regs
+     - register file in core_clk
+   * - u_bridge
+     - chan_axil_bridge
+     - AXI4-Lite slave in axi_clk, request and acknowledge into core_clk
+
+Kit cells stand only behind wrappers: ``chan_sram_2p`` and ``chan_sram_1p``
+(the SRAM macros, with A_DLY and B_DLY tied to 1 and the BIST inputs tied
+inactive), ``chan_clock_gate`` (sg13g2_slgcp_1, test enable from scan_en),
+``chan_sync`` (two-flop synchronizer) and ``chan_reset_sync``.
+
+Notation
+~~~~~~~~
+
+Samples are numbered by the sample count ``n`` (see below). ``rne(x / 2^k)``
+is division by a power of two rounded to the nearest integer, with ties to the
+even integer. ``sat_w(x)`` limits ``x`` to the range of a ``w``-bit two's
+complement number. ``bitrev3(j)`` reverses the three bits of ``j``. All
+arithmetic is exact integer arithmetic unless a width is given, in which case
+the result is taken modulo ``2^width``.
+
+Sample count and frames
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The input stream carries two samples per valid cycle. The sample count ``n``
+is 48 bits wide. It is cleared by a core reset and then advances by two on
+every valid input cycle, whatever the run state, so it stays tied to the input
+stream across holds and runs. Sample 0 of a valid cycle has the even count
+``n`` and sample 1 has ``n + 1``. A frame is 16 samples with the counts
+``16m`` to ``16m + 15``, and its first sample is the frame start.
+
+Samples that arrive while the core is in reset are neither counted nor
+stored. Both polarizations of the chip count from the release of their core
+resets, so their counts agree when the resets are released together.
+
+Run states
+~~~~~~~~~~
+
+The datapath is in one of four states, reported in STATUS.state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Code
+     - Datapath
+   * - HELD
+     - 0
+     - accepts no samples; tables and filter coefficients may be accessed
+   * - WAIT_START
+     - 1
+     - accepts no samples; waits for the frame start of the armed segment
+   * - RUNNING
+     - 2
+     - accepts every valid input pair
+   * - DRAINING
+     - 3
+     - accepts no samples; pushes internal zero pairs until the pipeline is empty
+
+A core reset enters HELD. Writing CONTROL.run = 1 in HELD enters WAIT_START.
+In WAIT_START, the first frame start whose count ``C`` satisfies
+``C >= SEG_COUNT`` of an armed segment performs a segment swap (below) and the
+run starts there: the pair with count ``C`` is the first one accepted.
+Writing CONTROL.run = 0 in WAIT_START returns to HELD at once.
+
+Writing CONTROL.run = 0 in RUNNING stops the run at once: the first valid
+input pair after the core cycle in which the write is performed is not
+accepted. If that leaves the current frame unfinished, the frame is discarded:
+the drain completes it with zero pairs, and none of its channel samples leaves
+the block. The drain then pushes zero pairs until every complete frame has
+left the channel output, and the state becomes HELD. Zero pairs are not
+counted, do not step the model, are not written to the delay buffer and give
+no output. HELD is reached at most 64 core cycles after the write is
+performed, whether or not the input stream is still valid.
+
+Writing CONTROL.run = 1 while DRAINING is remembered, and WAIT_START follows
+the drain. The state after a run start is RUNNING.
+
+A run start clears the filterbank history and the delay buffer's written
+state. Positions written before the run start read as zero in the new run.
+
+Model unit
+~~~~~~~~~~
+
+The model unit steps a quadratic delay polynomial and a quadratic phase
+polynomial in forward differences. Each polynomial has three terms, and each
+term has its own binary point, so that the largest geocentric delay rate
+(about 3.2e-6 s/s) and acceleration (about 1.1e-10 s/s^2) keep many
+significant bits up to 86 GHz sky frequency.
+
+.. list-table:: Programmed terms (48 bits each)
+   :header-rows: 1
+
+   * - Term
+     - Register
+     - Format
+     - Unit
+     - Range
+   * - delay ``D0``
+     - SEG_DELAY
+     - unsigned, 12 integer and 36 fraction bits (LSB 2^-36)
+     - sample
+     - 0 to 4096
+   * - delay rate ``D1``
+     - SEG_DRATE
+     - two's complement, LSB 2^-56, no integer bits
+     - sample per sample
+     - +-2^-9
+   * - delay acceleration ``D2``
+     - SEG_DACCEL
+     - two's complement, LSB 2^-80
+     - sample per sample^2
+     - +-2^-33
+   * - phase ``P0``
+     - SEG_PHASE
+     - unsigned fraction of a turn (LSB 2^-48)
+     - turn
+     - 0 to 1
+   * - phase rate ``P1``
+     - SEG_PRATE
+     - two's complement, LSB 2^-56
+     - turn per sample
+     - +-2^-9
+   * - phase acceleration ``P2``
+     - SEG_PACCEL
+     - two's complement, LSB 2^-80
+     - turn per sample^2
+     - +-2^-33
+
+The accumulators keep every fraction bit down to 2^-80.
+
+.. list-table:: Accumulators
+   :header-rows: 1
+
+   * - Accumulator
+     - Width
+     - Format
+     - Loaded at a swap with
+   * - ``d`` (delay)
+     - 92
+     - unsigned, 12 integer bits, LSB 2^-80, modulo 4096 samples
+     - ``D0 * 2^44``
+   * - ``d1`` (delay rate)
+     - 72
+     - two's complement, LSB 2^-80
+     - ``D1 * 2^24``, sign-extended
+   * - ``d2``
+     - 48
+     - as D2
+     - ``D2``
+   * - ``p`` (phase)
+     - 80
+     - unsigned, LSB 2^-80, modulo one turn
+     - ``P0 * 2^32``
+   * - ``p1``
+     - 72
+     - two's complement, LSB 2^-80
+     - ``P1 * 2^24``, sign-extended
+   * - ``p2``
+     - 48
+     - as P2
+     - ``P2``
+
+The accumulators hold the values for the even sample ``n`` of the next pair.
+Each accepted pair steps both polynomials by two samples:
+
+.. code-block:: text
+
+   d  <- (d  + 2*d1 + d2)  mod 2^92      p  <- (p  + 2*p1 + p2)  mod 2^80
+   d1 <- (d1 + 2*d2)       mod 2^72      p1 <- (p1 + 2*p2)       mod 2^72
+
+with ``d1``, ``d2``, ``p1`` and ``p2`` sign-extended to the accumulator's
+width. A swap at a frame start replaces all six terms in the same cycle, so
+the pair at the swap count uses the new segment's ``D0`` and ``P0`` exactly.
+A cycle that accepts no pair holds them. The model advance is one cycle by
+architecture, so this step, the swap and the hold form one loop that ends in
+registers.
+
+The quantities that the datapath uses are taken from the top 48 bits of the
+accumulators:
+
+* delay of sample ``n`` (even): ``D(n) = d[91:44]`` (12.36 format);
+  integer delay ``I = d[91:80]``; delay bin ``B = d[79:74]``, the top six
+  fraction bits.
+* phase of sample ``n`` (even): ``P(n) = p[79:32]``; phase of sample ``n + 1``:
+  ``P(n + 1) = (p + p1)[79:32]``, computed modulo 2^80 in a later stage.
+* rotator phase index of a sample: the top 10 bits of its phase,
+  ``P[47:38]``, by truncation.
+
+The integer delay ``I_m`` and the delay bin ``B_m`` of frame ``m`` are those
+of the frame start ``16m``. Every sample of a frame is read at ``I_m`` and
+corrected with ``B_m``, so an integer step inside a frame takes effect at the
+next frame start. Since ``|D1| < 2^-9``, the integer delay changes by at most
+one between frame starts.
+
+Segment swap
+~~~~~~~~~~~~
+
+The next segment is written to SEG_DELAY .. SEG_PACCEL and SEG_COUNT and
+armed by SEG_CTRL.arm. An armed segment swaps in at the first frame start,
+while RUNNING or at a run start, whose count ``C`` satisfies
+``C >= SEG_COUNT`` (48-bit unsigned compare). If ``C > SEG_COUNT`` the swap
+is late, and FLAGS.swap_late is set. SEG_COUNT bits 3:0 read as zero, so a
+swap always falls on a frame start. After the swap the segment is no longer
+armed and SWAP_COUNT increments by one. While a segment is armed, writes to
+the SEG registers complete with SLVERR and have no effect, and a second arm
+has no effect. SEG_CTRL.cancel disarms. No swap takes place in HELD or
+DRAINING; a segment armed then stays armed.
+
+Delay buffer
+~~~~~~~~~~~~
+
+Two RM_IHPSG13_2P_512x32_c2_bm_bist macros hold 1,024 words of four samples,
+4,096 samples in all. The sample with count ``n`` is written to position
+``n mod 4096``: word ``w = (n div 4) mod 1024``, byte ``n mod 4`` (I in the
+low nibble), in bank ``w mod 2`` at address ``w div 2``. Port A writes each
+accepted pair into one half of its word with the bit mask. Port B of each bank
+reads one word on every accepted cycle, the two banks together reading the
+words ``w0`` and ``w0 + 1`` that hold the pair's two read positions.
+
+The pair with counts ``n`` and ``n + 1`` of frame ``m`` is read at the
+positions ``n - J_m`` and ``n + 1 - J_m``, where ``J_m`` is the integer delay
+clamped to the buffer's range:
+
+.. code-block:: text
+
+   J_m = min(max(I_m, 8), 4088)
+
+When ``I_m`` lies outside 8 to 4088, FLAGS.delay_clamp is set. The bounds
+follow from the pipeline, which reads a pair's words in the cycle in which it
+writes that pair: a delay of 6 or less would read the word being written, and
+4,093 or more a word already overwritten; one sample of margin at the low end
+and four at the high end remain.
+
+A read position earlier than the run start reads as zero: the delayed sample
+of count ``n`` is zero when ``n - J_m < S``, with ``S`` the count of the run
+start.
+
+Rotator
+~~~~~~~
+
+Each lane multiplies a delayed 4-bit sample ``x = xi + j xq`` by the phasor of
+its phase index ``k`` (10 bits):
+
+.. code-block:: text
+
+   c(k) = T((256 - k) mod 1024)      s(k) = -T(k)
+   T(i) for 0 <= i <= 256: round(127 * sin(2*pi*i/1024)), ties away from zero
+   T(i) for 256 < i < 1024: from T by quarter-wave symmetry,
+        T(i) = T(512 - i) for i <= 512, T(i) = -T(i - 512) for i > 512
+
+   yi = sat_8(rne((xi*c - xq*s) / 2^3))
+   yq = sat_8(rne((xi*s + xq*c) / 2^3))
+
+The phasor is ``exp(-j 2 pi k / 1024)`` scaled by 127, so the rotator removes
+the fringe phase. A sample comes out about 16 times larger, in 8-bit I and Q, and
+saturates where its magnitude exceeds 8 near the diagonals.
+
+Polyphase filterbank
+~~~~~~~~~~~~~~~~~~~~
+
+The rotated samples ``r(n)`` form frames of 16. Branch ``b`` (0 to 15) of
+frame ``m`` is
+
+.. code-block:: text
+
+   acc_b(m) = sum over t = 0 .. TAPS-1 of  h(16t + b) * r(16(m - t) + b)
+   y_b(m)   = rne(acc_b(m) / 2^6)          (12 bits, I and Q alike)
+
+with the 8-bit two's complement coefficients ``h(0) .. h(16*TAPS - 1)``
+loaded through PFB_COEF, and ``r(n) = 0`` for samples before the run start.
+``|y| <= 2^8 * TAPS``, so no saturation is needed up to TAPS = 6.
+
+``TAPS`` is a package constant with the range 3 to 6. It sets the filter's
+length and stopband. The first synthesis ran at 4, and the chosen value and
+its reason are recorded in the run records.
+
+FFT
+~~~
+
+The FFT is a 16-point radix-2 decimation in frequency with 13-bit data (the
+branch outputs sign-extended), twiddles of 12 bits, and a one-bit rounding
+shift in every butterfly. With ``v1(b) = y_b(m)``, stage ``s`` = 1 to 4 has the
+span ``h = 16 / 2^s``. For every position ``q`` whose bit ``log2 h`` is zero
+and ``i = q mod h``:
+
+.. code-block:: text
+
+   u = v_s(q)           w = v_s(q + h)
+   v_s+1(q)     = rne((u + w) / 2)
+   v_s+1(q + h) = tw(rne((u - w) / 2), e = i * 2^(s-1))
+
+   tw(x, 0) = x
+   tw(x, 4) = xq - j xi                                   (multiply by -j)
+   tw(x, e) = rne((xi*Wr(e) - xq*Wi(e)) / 2^11) + j rne((xi*Wi(e) + xq*Wr(e)) / 2^11)
+   Wr(e) = round(2047 * cos(2*pi*e/16)),  Wi(e) = -round(2047 * sin(2*pi*e/16)),
+   ties away from zero
+
+The rounding is applied to the I and Q parts separately. The channel output is
+``X(k) = v5(bitrev4(k))``, the DFT ``sum y_b W^(bk)`` with
+``W = exp(-j 2 pi / 16)``, scaled by 1/16. The magnitude never grows through a
+stage, so the 13-bit range holds without saturation.
+
+Fraction unit
+~~~~~~~~~~~~~
+
+Table 0 holds the phasors of channels 0 to 7 and table 1 those of channels 8
+to 15. A table word is addressed by slot and bin, ``slot * 64 + B_m``, with
+``slot = k mod 8`` for channel ``k`` and ``B_m`` the frame's delay bin. The word holds ``Ti`` in bits 11:0
+and ``Tq`` in bits 27:16, both two's complement with 1.0 at 2^11. The channel
+sample is
+
+.. code-block:: text
+
+   zi = sat_8(rne((Xi*Ti - Xq*Tq) / 2^11))
+   zq = sat_8(rne((Xi*Tq + Xq*Ti) / 2^11))
+
+Software folds the fractional-delay phase of each channel and bin and the
+calibration phase into the tables. They are written and read over AXI4-Lite
+only in HELD.
+
+Channel output
+~~~~~~~~~~~~~~
+
+Each output frame is eight beats. Beat ``j`` (0 to 7) carries channel
+``bitrev3(j)`` in lane 0 and channel ``8 + bitrev3(j)`` in lane 1, so the
+lane-0 channel order is 0, 4, 2, 6, 1, 5, 3, 7. chan_tuser[4] marks beat 0 and
+chan_tuser[3:0] gives the lane-0 channel, so chan_tuser[3] is always low; it
+is kept because the formatter's channel field is four bits wide. Output frames leave in input order,
+with gaps that follow the input's. A frame discarded by a hold gives no beat.
+
+Frame bus
+~~~~~~~~~
+
+fb_in_data and fb_in_side pass through exactly two core_clk register stages
+to fb_out_data and fb_out_side. The stages have no functional reset, so a
+channelizer reset never interrupts the formatter's traffic.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Use
+   * - core_clk
+     - 8.695 ns (115 MHz)
+     - datapath, register file, frame bus, all four SRAMs
+   * - axi_clk
+     - 17.391 ns (57.5 MHz), asynchronous to core_clk
+     - AXI4-Lite side of the bridge
+
+The register file lives in core_clk. The bridge holds one transfer at a time
+in axi_clk registers, raises a request level, and waits for the core side to
+perform the access and raise its acknowledge (four-phase handshake). The held
+address, data, strobes and direction are a qualified crossing of the
+synchronized request, and the read data and response a qualified crossing of
+the synchronized acknowledge. Both levels pass two-flop synchronizers.
+
+Resets
+~~~~~~
+
+Both resets are active low and asserted asynchronously.
+
+* core_rst_n is released through a two-flop reset synchronizer in core_clk.
+  It clears the datapath, the model, the sample count and the register file.
+  The channel output registers are reset synchronously from the synchronizer's
+  output, so every chan_* port changes only on a rising core_clk edge. A
+  frame cut by a core reset ends at the last beat before the first rising edge
+  at which the synchronized reset is active; chan_tvalid is then low until
+  the first frame of a new run. The frame bus is not reset.
+* core_rst_n also enters axi_clk through a plain two-flop synchronizer,
+  both edges, whose output the bridge reads as data. From the edge on which it
+  is seen, AWREADY, WREADY and ARREADY are low, and a transfer in flight or
+  accepted on that edge completes with SLVERR and has no effect. The bridge
+  drops its request there, so the core never performs it after the reset.
+* axi_rst_n is released through a two-flop reset synchronizer in axi_clk. It
+  clears the bridge's handshake state only. The datapath keeps running. A
+  write whose request was raised before the reset is performed once or not at
+  all; a transfer in flight gets no response. After the reset the bridge
+  accepts a new transfer only once the core's acknowledge is low.
+
+The bridge's held transfer registers have no reset and load only while the
+handshake is idle, so a reset on either side never changes held data under a
+live request.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - Reset
+     - Minimum
+     - Reason
+   * - core_rst_n
+     - 5 axi_clk periods (87 ns)
+     - the AXI side sees it through two flops and drops its request before the core's synchronizer releases
+   * - axi_rst_n
+     - 3 axi_clk periods (52 ns)
+     - the synchronized reset is active for at least one axi_clk edge
+   * - both together
+     - 5 axi_clk periods
+
+In test_mode both reset synchronizers are bypassed, so scan controls the
+resets directly.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Straps
+   * - func
+     - core_clk 8.695 ns, axi_clk 17.391 ns
+     - test_mode = 0, scan_en = 0
+   * - shift
+     - both at 40 ns
+     - test_mode = 1, scan_en free, so that shift and capture paths and the scan enable tree are timed
+
+scan_en is the only clock-gate test enable. Every register is on a scan chain.
+Eight chains are stitched by location, seven on core_clk and one on axi_clk,
+with scan_in[7:0] and scan_out[7:0] on the west edge. No chain ends on a
+synchronizer's first stage.
+
+Macros
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Use
+   * - u_delay.u_bank_even
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - delay buffer, even words
+   * - u_delay.u_bank_odd
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - delay buffer, odd words
+   * - u_fraction.u_table_0
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+     - phase table, channels 0 to 7
+   * - u_fraction.u_table_1
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+     - phase table, channels 8 to 15
+
+At the slow corner the macros need 6.56 ns (2P) and 6.38 ns (1P) from clock to
+read data, so their read data go straight into a register with no logic ahead
+of it.
