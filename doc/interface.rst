@@ -350,7 +350,7 @@ Requests that meet
    * - a FLAGS clear and a flag event in one core cycle
      - the flag stays set
    * - CONTROL.run = 0 against a valid input pair
-     - pairs presented after the core cycle in which the write is performed are not accepted
+     - the last pair accepted is one of those presented up to three core cycles after the write is performed; which one is free, and SNAP_COUNT tells it once HELD is reached
    * - a 48-bit SNAP or SEG value read in two halves
      - SNAP: one value until the next snapshot; SEG: changes only by writes
    * - a core reset during a bridge transfer

@@ -120,9 +120,8 @@ In WAIT_START, the first frame start whose count ``C`` satisfies
 run starts there: the pair with count ``C`` is the first one accepted.
 Writing CONTROL.run = 0 in WAIT_START returns to HELD at once.
 
-Writing CONTROL.run = 0 in RUNNING stops the run at once: the first valid
-input pair after the core cycle in which the write is performed is not
-accepted. If that leaves the current frame unfinished, the frame is discarded:
+Writing CONTROL.run = 0 in RUNNING stops the run at once: no pair presented
+more than three core cycles after the write is performed is accepted. If that leaves the current frame unfinished, the frame is discarded:
 the drain completes it with zero pairs, and none of its channel samples leaves
 the block. The drain then pushes zero pairs until every complete frame has
 left the channel output, and the state becomes HELD. Zero pairs are not
