@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. Each finding below has its failing case,
+its severity, the fix taken (or the reason for none) and the test or run that
+covers it. Bench runs are named by their plusargs (``test=workload`` and so
+on, see :doc:`verification`).
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With every term in the value's units, the largest delay acceleration (about 4.9e-19 sample per sample squared) and the phase acceleration at 8.4 GHz (0.005 LSB) program as zero, and a linear phase segment is one rotator step off after about 45 ms.
+     - serious
+     - Each term has its own binary point (second differences LSB 2^-80), and the accumulators keep every bit.
+     - model self-check of the stepped value against the closed-form quadratic; ``test=segments`` and ``test=workload`` with programmed second differences, bit-exact
+   * - R2
+     - A status read crosses through a synchronizer, so the cycle of the snapshot varies, and the delay and phase cannot be matched to a sample during traffic.
+     - serious
+     - The snapshot holds the 48-bit sample count with the delay and phase, taken in one core cycle.
+     - ``test=workload``: snapshots during traffic compared with the model at the reported count
+   * - R3
+     - A rate of 0.75 sample per sample, or a carry-save step, can change the integer delay without a carry out of the fraction, and a pointer moved by that carry drifts.
+     - serious
+     - The first difference has no integer bits (range 2^-9), and the integer delay is taken from the integer bits at each frame start.
+     - ``test=segments`` with the largest positive and negative rates; register test that the upper bits of SEG_DRATE_HI read as zero
+   * - R4
+     - A delay of 100.98 at a frame start steps to 101 at sample 10; samples 10 to 15 are read at 101 but corrected for 0.98.
+     - serious
+     - Integer delay and bin are both taken at the frame start; the read position steps only at frame starts.
+     - ``test=segments``: a segment that crosses an integer inside a frame, bit-exact
+   * - R5
+     - An AXI reset at 12 ns clears the held address and data of a write whose request the core already holds, and the core writes the cleared values.
+     - serious
+     - Held transfer registers have no reset and load only while idle; only the handshake state is reset.
+     - ``test=reset_sweep``: each reset alone in every cycle of a write and a read
+   * - R6
+     - A hold leaves part of the last frame in the FFT's delay lines; it comes out in the next run, corrected with tables written during the hold.
+     - serious
+     - The drain pushes zero pairs until every complete frame has left, and a run start clears the filterbank history.
+     - ``test=hold``: holds at every pair position with table rewrites, bit-exact across the runs
+   * - R7
+     - A write presented 5 ns after core_rst_n falls is accepted and performed after the reset on cleared state; a core reset shorter than two axi_clk periods is never seen by the AXI side.
+     - serious
+     - core_rst_n enters axi_clk through its own synchronizer; from the edge on which it is seen the port is closed and a transfer in flight completes with SLVERR; the minimum core reset is five axi_clk periods.
+     - ``test=reset_sweep``, ``test=core_reset`` (access in the first cycle after the reset)
+   * - R8
+     - An asynchronous clear of the chan_* flops at an arbitrary time, with skew across them, shows the formatter a half-cleared beat.
+     - serious
+     - The channel output registers are reset synchronously; a cut frame ends at the last beat before the reset acts.
+     - ``test=core_reset`` (assertion that every chan_* change falls on a rising edge); four-state check after reset
+   * - R9
+     - scan_en held at 0 in func and 1 in shift leaves its own tree untimed; the clock gates' test enable was given as both scan_en and test_mode.
+     - serious
+     - scan_en is free in shift mode and is the only clock-gate test enable; test_mode only bypasses the reset synchronizers.
+     - shift-mode timing at sign-off; scan shift simulation through every chain
+   * - R10
+     - The model unit south of bank_even, whose pins face north, makes the read address and some 450 register wires detour about 940 um round the stack.
+     - minor
+     - Model unit and register file sit at the delay channel's east mouth.
+     - placed timing of the read-address path; floorplan check
+   * - R11
+     - A delay of 6 or less reads the word being written, 4,093 or more a word already overwritten, and the 12-bit field admits both.
+     - minor
+     - The range is 8 to 4,088, clamped outside the loop with a sticky flag, in the RTL and the model.
+     - ``test=segments`` at 7, 8, 4,088 and 4,089 samples
+   * - R12
+     - The cell ceiling of 64,000 was read as allowing three times the planned size, and the TAPS rule as a way to add logic.
+     - minor
+     - None: the ceiling guards against runaway synthesis, the size is held by TAPS and the outline, and TAPS is a functional choice inside the accepted range.
+     - first synthesis's cell count and the choice of TAPS in the run records; floorplan check of outline and utilization
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The sample count restarted at every run start, when the run bit had crossed the bridge, so two polarizations whose run writes land 174 ns apart count 40 samples apart, and a segment armed for count C is applied at different samples in each.
+     - serious
+     - The count runs from core reset in every state; a run starts at the frame start of an armed segment's count.
+     - ``test=hold`` (run restarts at programmed counts after holds, bit-exact); ``test=workload``
+   * - S2
+     - The bridge reads an asynchronously asserted core-reset flag as data; flops sampling it on one edge can disagree, and the bridge can enter a state with no response.
+     - serious
+     - The core reset enters axi_clk through a plain two-flop synchronizer on both edges, and the bridge reads only its output; the minimum core reset covers the two flops and the request's drop.
+     - ``test=reset_sweep``; crossing check at sign-off
+   * - S3
+     - With the input stopped inside a frame, a hold that waits for the next frame boundary never completes, and every table access returns SLVERR.
+     - serious
+     - A hold takes effect at once; the unfinished frame is completed with zero pairs and discarded, and the drain then needs no input.
+     - ``test=hold``: holds with the input stopped at each of the eight pair positions
+
+Review of the specification
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - With TAPS = 6, filterbank outputs reach 1,536, and a 12-bit FFT overflows after a twiddle near 45 degrees (1,536 x 1.41 = 2,172).
+     - serious
+     - The FFT carries 13 bits; the magnitude never grows through a stage, so no saturation is needed.
+     - model assertion on the FFT's range; ``test=workload``
+   * - A2
+     - An arm written in the last cycles before the matching frame start races the pipelined swap decision.
+     - minor
+     - The interface states that an arm within three cycles of the frame start may swap there or at the next frame start.
+     - cases arm at least one frame ahead; SWAP_COUNT and STATUS.armed checked
+   * - A3
+     - Lane 0 carries channels 0 to 7 only, so chan_tuser[3] is a constant output.
+     - minor
+     - None: the formatter's channel field is four bits wide. The structure check lists it with that reason.
+     - bench assertion that chan_tuser[3] is low
+   * - A4
+     - A run requested with no segment armed waits for ever in WAIT_START.
+     - minor
+     - None: the state is visible in STATUS, and CONTROL.run = 0 returns to HELD at once.
+     - ``test=regs``
