@@ -14,4 +14,8 @@ package chan_pkg;
   localparam logic [11:0] DELAY_MIN = 12'd8;
   localparam logic [11:0] DELAY_MAX = 12'd4088;
 
+  // drain after a hold: full frames of zero pairs, then idle cycles
+  localparam int DRAIN_FRAMES = 2;
+  localparam int DRAIN_WAIT = 32;
+
 endpackage
