@@ -1,0 +1,77 @@
+# clocks
+create_clock -name core_clk -period 8.695 [get_ports core_clk]
+create_clock -name axi_clk -period 17.391 [get_ports axi_clk]
+
+# test_mode is a static strap, low in functional mode
+set_case_analysis 0 [get_ports test_mode]
+# scan shift is off in functional mode
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] agrigento_chan_common.sdc]
+
+source /opt/signoff/sdc.tcl
+set core_ref [at_mean_arrival core_clk]
+set axi_ref [at_mean_arrival axi_clk]
+
+# stream input from the downconverter
+set ddc_in [get_ports {ddc_tvalid ddc_tdata[*]}]
+set_input_delay {*}$core_ref -max 3.5 $ddc_in
+set_input_delay {*}$core_ref -min 0.0 $ddc_in
+
+# channel stream to the formatter
+set chan_out [get_ports {chan_tvalid chan_tdata[*] chan_tuser[*]}]
+set_output_delay {*}$core_ref -max 3.9 $chan_out
+set_output_delay {*}$core_ref -min 0.0 $chan_out
+
+# frame bus, in on the north edge and out on the south edge
+set fb_in [get_ports {fb_in_data[*] fb_in_side[*]}]
+set fb_out [get_ports {fb_out_data[*] fb_out_side[*]}]
+set_input_delay {*}$core_ref -max 4.3 $fb_in
+set_input_delay {*}$core_ref -min 0.0 $fb_in
+set_output_delay {*}$core_ref -max 4.3 $fb_out
+set_output_delay {*}$core_ref -min 0.0 $fb_out
+
+# register port
+set axil_in [get_ports {s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*] s_axil_wstrb[*]
+  s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready}]
+set axil_out [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready
+  s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
+set_input_delay {*}$axi_ref -max 8.7 $axil_in
+set_input_delay {*}$axi_ref -min 0.0 $axil_in
+set_output_delay {*}$axi_ref -max 8.7 $axil_out
+set_output_delay {*}$axi_ref -min 0.0 $axil_out
+
+# scan ports, idle in functional mode; chain 7 runs on axi_clk
+set scan_core_in [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_ref -max 2.0 $scan_core_in
+set_input_delay {*}$core_ref -min 0.0 $scan_core_in
+set_output_delay {*}$core_ref -max 2.0 $scan_core_out
+set_output_delay {*}$core_ref -min 0.0 $scan_core_out
+set_input_delay {*}$axi_ref -max 2.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$axi_ref -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$axi_ref -max 2.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$axi_ref -min 0.0 [get_ports {scan_out[7]}]
+
+# resets
+# Synthesis leaves every register enable ungated while an untimed input reaches
+# the clears, so it sets resets_as_inputs and times the resets and the static
+# test_mode as plain inputs. In this mode they reach only the reset synchronizers.
+if {[info exists ::resets_as_inputs] && $::resets_as_inputs} {
+  set_input_delay 0.0 -clock core_clk [get_ports {core_rst_n test_mode}]
+  set_input_delay 0.0 -clock axi_clk [get_ports axi_rst_n]
+} else {
+  # core_rst_n asserts at any time and reaches only its own synchronizer here
+  # (the bypass is off), so bound it to one core period
+  set_max_delay 8.695 -ignore_clock_latency -from [get_ports core_rst_n] \
+    -to [get_pins {u_core_reset.stage1_q*/RESET_B u_core_reset.stage2_q*/RESET_B}]
+  # asynchronous to every clock, so no hold check
+  set_false_path -hold -from [get_ports core_rst_n] \
+    -to [get_pins {u_core_reset.stage1_q*/RESET_B u_core_reset.stage2_q*/RESET_B}]
+  # axi_rst_n likewise reaches only the AXI side's reset synchronizer
+  set_max_delay 8.695 -ignore_clock_latency -from [get_ports axi_rst_n] \
+    -to [get_pins {u_axi_reset.stage1_q*/RESET_B u_axi_reset.stage2_q*/RESET_B}]
+  # asynchronous, so no hold check
+  set_false_path -hold -from [get_ports axi_rst_n] \
+    -to [get_pins {u_axi_reset.stage1_q*/RESET_B u_axi_reset.stage2_q*/RESET_B}]
+}
