@@ -73,6 +73,7 @@ module agrigento_chan (
   chan_axil_bridge u_bridge (
     .clk            (axi_clk),
     .rst_n          (axi_rst_sync_n),
+    .scan_en        (scan_en),
     .core_rst_n     (core_rst_n),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),

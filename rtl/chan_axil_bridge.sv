@@ -1,6 +1,7 @@
 module chan_axil_bridge (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        core_rst_n,
 
   input  logic        s_axil_awvalid,
@@ -105,21 +106,43 @@ module chan_axil_bridge (
   end
 
   // held transfer, loaded only while req is low
-  always_ff @(posedge clk) begin
-    if (accepted) begin
-      req_write <= write_accept_q;
-      req_addr <= write_accept_q ? s_axil_awaddr[12:2] : s_axil_araddr[12:2];
-    end
-    if (write_accept_q) begin
-      req_wdata <= s_axil_wdata;
-      req_wstrb <= s_axil_wstrb;
-    end
+  logic request_clk;
+  logic write_data_clk;
+  logic response_clk;
+
+  chan_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (accepted),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  chan_clock_gate u_write_data_gate (
+    .clk         (clk),
+    .enable      (write_accept_q),
+    .test_enable (scan_en),
+    .gated_clk   (write_data_clk)
+  );
+
+  chan_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (respond),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    req_write <= write_accept_q;
+    req_addr <= write_accept_q ? s_axil_awaddr[12:2] : s_axil_araddr[12:2];
   end
 
-  always_ff @(posedge clk) begin
-    if (respond) begin
-      rdata_q <= core_ready ? rsp_rdata : 32'd0;
-    end
+  always_ff @(posedge write_data_clk) begin
+    req_wdata <= s_axil_wdata;
+    req_wstrb <= s_axil_wstrb;
+  end
+
+  always_ff @(posedge response_clk) begin
+    rdata_q <= core_ready ? rsp_rdata : 32'd0;
   end
 
   assign req = req_q;
