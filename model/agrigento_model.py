@@ -3,6 +3,9 @@ import math
 import sys
 from pathlib import Path
 
+# filterbank taps per branch, as chosen for the design
+TAPS = 3
+
 MASK32 = (1 << 32) - 1
 MASK48 = (1 << 48) - 1
 
@@ -246,7 +249,7 @@ def frame_beats(channels, tables, delay_bin):
 
 
 class Channelizer:
-    def __init__(self, taps=4, trace=False):
+    def __init__(self, taps=TAPS, trace=False):
         if not 3 <= taps <= 6:
             raise ValueError("TAPS must lie in 3 to 6")
         self.taps = taps
@@ -579,7 +582,7 @@ def replay(folder, taps):
 def main():
     parser = argparse.ArgumentParser(description="Replay channelizer cases through the reference model.")
     parser.add_argument("cases", nargs="+", help="case folders")
-    parser.add_argument("--taps", type=int, default=4)
+    parser.add_argument("--taps", type=int, default=TAPS)
     arguments = parser.parse_args()
     failed = 0
     for folder in arguments.cases:

@@ -704,7 +704,7 @@ BUILDERS = {
 
 def main():
     parser = argparse.ArgumentParser(description="Write the channelizer cases for the testbench.")
-    parser.add_argument("--taps", type=int, default=4, help="filterbank taps per branch, as in the RTL package")
+    parser.add_argument("--taps", type=int, default=ref.TAPS, help="filterbank taps per branch, as in the RTL package")
     parser.add_argument("--output", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
     parser.add_argument("cases", nargs="*", help=f"cases to write, of {', '.join(BUILDERS)}; all by default")
     arguments = parser.parse_args()

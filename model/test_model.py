@@ -13,7 +13,7 @@ CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 CASE_NAMES = ("workload", "segments", "hold", "short")
 
 
-def running_model(terms, count=0, taps=4):
+def running_model(terms, count=0, taps=ref.TAPS):
     model = ref.Channelizer(taps, trace=True)
     model.tables = [[0x0000_07FF] * ref.TABLE_WORDS for _ in range(2)]
     for address, value in zip(ref.SEG_REGISTERS, terms + (count,)):
@@ -213,7 +213,7 @@ class Cases(unittest.TestCase):
         for name in CASE_NAMES:
             folder = CASES / name
             self.assertTrue((folder / "stim.hex").is_file(), f"{folder} is missing")
-            self.assertEqual(ref.replay(folder, 4), [], name)
+            self.assertEqual(ref.replay(folder, ref.TAPS), [], name)
 
 
 if __name__ == "__main__":

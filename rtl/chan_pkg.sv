@@ -1,7 +1,7 @@
 package chan_pkg;
 
   // filterbank length per branch, 3 to 6
-  localparam int TAPS = 4;
+  localparam int TAPS = 3;
   localparam int COEFS = 16 * TAPS;
 
   // run states
