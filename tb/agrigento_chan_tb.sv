@@ -40,8 +40,8 @@ module agrigento_chan_tb;
   localparam real AXI_RESET_NS = 3.0 * AXI_PERIOD_NS;
   localparam real RESET_SKEW_NS = 1.3;
 
-  // inputs change this long after the rising edge, clear of any clock-gate
-  // or netlist race at the edge itself
+  // inputs change this long after the rising edge, clear of any race with a
+  // clock gate or a netlist at the edge itself
   localparam real DRIVE_DELAY_NS = 1.0;
 
   // case storage
@@ -953,9 +953,9 @@ module agrigento_chan_tb;
   // resets
 
   // the resets fall only after both clocks have run, so that the reset
-  // synchronizers hold ones and every register sees a falling reset edge
-  // whatever its random start value; a register behind a stopped clock gate
-  // whose reset input started low would otherwise never clear in simulation
+  // synchronizers hold ones and every register sees a falling reset edge.
+  // A register behind a stopped clock gate whose reset input started low
+  // would otherwise keep its random start value in simulation.
   task automatic reset_at_start();
     repeat (4) @(posedge axi_clk);
     #(RESET_SKEW_NS);
@@ -1058,8 +1058,8 @@ module agrigento_chan_tb;
     return address == REG_STATUS || address == REG_FLAGS || address == REG_SWAP_COUNT;
   endfunction
 
-  // every control register against the shadow; status, flags and swap count
-  // against their held values when asked for
+  // every control register against the shadow, and status, flags and swap
+  // count against their idle values when asked for
   task automatic check_registers(input bit with_dynamic, input bit all_coefs);
     logic [12:0] address;
     logic [31:0] data;
@@ -1223,6 +1223,8 @@ module agrigento_chan_tb;
     read_expect(REG_PFB_COEF + 13'h4, {24'h0, shadow_coef[1]});
     write_okay(REG_PFB_COEF + 13'h4, 32'h0000_0081, 4'b0001);
     read_expect(REG_PFB_COEF + 13'h4, 32'h81);
+    write_okay(REG_PFB_COEF + 13'h4, 32'h0000_0018, 4'b0000);
+    read_expect(REG_PFB_COEF + 13'h4, 32'h81);
 
     // read-only, write-only and unmapped addresses
     write_error(REG_ID, 32'hffff_ffff);
@@ -1248,7 +1250,7 @@ module agrigento_chan_tb;
     // tables in HELD
     for (int i = 0; i < 6; i++) table_test(TABLE_WORDS[i]);
 
-    // a write and a read in one cycle: the write goes first
+    // a write and a read in one cycle, the write first
     fork
       axi_write(REG_SEG_DELAY_LO, 32'h0bad_cafe, 4'hf, write_resp, write_done);
       axi_read(REG_SEG_DELAY_LO, value, read_resp, read_done);
@@ -1305,7 +1307,7 @@ module agrigento_chan_tb;
     if (count !== 48'd40 || state !== STATE_HELD)
       fail($sformatf("snapshot after 20 pairs in HELD: count %0d state %0d", count, state));
 
-    // WAIT_START: tables and coefficient writes refused
+    // tables and coefficient writes refused in WAIT_START
     write_okay(REG_CONTROL, 32'h1);
     read_expect(REG_STATUS, 32'h5);
     take_snapshot(count, state, delay, phase);
