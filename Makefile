@@ -1,0 +1,91 @@
+DESIGN ?= agrigento_chan
+RESULTS ?= build/$(DESIGN)
+NETLIST ?= $(SYNTH_NETLIST)
+FUNC_SDC ?= constraints/$(DESIGN)_func.sdc
+SDC_FILES = $(wildcard constraints/*.sdc)
+OPENROAD ?= openroad -no_splash -threads 1
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+
+.DEFAULT_GOAL := place
+
+include $(wildcard tools/*.mk)
+
+FORCE:
+
+# A stage is redone when the content of its inputs changes, never for a date
+# alone: its stamp holds their sha256 sums and is rewritten only when they differ.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FLOW_COMMON = flow/settings.tcl flow/setup.tcl tools/layout.mk tools/layout_step.tcl Makefile
+
+# floorplan: outline, macros, keep-outs and pins
+$(RESULTS)/floorplan/inputs.sha256: $(NETLIST) flow/floorplan.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(RESULTS)/floorplan/$(DESIGN).odb $(RESULTS)/floorplan/$(DESIGN).def &: $(RESULTS)/floorplan/inputs.sha256
+	$(call layout_step,floorplan,flow/floorplan.tcl,)
+
+# every flop to its scan twin, before the grid
+$(RESULTS)/scan/inputs.sha256: $(RESULTS)/floorplan/$(DESIGN).odb flow/scan_replace.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(RESULTS)/scan/$(DESIGN).odb $(RESULTS)/scan/$(DESIGN).def &: $(RESULTS)/scan/inputs.sha256
+	$(call layout_step,scan,flow/scan_replace.tcl,)
+
+# power grid
+$(RESULTS)/pdn/inputs.sha256: $(RESULTS)/scan/$(DESIGN).odb flow/pdn.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+$(RESULTS)/pdn/$(DESIGN).odb $(RESULTS)/pdn/$(DESIGN).def &: $(RESULTS)/pdn/inputs.sha256
+	$(call layout_step,pdn,flow/pdn.tcl,power_grid)
+
+# global placement, repair, detailed placement and the placed timing report
+$(RESULTS)/place/inputs.sha256: $(RESULTS)/pdn/$(DESIGN).odb flow/place.tcl flow/report.tcl $(SDC_FILES) $(FLOW_COMMON) FORCE
+	$(stamp)
+$(RESULTS)/place/$(DESIGN).odb $(RESULTS)/place/$(DESIGN).def $(RESULTS)/place/timing.rpt &: $(RESULTS)/place/inputs.sha256
+	$(call layout_step,place,flow/place.tcl,placement power_grid)
+
+.PHONY: floorplan scan pdn place
+floorplan: $(RESULTS)/floorplan/$(DESIGN).odb
+scan: $(RESULTS)/scan/$(DESIGN).odb
+pdn: $(RESULTS)/pdn/$(DESIGN).odb
+place: $(RESULTS)/place/$(DESIGN).odb
+
+# picture of the placed layout
+PICTURE = $(RESULTS)/place/$(DESIGN).png
+$(PICTURE): $(RESULTS)/place/$(DESIGN).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=1.2 \
+	  $(OPENROAD) -exit flow/picture.tcl > $(RESULTS)/place/picture.log 2>&1 || (tail -20 $(RESULTS)/place/picture.log; exit 1)
+	@test -s $@
+
+.PHONY: picture
+picture: $(PICTURE)
+
+# floorplan and scan targets held against the floorplan and the stitched layout
+.PHONY: check-floorplan
+check-floorplan: $(RESULTS)/floorplan/$(DESIGN).odb $(RESULTS)/stitch/$(DESIGN).odb flow/check_floorplan.tcl
+	CHECK_STAGE=floorplan CHECK_DEF=$(RESULTS)/floorplan/$(DESIGN).def $(OPENROAD) -exit flow/check_floorplan.tcl
+	CHECK_STAGE=stitch CHECK_DEF=$(RESULTS)/stitch/$(DESIGN).def $(OPENROAD) -exit flow/check_floorplan.tcl
+
+# the flow through placement and stitching fails on an unconstrained endpoint,
+# a constraint that matches nothing, an illegal cell or macro, or an open supply
+.PHONY: flow-check
+flow-check: $(RESULTS)/stitch/$(DESIGN).odb flow/flow_check.tcl $(SDC_FILES)
+	$(call flow_check,func)
+	$(call flow_check,shift)
+
+# constraints and taps on the placed layout
+.PHONY: early
+early: $(RESULTS)/stitch/$(DESIGN).odb
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --early $(RESULTS)/stitch/$(DESIGN).def --out $(RESULTS)/early
+
+# what every landing runs
+.PHONY: ci
+ci:
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(RESULTS)/ci
+	$(MAKE) flow-check
+	$(MAKE) equiv EQUIV_NETLIST=$(RESULTS)/stitch/$(DESIGN).v EQUIV_SCAN=1
+	$(MAKE) early
+	$(MAKE) check-floorplan

@@ -1,0 +1,172 @@
+source [file join [file dirname [info script]] timing.tcl]
+
+read_corners {slow fast}
+read_db $results/stitch/$design.odb
+read_modes
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# clock trees
+# The Liberty fanout limit of 8 binds the tree too, and the skew bound keeps
+# the builder from spending skew on data paths, so that the port registers on
+# all four edges stay near the mean arrival.
+set clock_fanout 8
+set clock_skew 0.15
+clock_tree_synthesis -sink_clustering_size $clock_fanout -max_skew $clock_skew -apply_ndr none
+
+set ::clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc tree_cell {inst} {
+  return [regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# The nets from a sink's leaf up to the clock port, each with its late arrival
+# at the slow corner and its fanout.
+proc tree_path {iterm} {
+  set path {}
+  set net [$iterm getNet]
+  while 1 {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      lappend path [list $net 0.0 [llength [loads_of $net]]]
+      return $path
+    }
+    set arrival [get_property [get_pins [pin_name $driver]] arrival_max_rise]
+    lappend path [list $net $arrival [llength [loads_of $net]]]
+    set inst [$driver getInst]
+    if {![tree_cell $inst]} {
+      return $path
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# A buffer of the tree left without loads is removed, and so on upwards.
+proc prune {net} {
+  while {[llength [loads_of $net]] == 0} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![tree_cell [$driver getInst]]} {
+      return
+    }
+    set inst [$driver getInst]
+    set upper [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $upper
+  }
+}
+
+# SRAM clocks early
+# The macros' read paths take 6.6 ns of the period and their inputs have
+# several nanoseconds to spare, so their clock pins are moved up the tree to
+# arrive early by the planned amount, behind a buffer of their own. That also
+# covers the macros' hold time on their inputs. The buffer's input is tried on
+# each net of the way to the root, and the one nearest the aim is kept.
+set sram_early 0.6
+set early_buffer sg13g2_buf_4
+set mean_arrival [mean_clock_arrival core_clk slow]
+set target [expr {$mean_arrival - $sram_early}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {A_CLK B_CLK} && [$iterm getNet] ne "NULL"} {
+      lappend pins $iterm
+    }
+  }
+  set path [tree_path [lindex $pins 0]]
+  set leaves {}
+  foreach iterm $pins {
+    lappend leaves [$iterm getNet]
+  }
+  set leaves [lsort -unique $leaves]
+
+  set x 0
+  set y 0
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found px py
+    incr x $px
+    incr y $py
+  }
+  set location [list [expr {$x / [llength $pins] / double($dbu)}] [expr {$y / [llength $pins] / double($dbu)}]]
+  set name [string map {. _} [$inst getName]]
+  set buffer [insert_buffer -buffer_cell $early_buffer -load_pins [lmap iterm $pins { get_pins [pin_name $iterm] }] \
+    -load_pins_on_diff_nets -location $location -buffer_name ${name}_clock -net_name ${name}_clock]
+  set input [[$block findInst [get_full_name $buffer]] findITerm A]
+
+  set best ""
+  foreach step $path {
+    lassign $step net arrival fanout
+    if {[lsearch $leaves $net] < 0 && $fanout >= $clock_fanout} {
+      continue
+    }
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set reached [get_property [get_pins [pin_name [lindex $pins 0]]] arrival_max_rise]
+    set error [expr {abs($reached - $target)}]
+    if {$best eq "" || $error < [lindex $best 1]} {
+      set best [list $net $error]
+    }
+  }
+  $input disconnect
+  $input connect [lindex $best 0]
+  foreach leaf $leaves {
+    prune $leaf
+  }
+}
+estimate_parasitics -placement
+foreach inst $macros {
+  foreach pin {A_CLK B_CLK} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      puts [format "cts: %s at %.3f ns, registers at %.3f ns" [pin_name $iterm] \
+        [get_property [get_pins [pin_name $iterm]] arrival_max_rise] $mean_arrival]
+    }
+  }
+}
+report_slack cts_tree
+
+# Repair at both corners and in both modes. Hold is padded by 0.1 ns, which the
+# macros' inputs need at sign-off.
+set hold_margin 0.1
+repair_design
+set setup_margin 0.2
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_slack cts
+save_stage cts

@@ -1,0 +1,226 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+foreach lef $lefs {
+  read_lef $lef
+}
+read_verilog $::env(FLOW_NETLIST)
+link_design $design
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc on_grid {value} {
+  set step [expr {double($::grid) / $::dbu}]
+  return [expr {round($value / $step) * $step}]
+}
+
+# outline from the synthesized areas
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_target [expr {($cell_area + $macro_area) / $utilization}]
+
+# die width = ratio x height, core = die less the margin, rounded inwards to whole sites and rows
+set site [[lindex [[ord::get_db] getLibs] 0] findSite CoreSite]
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+set m $core_margin
+set a $die_ratio
+set b [expr {2.0 * $m * ($a + 1.0)}]
+set die_height [expr {($b + sqrt($b * $b - 4.0 * $a * (4.0 * $m * $m - $core_target))) / (2.0 * $a)}]
+set die_height [expr {floor($die_height * 50.0) / 50.0}]
+while 1 {
+  set die_width [on_grid [expr {$a * $die_height}]]
+  set core_lx [expr {ceil($m / $site_width) * $site_width}]
+  set core_ly [expr {ceil($m / $row_height) * $row_height}]
+  set sites [expr {int(floor(($die_width - $m - $core_lx) / $site_width + 1e-9))}]
+  set rows [expr {int(floor(($die_height - $m - $core_ly) / $row_height + 1e-9))}]
+  set core_area [expr {$sites * $site_width * $rows * $row_height}]
+  if {$core_area >= $core_target} {
+    break
+  }
+  set die_height [expr {$die_height + 0.02}]
+}
+set core_ux [expr {$core_lx + $sites * $site_width}]
+set core_uy [expr {$core_ly + $rows * $row_height}]
+
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um, core %.0f um2, utilization %.2f %%" \
+  $cell_area $macro_area $die_width $die_height $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_lx $core_ly $core_ux $core_uy] -site CoreSite
+
+# tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+# macros by master and hierarchical name
+proc find_macro {name master} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match "$name.*" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "floorplan: [llength $found] instances of $master under $name"
+  }
+  return [lindex $found 0]
+}
+
+set bank_height 0.0
+foreach entry $macros {
+  lassign $entry name master corner orientation
+  set inst [find_macro $name $master]
+  set width [microns [[$inst getMaster] getWidth]]
+  set height [microns [[$inst getMaster] getHeight]]
+  switch $corner {
+    south_west {
+      set x $core_lx
+      set y $core_ly
+      set bank_height $height
+    }
+    stack {
+      # bottom edge on a row boundary, the channel rounded up to it
+      set x $core_lx
+      set y [expr {$core_ly + ceil(($bank_height + $delay_channel) / $row_height) * $row_height}]
+    }
+    north_east {
+      set x [expr {$core_ux - $width}]
+      set y [expr {$core_uy - $height}]
+    }
+    south_east {
+      set x [expr {$core_ux - $width}]
+      set y $core_ly
+    }
+  }
+  set x [on_grid $x]
+  set y [on_grid $y]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  puts [format "floorplan: %s %s at %.3f %.3f" [$inst getName] $orientation $x $y]
+
+  # signal pins lie on the master's south edge, so MX turns them north
+  set ux [expr {$x + $width}]
+  set uy [expr {$y + $height}]
+  set south $halo_side
+  set north $halo_side
+  if {$orientation eq "R0"} {
+    set south $halo_pin_edge
+  } else {
+    set north $halo_pin_edge
+  }
+  set region [list [expr {max($core_lx, $x - $halo_side)}] [expr {max($core_ly, $y - $south)}] \
+    [expr {min($core_ux, $ux + $halo_side)}] [expr {min($core_uy, $uy + $north)}]]
+  create_blockage -region $region
+}
+
+cut_rows -halo_width_x $halo_side -halo_width_y $halo_side
+
+# delay channel between the pin edges of the banks
+set even [find_macro u_delay.u_bank_even $sram_2p]
+set odd [find_macro u_delay.u_bank_odd $sram_2p]
+set channel_ly [expr {[microns [[$even getBBox] yMax]] + $halo_pin_edge}]
+set channel_uy [expr {[microns [[$odd getBBox] yMin]] - $halo_pin_edge}]
+set channel_ux [microns [[$even getBBox] xMax]]
+
+# frame bus band: midway between the banks and the tables, pins a whole number of tracks apart
+set table [find_macro u_fraction.u_table_0 $sram_1p]
+set band_lx [expr {$channel_ux + $halo_side}]
+set band_ux [expr {[microns [[$table getBBox] xMin]] - $halo_side}]
+set track_pitch 0.48
+set step [expr {round($frame_bus_pitch / $track_pitch) * $track_pitch}]
+set bus_pins {}
+foreach bus $frame_bus_ports {
+  set bits {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp "^${bus}\\\[(\[0-9\]+)\\\]$" [$bterm getName] -> bit]} {
+      lappend bits $bit
+    }
+  }
+  foreach bit [lsort -integer $bits] {
+    lappend bus_pins [list $bus $bit]
+  }
+}
+set span [expr {([llength $bus_pins] - 1) * $step}]
+set bus_x0 [expr {round((($band_lx + $band_ux) / 2.0 - $span / 2.0) / $track_pitch) * $track_pitch}]
+set index 0
+foreach pin $bus_pins {
+  lassign $pin bus bit
+  set x [expr {$bus_x0 + $index * $step}]
+  set out [string map {fb_in fb_out} $bus]
+  place_pin -pin_name "${bus}\[$bit\]" -layer $pin_layer_top -location [list $x $die_height] -force_to_die_boundary
+  place_pin -pin_name "${out}\[$bit\]" -layer $pin_layer_top -location [list $x 0] -force_to_die_boundary
+  incr index
+}
+puts [format "floorplan: frame bus %d bits from x %.2f to %.2f, %.2f um apart" \
+  [llength $bus_pins] $bus_x0 [expr {$bus_x0 + $span}] $step]
+
+# stage 1 under the north pins and stage 2 over the south pins, so that the crossing has the cycle between them
+set bus_lx [expr {$bus_x0 - $frame_bus_depth / 2.0}]
+set bus_ux [expr {$bus_x0 + $span + $frame_bus_depth / 2.0}]
+foreach {prefix edge} $frame_bus_stages {
+  if {$edge eq "north"} {
+    set box [list $bus_lx [expr {$core_uy - $frame_bus_depth}] $bus_ux $core_uy]
+  } else {
+    set box [list $bus_lx $core_ly $bus_ux [expr {$core_ly + $frame_bus_depth}]]
+  }
+  set region [odb::dbRegion_create $block ${prefix}region]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+  set group [odb::dbGroup_create $region ${prefix}group]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match "${prefix}*" [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "floorplan: no register matches $prefix"
+  }
+  puts [format "floorplan: %d registers of %s within %.1f %.1f %.1f %.1f" $members $prefix {*}$box]
+}
+
+# west and east pins by name
+proc ports_matching {patterns} {
+  set names {}
+  foreach bterm [$::block getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+
+set stack_uy [microns [[$odd getBBox] yMax]]
+set west_lo [expr {$stack_uy + $halo_side + 10.0}]
+set west_hi [expr {$die_height - 20.0}]
+set_io_pin_constraint -pin_names [ports_matching $west_north_pins] -region left:$west_lo-$west_hi
+set_io_pin_constraint -pin_names [ports_matching $west_channel_pins] -region left:$channel_ly-$channel_uy
+set east_mid [expr {$die_height / 2.0}]
+set east_lo [expr {$east_mid - $east_pin_span / 2.0}]
+set east_hi [expr {$east_mid + $east_pin_span / 2.0}]
+set_io_pin_constraint -pin_names [ports_matching $east_pins] -region right:$east_lo-$east_hi
+place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_top -min_distance 2
+
+save_stage floorplan

@@ -1,0 +1,37 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+foreach lef $lefs {
+  read_lef $lef
+}
+read_def $::env(IMAGE_DEF)
+
+# about 800 pixels across the die
+set resolution 2.2
+
+# The congestion map needs global routes, which a DEF does not keep: the placed
+# design is routed again here with the flow's layers and adjustments.
+if {$::env(IMAGE_KIND) eq "congestion"} {
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4-Metal5 0.15
+  global_route -allow_congestion
+}
+
+proc draw {} {
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Layers/TopMetal2" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Nets/Power" visible true
+  gui::set_display_controls "Nets/Ground" visible true
+  if {$::env(IMAGE_KIND) eq "congestion"} {
+    gui::set_display_controls "Layers/*" visible false
+    gui::set_display_controls "Instances/StdCells" visible false
+    gui::set_display_controls "Heat Maps/*" visible false
+    gui::set_heatmap Routing rebuild
+    gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+  }
+  save_image -resolution $::resolution $::env(IMAGE_PNG)
+}
+
+gui::show draw false

@@ -1,0 +1,375 @@
+source [file join [file dirname [info script]] timing.tcl]
+
+read_db $results/place/$design.odb
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+proc master {name} {
+  return [$::db findMaster $name]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc center_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The clock branch of a register is the clock gate nearest above it, or the
+# clock port when no gate lies between; buffers and inverters are passed.
+proc clock_branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set gate ""
+  while 1 {
+    foreach bterm [$net getBTerms] {
+      return [list [$bterm getName] $gate]
+    }
+    set iterm [driver_of $net]
+    if {$iterm eq ""} {
+      error "scan: the clock of [$inst getName] has no driver"
+    }
+    set cell [$iterm getInst]
+    if {[[$cell getMaster] getName] eq "sg13g2_slgcp_1" && $gate eq ""} {
+      set gate [$cell getName]
+    }
+    set input ""
+    foreach pin {A CLK} {
+      set candidate [$cell findITerm $pin]
+      if {$candidate ne "NULL" && [$candidate getNet] ne "NULL"} {
+        set input $candidate
+        break
+      }
+    }
+    if {$input eq ""} {
+      error "scan: cannot trace the clock of [$inst getName] through [$cell getName]"
+    }
+    set net [$input getNet]
+  }
+}
+
+# scan registers by clock, in units that stay together in a chain
+set registers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in [dict values $scan_twins]} {
+    lappend registers $inst
+  }
+}
+foreach inst $registers {
+  lassign [clock_branch $inst] clock gate
+  set branch($inst) [expr {$gate eq "" ? $clock : $gate}]
+  dict lappend by_branch $clock,$branch($inst) $inst
+}
+
+# A synchronizer's first stage is always followed by its own second stage, so
+# no chain can end on it and its output feeds only the second stage in func mode.
+set second_stage {}
+foreach inst $registers {
+  if {[regexp {^(.*)\.stage1_q\$} [$inst getName] -> prefix]} {
+    foreach other $registers {
+      if {[string match "$prefix.stage2_q\$*" [$other getName]]} {
+        dict set second_stage $inst $other
+      }
+    }
+    if {![dict exists $second_stage $inst]} {
+      error "scan: no second stage beside [$inst getName]"
+    }
+  }
+}
+set followers [dict values $second_stage]
+
+proc centroid {insts} {
+  set sx 0
+  set sy 0
+  foreach inst $insts {
+    lassign [center_of $inst] x y
+    incr sx $x
+    incr sy $y
+  }
+  set count [llength $insts]
+  return [list [expr {$sx / $count}] [expr {$sy / $count}]]
+}
+
+# Loads or registers, as {object x y}, are split at the median of the longer
+# side until each group holds no more than the limit.
+proc bisect {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 $half-1] $limit] [bisect [lrange $sorted $half end] $limit]]
+}
+
+proc located {insts} {
+  return [lmap inst $insts { list $inst {*}[center_of $inst] }]
+}
+
+# A gated branch is cut into compact units of up to 32 registers that stay
+# together in a chain; registers on the clock root are units of their own, a
+# synchronizer with its second stage.
+set unit_limit 32
+proc units_of {clock} {
+  set units {}
+  dict for {key insts} $::by_branch {
+    lassign [split $key ,] unit_clock branch
+    if {$unit_clock ne $clock} {
+      continue
+    }
+    if {$branch ne $clock} {
+      foreach group [bisect [located $insts] $::unit_limit] {
+        set members [lsort -command by_x [lmap item $group { lindex $item 0 }]]
+        lappend units [list [centroid $members] $members]
+      }
+      continue
+    }
+    foreach inst $insts {
+      if {$inst in $::followers} {
+        continue
+      }
+      set members [list $inst]
+      if {[dict exists $::second_stage $inst]} {
+        lappend members [dict get $::second_stage $inst]
+      }
+      lappend units [list [center_of $inst] $members]
+    }
+  }
+  return $units
+}
+
+proc by_x {a b} {
+  return [expr {[lindex [center_of $a] 0] - [lindex [center_of $b] 0]}]
+}
+
+proc unit_size {unit} {
+  return [llength [lindex $unit 1]]
+}
+
+# Each chain runs east along the lower half of its band and back west along the
+# upper half, so that both its ends lie near the scan ports on the west edge.
+proc order_chains {units count} {
+  set units [lsort -integer -index {0 1} $units]
+  set total 0
+  foreach unit $units {
+    incr total [unit_size $unit]
+  }
+  set chains {}
+  set band {}
+  set filled 0
+  set index 1
+  foreach unit $units {
+    lappend band $unit
+    incr filled [unit_size $unit]
+    if {$filled >= $index * $total / $count && $index < $count} {
+      lappend chains $band
+      set band {}
+      incr index
+    }
+  }
+  lappend chains $band
+
+  set ordered {}
+  foreach band $chains {
+    set half 0
+    set lower {}
+    set upper {}
+    set size 0
+    foreach unit $band {
+      incr size [unit_size $unit]
+    }
+    foreach unit $band {
+      if {$half < $size / 2} {
+        lappend lower $unit
+      } else {
+        lappend upper $unit
+      }
+      incr half [unit_size $unit]
+    }
+    set chain {}
+    foreach unit [lsort -integer -index {0 0} $lower] {
+      lappend chain {*}[lindex $unit 1]
+    }
+    foreach unit [lsort -integer -decreasing -index {0 0} $upper] {
+      set members [lindex $unit 1]
+      if {[llength $members] > 2} {
+        set members [lreverse $members]
+      }
+      lappend chain {*}$members
+    }
+    lappend ordered $chain
+  }
+  return $ordered
+}
+
+set chains [order_chains [units_of core_clk] 7]
+lappend chains {*}[order_chains [units_of axi_clk] 1]
+
+# the scan enable reaches every scan register through the tree built below
+set scan_en_net [$block findNet scan_en]
+proc connect_pin {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+proc new_inst {master name location} {
+  set inst [odb::dbInst_create $::block [master $master] $name]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc new_net {name} {
+  return [odb::dbNet_create $::block $name]
+}
+
+proc q_net {inst} {
+  set iterm [$inst findITerm Q]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [new_net "[$inst getName]_scan_q"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# a chain's last register drives the buffer that the netlist already has at its output port
+proc connect_scan_out {port net} {
+  set port_net [[$::block findBTerm $port] getNet]
+  set iterm [driver_of $port_net]
+  set cell [$iterm getInst]
+  if {![string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+    error "scan: $port is driven by [[$cell getMaster] getName], not by a buffer"
+  }
+  connect_pin $cell A $net
+}
+
+# The input port gets a buffer of its own beside the pin, since the port drove nothing.
+proc scan_in_net {port} {
+  set bterm [$::block findBTerm $port]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [new_net $port]
+    $bterm connect $net
+  }
+  set box [$bterm getBBox]
+  set location [list [expr {[$box xMin] + 2 * $::dbu}] [$box yMin]]
+  set buffer [new_inst sg13g2_buf_2 "${port}_buffer" $location]
+  [$buffer findITerm A] connect $net
+  set out [new_net "${port}_buffered"]
+  [$buffer findITerm X] connect $out
+  return $out
+}
+
+# stitching, with a lockup latch wherever the chain moves to another clock branch
+set lockups 0
+file mkdir $results/stitch
+set report [open $results/stitch/chains.txt w]
+puts $report "chain\tregisters\tlockups\tfirst\tlast"
+set index 0
+foreach chain $chains {
+  set previous_net [scan_in_net "scan_in\[$index\]"]
+  set previous ""
+  set chain_lockups 0
+  foreach inst $chain {
+    if {$previous ne "" && $branch($previous) ne $branch($inst)} {
+      set location [center_of $previous]
+      set latch [new_inst sg13g2_dllrq_1 "scan_lockup_${index}_$chain_lockups" $location]
+      set tie [new_inst sg13g2_tiehi "scan_lockup_${index}_${chain_lockups}_tie" $location]
+      set tie_net [new_net "scan_lockup_${index}_${chain_lockups}_reset_n"]
+      [$tie findITerm L_HI] connect $tie_net
+      [$latch findITerm RESET_B] connect $tie_net
+      [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
+      [$latch findITerm D] connect $previous_net
+      set previous_net [new_net "scan_lockup_${index}_${chain_lockups}_q"]
+      [$latch findITerm Q] connect $previous_net
+      incr chain_lockups
+    }
+    if {$previous ne "" && [dict exists $second_stage $previous] && [dict get $second_stage $previous] ne $inst} {
+      error "scan: [$previous getName] is not followed by its second stage"
+    }
+    connect_pin $inst SCD $previous_net
+    connect_pin $inst SCE $scan_en_net
+    set previous_net [q_net $inst]
+    set previous $inst
+  }
+  if {[dict exists $second_stage $previous]} {
+    error "scan: chain $index ends on the synchronizer stage [$previous getName]"
+  }
+  connect_scan_out "scan_out\[$index\]" $previous_net
+  puts $report [join [list $index [llength $chain] $chain_lockups [[lindex $chain 0] getName] [$previous getName]] \t]
+  incr lockups $chain_lockups
+  incr index
+}
+close $report
+
+# chain order, one register a line, for the shift test
+set order [open $results/stitch/order.txt w]
+set index 0
+foreach chain $chains {
+  foreach inst $chain {
+    puts $order "$index [$inst getName]"
+  }
+  incr index
+}
+close $order
+
+# scan enable tree, a buffer at the centre of each group of loads
+set fanout_limit 8
+set loads {}
+foreach iterm [$scan_en_net getITerms] {
+  lassign [center_of [$iterm getInst]] x y
+  lappend loads [list $iterm $x $y]
+}
+set level 0
+set port_box [[$block findBTerm scan_en] getBBox]
+while {[llength $loads] > 1} {
+  set cell [expr {$level == 0 ? "sg13g2_buf_2" : "sg13g2_buf_4"}]
+  set next {}
+  set group_index 0
+  foreach group [bisect $loads $fanout_limit] {
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / double([llength $group]))}]
+    # the root buffer stands at the port
+    if {[llength $loads] <= $fanout_limit} {
+      set x [expr {[$port_box xMax] + 2 * $dbu}]
+      set y [$port_box yMin]
+    }
+    set buffer [new_inst $cell "scan_en_buffer_${level}_$group_index" [list $x $y]]
+    set net [new_net "scan_en_${level}_$group_index"]
+    [$buffer findITerm X] connect $net
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set input [$buffer findITerm A]
+    $input connect $scan_en_net
+    lappend next [list $input $x $y]
+    incr group_index
+  }
+  set loads $next
+  incr level
+}
+puts [format "scan: %d chains, %d registers, %d lockup latches, scan enable tree of %d levels" \
+  [llength $chains] [llength $registers] $lockups $level]
+
+detailed_placement
+check_placement
+
+save_stage stitch

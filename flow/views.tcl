@@ -1,0 +1,44 @@
+source [file join [file dirname [info script]] timing.tcl]
+
+set folder $results/views
+file mkdir $folder
+
+# Timing views are written one corner a session: with several loaded, every
+# view gets the slow corner's clock to output, which hides hold at the top.
+if {[info exists ::env(VIEW_CORNER)]} {
+  set corner $::env(VIEW_CORNER)
+  read_corners [list $corner]
+  read_db $results/final/$design.odb
+  set ::clock_tree_built 1
+
+  # The integration's own drivers replace the inputs' driving cell, which the
+  # timing model would otherwise count into every arc.
+  file mkdir $folder/sdc_$corner
+  foreach name [list ${design}_func.sdc ${design}_common.sdc] {
+    set in [open constraints/$name]
+    set out [open $folder/sdc_$corner/$name w]
+    foreach line [split [read $in] \n] {
+      if {![string match "set_driving_cell *" [string trim $line]]} {
+        puts $out $line
+      }
+    }
+    close $in
+    close $out
+  }
+  read_sdc $folder/sdc_$corner/${design}_func.sdc
+  read_spef $results/final/$design.spef
+  write_timing_model -library_name ${design}_$corner $folder/${design}_$corner.lib
+} else {
+  # abstract, netlist, parasitics and constraints
+  read_corners {slow}
+  read_db $results/final/$design.odb
+  set ::clock_tree_built 1
+  write_abstract_lef -bloat_occupied_layers $folder/$design.lef
+  write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $folder/$design.v
+  file copy -force $results/final/$design.spef $folder/$design.spef
+  read_modes
+  read_spef $results/final/$design.spef
+  foreach mode $modes {
+    write_sdc -mode $mode $folder/${design}_$mode.sdc
+  }
+}
