@@ -61,6 +61,10 @@ if {[info exists ::resets_as_inputs] && $::resets_as_inputs} {
   set_input_delay 0.0 -clock core_clk [get_ports {core_rst_n test_mode}]
   set_input_delay 0.0 -clock axi_clk [get_ports axi_rst_n]
 } else {
+  # A zero arrival on each clock starts the bounds below, which the timer
+  # otherwise leaves unconstrained at the synchronizers' first stages.
+  set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
+  set_input_delay 0.0 -clock axi_clk [get_ports axi_rst_n]
   # core_rst_n asserts at any time and reaches only its own synchronizer here
   # (the bypass is off), so bound it to one core period
   set_max_delay 8.695 -ignore_clock_latency -from [get_ports core_rst_n] \
