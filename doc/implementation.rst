@@ -1,0 +1,206 @@
+Implementation
+==============
+
+This document gives the floorplan, power grid, clocking and timing budgets of
+``agrigento_chan``, and derives their main sizes. Figures of a particular
+layout name the run in ``runs/`` that produced them.
+
+Outline
+-------
+
+The die is a 3:2 rectangle with a core inset of 10 um, rounded inwards to
+whole sites (0.48 um) and rows (3.78 um). Its area follows from the
+synthesized netlist at a starting utilization of 52%:
+
+.. code-block:: text
+
+   core area = (standard-cell area + SRAM area) / 0.52
+             = (456,516 + 460,740) um2 / 0.52 = 1,763,954 um2       (run 2)
+   die       = 1,653.63 x 1,102.42 um, core 1,765,879 um2, 51.94%
+
+The SRAM area is fixed at 460,740 um2 (two 2P macros of 685.49 x 219.77 um
+and two 1P macros of 416.64 x 191.34 um). The floorplan script computes the
+outline from the netlist it reads. The outline is frozen at RTL freeze.
+
+Macros and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Place (run 2, um)
+     - Orientation
+     - Pins face
+   * - u_delay.u_bank_even
+     - 10.08, 11.34 (south-west corner)
+     - MX
+     - north, into the delay channel
+   * - u_delay.u_bank_odd
+     - 10.08, 393.12
+     - R0
+     - south, into the delay channel
+   * - u_fraction.u_table_0
+     - north-east corner, flush with the core
+     - R0
+     - south, towards the core centre
+   * - u_fraction.u_table_1
+     - south-east corner, flush with the core
+     - MX
+     - north, towards the core centre
+
+Every signal pin of these macros lies on the master's south edge, so the
+orientation turns it to the logic that uses it. The two banks stand at the
+west core edge with a delay channel of 162 um between their pin edges (160 um
+rounded up to a row boundary). The write path, the read capture registers and
+the ddc_* pins sit in and at the west mouth of that channel. The register
+file, bridge and the AXI4-Lite, clock, reset and scan pins use the region
+north of the stack. The model unit, rotator, filterbank and FFT follow west
+to east, and each fraction lane sits at its own table's pin edge.
+
+Each macro has a hard keep-out of 12 um along its pin edge, for the escape
+routes, and 4 um on its other edges, and rows are cut 4 um around it. No
+signal layer crosses an SRAM from north to south, so nothing that needs the
+delay channel is placed beyond a bank.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Place (run 2)
+     - Layer
+   * - ddc_*
+     - west
+     - the delay channel's mouth
+     - Metal3
+   * - s_axil_*, clocks, resets, test_mode, scan_*
+     - west
+     - north of the SRAM stack
+     - Metal3
+   * - chan_*
+     - east
+     - 120 um centred at mid-height
+     - Metal3
+   * - fb_in_*
+     - north
+     - x 824.16 to 1,098.72 um, 1.92 um apart
+     - Metal4
+   * - fb_out_*
+     - south
+     - each bit at exactly its fb_in_* bit's x
+     - Metal4
+
+The frame bus band lies between the 2P banks and the 1P tables, where no
+macro stands. Stage 1 of the frame bus is held within 60 um of the north edge
+and stage 2 within 60 um of the south edge by placement regions, so each port
+path is short and the 1,080 um crossing takes the whole cycle between the
+stages.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width
+     - Pitch
+   * - Metal1
+     - rails on every row
+     - 0.44 um
+     - 3.78 um
+   * - Metal5
+     - horizontal straps over the core, midway between two rails
+     - 1.4 um
+     - a VDD and VSS pair every 98.28 um (26 rows)
+   * - Metal5
+     - straps over each SRAM, across its Metal4 VDD!, VDDARRAY! and VSS! pins
+     - 2.0 um
+     - a pair every 20 um
+   * - TopMetal1
+     - vertical straps, the block's supply pins
+     - 2.2 um
+     - a pair every 100 um
+
+Nothing is drawn on TopMetal2, which belongs to the chip. The chip's TopMetal2
+straps cross the block's TopMetal1 straps and feed them there; the integration
+notes give the pitch.
+
+The widths follow from the current and the tracks, not from the drop. A first
+vectorless estimate at the typical corner gives about 115 mW, or 96 mA at
+1.2 V. The 3% limit allows 36 mV per rail. Fed where chip straps cross every
+200 um, a TopMetal1 strap drops about 0.24 mV, the Metal5 and Metal1 spread
+about 0.07 mV, and the via stacks to the rails about 0.34 mV, under 1 mV in
+all, or below 0.1% of the supply. Even fed only at the die's north and south
+edges the strap drop rises to 7.5 mV, about 0.7%. Each TopMetal1 strap carries
+about 2.8 mA against a current limit of 33 mA. The rail via stacks under the
+straps take about 4.4% of the vertical Metal2 to Metal4 tracks, and the Metal5
+straps 2.9% of Metal5. A Metal5 strap wider than 1.4 um, or off the row grid,
+leaves rails without a via, so the width is the widest that connects every
+rail. The sign-off figure of the drop comes from the workload's power on the
+routed layout.
+
+Clocks
+------
+
+core_clk enters on the west edge. One tree drives every register on it, with
+the port registers at all four edges balanced to the mean arrival, and a
+fanout of at most 8 at every level, which the kit's Liberty sets. The SRAM
+clock pins are taken early: their reads need 6.56 ns (2P) and 6.38 ns (1P) of
+the 8.695 ns period before derating, while their address and data inputs have
+several nanoseconds to spare. axi_clk drives a small tree of its own in the
+north-west. 376 clock gates (sg13g2_slgcp_1) hold every register group that
+has an enable, with scan_en as their test enable.
+
+Timing budgets
+--------------
+
+All figures are at the slow corner (1.08 V, 125 C) with 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Plan
+   * - model loop
+     - 8.695 - 0.26 = 8.435 ns
+     - carry-save step over the widened accumulators, swap decision precomputed
+   * - loop outputs to the rotator lanes and table address generators
+     - one cycle a stage
+     - registered outputs, registered again next to each consumer
+   * - delay-buffer read
+     - 8.435 - 6.89 (derated access) - setup, about 1.2 ns
+     - capture at the DOUT pins, bank multiplexer in the next cycle
+   * - table read
+     - 8.435 - 6.70 - setup, about 1.4 ns
+     - capture at the DOUT pins
+   * - stream input
+     - 8.435 - 3.5 = 4.9 ns
+     - port registers at the west edge
+   * - channel output
+     - 8.435 - 3.9 = 4.5 ns
+     - port registers at the east edge
+   * - frame bus ports
+     - 8.435 - 4.3 = 4.1 ns each side
+     - stage registers within 60 um of their own edge
+   * - AXI4-Lite ports
+     - 17.391 - 0.26 - 8.7 = 8.4 ns
+     - bridge registers near the west pins
+   * - crossings
+     - 8.695 ns, hold cut
+     - request, acknowledge, held data both ways, the core reset into axi_clk
+
+Scan
+----
+
+Every flop is swapped to its scan twin after the floorplan and before the
+power grid. After global placement the flops are stitched by location into
+eight chains, seven on core_clk and one on axi_clk, with a lockup latch
+wherever a chain changes clock branch. No chain ends on a synchronizer's first
+stage. scan_en gets a buffer tree.

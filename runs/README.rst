@@ -1,0 +1,38 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. WNS and TNS are setup
+slack at the slow corner (slow_1p08V_125C, func mode) with 5% OCV and 0.26 ns
+uncertainty; hold is the worst hold slack over the slow and fast corners.
+Placed figures use placement parasitics and ideal clocks; later stages use
+the propagated clock tree. Cell counts leave out fill, decap and tap cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - TAPS
+     - Stage reached
+     - Cells
+     - Std-cell area (um2)
+     - Utilization
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Record
+   * - 1
+     - 7e30fbe
+     - 4
+     - detailed placement
+     - 35,354
+     - 585,939
+     - 57%
+     - +0.909
+     - 0
+     - not run
+     - not run
+     - not run
+     - :doc:`001_first_placement`
