@@ -49,10 +49,3 @@ set_false_path -hold \
   -from [get_cells {u_regs.rsp_rdata_q* u_regs.rsp_err_q*}] \
   -to [get_clocks axi_clk]
 
-# core_rst_n also enters axi_clk as data through a plain two-flop synchronizer,
-# so the bridge closes its port within the reset; bound it to one core period.
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports core_rst_n] \
-  -to [get_pins u_bridge.u_core_ready_sync.stage1_q*/D]
-# asynchronous into the synchronizer, so no hold check
-set_false_path -hold -from [get_ports core_rst_n] \
-  -to [get_pins u_bridge.u_core_ready_sync.stage1_q*/D]

@@ -72,6 +72,15 @@ if {[info exists ::resets_as_inputs] && $::resets_as_inputs} {
   # asynchronous to every clock, so no hold check
   set_false_path -hold -from [get_ports core_rst_n] \
     -to [get_pins {u_core_reset.stage1_q*/RESET_B u_core_reset.stage2_q*/RESET_B}]
+  # core_rst_n also enters axi_clk as data through a plain two-flop synchronizer,
+  # so the bridge closes its port within the reset; bound it to one core period.
+  # In shift mode the tester drives it against the shift clock, so there it is
+  # timed as an input with its 10 ns budget instead.
+  set_max_delay 8.695 -ignore_clock_latency -from [get_ports core_rst_n] \
+    -to [get_pins u_bridge.u_core_ready_sync.stage1_q*/D]
+  # asynchronous into the synchronizer, so no hold check
+  set_false_path -hold -from [get_ports core_rst_n] \
+    -to [get_pins u_bridge.u_core_ready_sync.stage1_q*/D]
   # axi_rst_n likewise reaches only the AXI side's reset synchronizer
   set_max_delay 8.695 -ignore_clock_latency -from [get_ports axi_rst_n] \
     -to [get_pins {u_axi_reset.stage1_q*/RESET_B u_axi_reset.stage2_q*/RESET_B}]
