@@ -8,6 +8,9 @@ set_routing_layers -signal [join $signal_layers -]
 global_placement -timing_driven -density 0.70
 save_stage global_place
 
+# a buffer at every port, so that no port meets logic directly
+buffer_ports -inputs -outputs
+
 # repair and legalize
 estimate_parasitics -placement
 repair_design
