@@ -422,6 +422,9 @@ Both resets are active low and asserted asynchronously.
 
 * core_rst_n is released through a two-flop reset synchronizer in core_clk.
   It clears the datapath, the model, the sample count and the register file.
+  A pair taken on the first or second rising core_clk edge after core_rst_n
+  rises is not counted, and every pair from the third edge on is, provided
+  that core_rst_n rises at least the recovery time ahead of the first edge.
   The channel output registers are reset synchronously from the synchronizer's
   output, so every chan_* port changes only on a rising core_clk edge. A
   frame cut by a core reset ends at the last beat before the first rising edge

@@ -593,6 +593,23 @@ def build_segments(taps):
     case.stream_until(armed_count + 2 * PIPELINE_SPACING, source)
     case.status(ref.RUNNING)
     case.read(ref.SWAP_COUNT, 9)
+
+    # low accumulator bits borrow into the snapshot's last bit
+    # The segment's first two pairs run back to back and the snapshot follows them. Its
+    # phase is then P0 - 6 * 2^-80, a borrow through p[32]. The delay's low 44 bits are
+    # (2^25 + 1) / 3 - 2^25 after one pair and exactly 2 after two, so an error of a few
+    # LSBs in d after the first pair moves D(n) after the second.
+    borrow_start = -(-case.count // 16) * 16 + 32
+    j = segment(Fraction(2345, 2), drate=Fraction(-1, 1 << 56), daccel=Fraction((1 << 25) + 1, 3 << 80),
+                phase=Fraction(3, 8), paccel=Fraction(-1, 1 << 80))
+    case.load_segment(j, borrow_start)
+    case.arm()
+    case.stream_until(borrow_start + 4, source)
+    case.snapshot()
+    case.stream(2 * PIPELINE_SPACING, source)
+    trace = {n: (d, p) for n, d, _, p, _ in case.model.trace}
+    assert trace[borrow_start + 4] == ((j[0] << 44) + 2, (j[3] << 32) - 6)
+    case.read(ref.SWAP_COUNT, 10)
     case.stream(100, source)
     case.hold()
     case.snapshot()

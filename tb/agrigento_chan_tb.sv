@@ -40,6 +40,11 @@ module agrigento_chan_tb;
   localparam real AXI_RESET_NS = 3.0 * AXI_PERIOD_NS;
   localparam real RESET_SKEW_NS = 1.3;
 
+  // core reset of whole cycles for the release check, above the minimum, and
+  // released this long after an edge
+  localparam int RESET_EDGES = 11;
+  localparam real RELEASE_NS = 4.0;
+
   // inputs change this long after the rising edge, clear of any race with a
   // clock gate or a netlist at the edge itself
   localparam real DRIVE_DELAY_NS = 1.0;
@@ -55,13 +60,14 @@ module agrigento_chan_tb;
   localparam int AXI_LIMIT = 4000;
   localparam int EXTRA_BEAT_WAIT = 200;
   localparam int START_SETTLE = 8;
+  localparam int CORE_LEAD_STEPS = 4;
 
   // the window opens this many core cycles after the 8a mark, beyond the
   // 64-cycle drain bound plus a frame, so that every counted frame entered
   // the block after the mark
   localparam int WINDOW_LATENCY = 128;
 
-  typedef enum logic [1:0] {STREAM_IDLE, STREAM_CASE, STREAM_RANDOM} stream_mode_t;
+  typedef enum logic [1:0] {STREAM_IDLE, STREAM_CASE, STREAM_RANDOM, STREAM_PROBE} stream_mode_t;
   typedef enum logic [1:0] {OUT_CHECK, OUT_IGNORE, OUT_SILENT} out_mode_t;
 
   string test_name;
@@ -164,6 +170,7 @@ module agrigento_chan_tb;
   int random_valid_percent = 100;
   longint unsigned random_pair_limit = 0;
   longint unsigned pairs_presented = 0;
+  longint unsigned probe_cycle = 0;
   bit random_axi_on = 1'b0;
   bit random_axi_running = 1'b0;
 
@@ -197,6 +204,7 @@ module agrigento_chan_tb;
   longint unsigned write_response_cycle;
   longint unsigned read_response_cycle;
   longint unsigned core_seen_cycle;
+  int sweep_taken_after = 0;
 
   // +trace_axi prints the sampled port every axi_clk edge
   bit trace_axi = 1'b0;
@@ -325,6 +333,7 @@ module agrigento_chan_tb;
     case (stream_mode)
       STREAM_CASE: player_step();
       STREAM_RANDOM: random_stream_step();
+      STREAM_PROBE: probe_step();
       default: drive_idle();
     endcase
   end
@@ -349,6 +358,12 @@ module agrigento_chan_tb;
     ddc_tvalid <= #(DRIVE_DELAY_NS) valid;
     ddc_tdata <= #(DRIVE_DELAY_NS) 16'($urandom());
     if (valid) pairs_presented = pairs_presented + 1;
+  endtask
+
+  // one valid pair, taken on the edge numbered probe_cycle
+  task automatic probe_step();
+    ddc_tvalid <= #(DRIVE_DELAY_NS) (core_cycle + 1 == probe_cycle);
+    ddc_tdata <= #(DRIVE_DELAY_NS) 16'($urandom());
   endtask
 
   task automatic check_channel_output();
@@ -1421,6 +1436,37 @@ module agrigento_chan_tb;
 
     // the whole case again from count zero
     play_case();
+    out_mode = OUT_SILENT;
+    check_release_count();
+  endtask
+
+  // a pair at each edge around the release of a core reset. The first two
+  // edges after core_rst_n rises take none while the reset synchronizer lets go.
+  task automatic check_release_count();
+    logic [47:0] count;
+    logic [1:0] state;
+    logic [47:0] delay;
+    logic [47:0] phase;
+    longint unsigned release_edge;
+    for (int offset = 0; offset <= 4; offset++) begin
+      @(posedge core_clk);
+      #(RESET_SKEW_NS);
+      core_rst_n = 1'b0;
+      release_edge = core_cycle + 64'(RESET_EDGES);
+      probe_cycle = release_edge + 64'(offset);
+      stream_mode = STREAM_PROBE;
+      repeat (RESET_EDGES) @(posedge core_clk);
+      #(RELEASE_NS);
+      core_rst_n = 1'b1;
+      repeat (START_SETTLE) @(posedge core_clk);
+      stream_mode = STREAM_IDLE;
+      take_snapshot(count, state, delay, phase);
+      if (count !== 48'(offset >= 3 ? 2 : 0) || state !== STATE_HELD)
+        fail($sformatf("a pair on edge %0d after the core reset rose: count %0d state %0d", offset,
+                       count, state));
+    end
+    $display("release: pairs from the third edge after the core reset on are counted");
+    shadow_reset();
   endtask
 
   // AXI reset in mid-traffic
@@ -1489,41 +1535,72 @@ module agrigento_chan_tb;
     bit responded;
     int starts;
     longint unsigned visible;
+    longint unsigned handshake;
     longint unsigned reset_cycle;
+    longint unsigned release_cycle;
     string where;
 
     target = REG_SEG_DELAY_LO;
     where = $sformatf("%s reset %0d half cycles into a %s", core_side ? "core" : "AXI", step,
                       is_write ? "write" : "read");
-    if (core_side) write_okay(target, pattern(step + (is_write ? 100 : 200)));
-    old_value = shadow[5'(target >> 2)];
+    old_value = core_side ? pattern(step + (is_write ? 100 : 200)) : shadow[5'(target >> 2)];
     new_value = ~old_value;
+
+    // the transfer ahead runs the other way, so that the direction the bridge
+    // holds from it is never the swept transfer's
+    if (is_write) begin
+      if (core_side) write_okay(target, old_value);
+      read_expect(target, old_value);
+    end else begin
+      write_okay(target, old_value);
+    end
+
+    // a negative step presents the transfer that many half cycles after the
+    // reset falls
     starts = is_write ? write_starts : read_starts;
     fork
       begin
+        if (step < 0) #(real'(-step) * AXI_HALF_NS + RESET_SKEW_NS);
         if (is_write) axi_write(target, new_value, 4'hf, resp, responded);
         else axi_read(target, value, resp, responded);
       end
       begin
-        wait ((is_write ? write_starts : read_starts) != starts);
-        #(real'(step) * AXI_HALF_NS + RESET_SKEW_NS);
+        if (step < 0) begin
+          #(RESET_SKEW_NS);
+        end else begin
+          wait ((is_write ? write_starts : read_starts) != starts);
+          #(real'(step) * AXI_HALF_NS + RESET_SKEW_NS);
+        end
         reset_cycle = axi_cycle;
         if (core_side) pulse_core_reset(CORE_RESET_NS);
         else pulse_axi_reset(AXI_RESET_NS);
+        release_cycle = axi_cycle;
       end
     join
 
     if (core_side) begin
       if (!responded) fail({where, ": no response"});
       visible = is_write ? write_visible_cycle : read_visible_cycle;
-      if (visible <= reset_cycle && resp !== RESP_OKAY)
-        fail($sformatf("%s: response %b given before the reset", where, resp));
-      if (visible > core_seen_cycle + 1 && resp !== RESP_SLVERR)
-        fail($sformatf("%s: response %b at axi cycle %0d, after the reset was seen at %0d",
-                       where, resp, visible, core_seen_cycle));
-      if (!is_write && resp === RESP_OKAY && value !== old_value)
-        fail($sformatf("%s: OKAY with %h, expected %h", where, value, old_value));
+      handshake = is_write ? write_handshake_cycle : read_handshake_cycle;
       shadow_reset();
+      if (handshake > release_cycle) begin
+        // not taken before the port closed, so taken after the reset like any other
+        if (resp !== RESP_OKAY)
+          fail($sformatf("%s: taken after the reset, response %b", where, resp));
+        if (!is_write && value !== 32'h0)
+          fail($sformatf("%s: taken after the reset, read %h, expected the reset value", where,
+                         value));
+        if (is_write) shadow_write(target, new_value, 4'hf);
+        sweep_taken_after++;
+      end else begin
+        if (visible <= reset_cycle && resp !== RESP_OKAY)
+          fail($sformatf("%s: response %b given before the reset", where, resp));
+        if (visible > core_seen_cycle + 1 && resp !== RESP_SLVERR)
+          fail($sformatf("%s: response %b at axi cycle %0d, after the reset was seen at %0d",
+                         where, resp, visible, core_seen_cycle));
+        if (!is_write && resp === RESP_OKAY && value !== old_value)
+          fail($sformatf("%s: OKAY with %h, expected %h", where, value, old_value));
+      end
       check_registers(1'b1, 1'b0);
     end else begin
       if (responded && resp !== RESP_OKAY)
@@ -1543,9 +1620,7 @@ module agrigento_chan_tb;
   endtask
 
   task automatic run_reset_sweep();
-    int write_first;
     int write_last;
-    int read_first;
     int read_last;
     int steps;
 
@@ -1555,23 +1630,24 @@ module agrigento_chan_tb;
     write_okay(REG_PFB_COEF, 32'h5a);
     write_okay(REG_PFB_COEF + 13'(4 * (coef_count - 1)), 32'ha5);
 
-    // one undisturbed transfer of each kind sets the range
+    // one undisturbed transfer of each kind sets the end of the range. The
+    // range starts with the transfer, so that a reset seen on the edge that
+    // accepts it is among the steps, and a core reset also falls up to two
+    // cycles ahead of it.
     write_okay(REG_SEG_DELAY_LO, 32'h1);
-    write_first = 2 * int'(write_handshake_cycle - write_start_cycle) - 1;
     write_last = 2 * int'(write_response_cycle - write_start_cycle) + 3;
     read_expect(REG_SEG_DELAY_LO, 32'h1);
-    read_first = 2 * int'(read_handshake_cycle - read_start_cycle) - 1;
     read_last = 2 * int'(read_response_cycle - read_start_cycle) + 3;
-    $display("sweep: write half cycles %0d to %0d, read %0d to %0d", write_first, write_last,
-             read_first, read_last);
+    $display("sweep: half cycles 0 to %0d of a write and 0 to %0d of a read, from %0d for a core reset",
+             write_last, read_last, -CORE_LEAD_STEPS);
 
     steps = 0;
     for (int core_side = 0; core_side < 2; core_side++) begin
-      for (int step = write_first; step <= write_last; step++) begin
+      for (int step = core_side ? -CORE_LEAD_STEPS : 0; step <= write_last; step++) begin
         sweep_one(1'b1, core_side[0], step);
         steps++;
       end
-      for (int step = read_first; step <= read_last; step++) begin
+      for (int step = core_side ? -CORE_LEAD_STEPS : 0; step <= read_last; step++) begin
         sweep_one(1'b0, core_side[0], step);
         steps++;
       end
@@ -1579,7 +1655,8 @@ module agrigento_chan_tb;
         for (int word = 8; word <= 21; word++) read_expect(13'(4 * word), shadow[word]);
       end
     end
-    $display("sweep: %0d resets", steps);
+    $display("sweep: %0d resets, %0d transfers taken only after the core reset", steps,
+             sweep_taken_after);
   endtask
 
   // both resets together from a random start state
