@@ -33,17 +33,17 @@ Bench runs
    * - test=workload
      - sustained traffic with a run start, at least four further swaps, second differences on both polynomials, several input gaps, snapshots during traffic, a final hold; prints ``FIGURE samples_per_cycle`` over the gap-free window
    * - test=segments
-     - delay at 7, 8, 4,088 and 4,089 samples and the clamp flag; the largest rates; an integer step inside a frame; a late swap; SEG writes while armed, a second arm, a cancel; reserved bits
+     - delay at 7, 8, 4,088 and 4,089 samples and the clamp flag; the largest rates; an integer step inside a frame; a late swap; SEG writes while armed, a second arm, a cancel; reserved bits; a snapshot two pairs after a swap whose low accumulator bits borrow into the snapshot's last bit
    * - test=hold
      - holds with the input stopped at each pair position, table and coefficient rewrites while held, run restarts at programmed counts; access errors while running
    * - test=regs
      - reset values, every register and strobe, every error response, a write and a read presented together, handshake orderings
    * - test=core_reset
-     - a core reset of minimum length in mid-traffic, an access in the first cycle after it, a fresh run after it; frame-bus latency through the reset
+     - a core reset of minimum length in mid-traffic, an access in the first cycle after it, a fresh run after it; frame-bus latency through the reset; one pair on each edge from 0 to 4 after the reset's release, counted only from the third
    * - test=axi_reset
      - an AXI reset of minimum length in mid-traffic, with the datapath unaffected, and an access in the first cycle after it
    * - test=reset_sweep
-     - each reset alone in every axi_clk cycle and core_clk phase of a write and of a read
+     - each reset alone at every half axi_clk cycle from the start of a write and of a read to its response, a core reset up to two cycles ahead of it, each swept transfer following one of the other direction
    * - test=reset_both
      - both resets together at their minimum length after random traffic from an unknown start
 
@@ -61,3 +61,22 @@ the floorplan and scan check of the placed design, a scan shift through every
 chain, a short four-state simulation in which no control output is unknown
 after reset, and the report of the model loop's worst path from the routed
 database.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic. The
+bench catches 28 of the 30 and 19 of the 20 (run of commit 9b56fe4). The
+survivors are listed with the reason no test at the ports can show them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no test shows it
+   * - ``u_rotator.r_run_start`` stuck at 0
+     - At TAPS = 3 the filter reaches back two frames, and every run start after the first follows a drain of at least two zero frames, so the history that the run start masks is already zero. The first run after a reset starts from cleared history. The masking matters only at TAPS of 4 or more.
+   * - table read enable held high during writes (``chan_sram_1p``)
+     - A write then also shows the written word at the macro's read data. Every user of that data reads first: register reads wait for their own read, the datapath reads for every beat, and tables are written only in HELD.
+   * - acknowledge of a table read two core cycles early (``chan_regs``)
+     - The bridge takes the response no earlier than two synchronizer flops and one more axi_clk edge after the acknowledge, about 35 ns, by when the right word has been in the response register for several core cycles.
