@@ -5,8 +5,8 @@ foreach lef $lefs {
 }
 read_def $::env(IMAGE_DEF)
 
-# about 800 pixels across the die
-set resolution 2.2
+# about 570 pixels across the die
+set resolution 3.0
 
 # The congestion map needs global routes, which a DEF does not keep: the placed
 # design is routed again here with the flow's layers and adjustments.
@@ -26,8 +26,9 @@ proc draw {} {
   gui::set_display_controls "Nets/Ground" visible true
   if {$::env(IMAGE_KIND) eq "congestion"} {
     gui::set_display_controls "Layers/*" visible false
-    gui::set_display_controls "Instances/StdCells" visible false
+    gui::set_display_controls "Instances/*" visible false
     gui::set_display_controls "Heat Maps/*" visible false
+    gui::set_heatmap Routing ShowLegend 1
     gui::set_heatmap Routing rebuild
     gui::set_display_controls "Heat Maps/Routing Congestion" visible true
   }

@@ -15,7 +15,7 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 file mkdir $results/grt
-global_route -congestion_report_file $results/grt/congestion.rpt
+global_route -verbose -congestion_report_file $results/grt/congestion.rpt
 estimate_parasitics -global_routing
 report_slack grt
 

@@ -38,7 +38,7 @@ proc clock_branch {inst} {
       error "scan: the clock of [$inst getName] has no driver"
     }
     set cell [$iterm getInst]
-    if {[[$cell getMaster] getName] eq "sg13g2_slgcp_1" && $gate eq ""} {
+    if {[[$cell getMaster] getName] eq $::clock_gate && $gate eq ""} {
       set gate [$cell getName]
     }
     set input ""
@@ -227,15 +227,21 @@ proc connect_pin {inst pin net} {
   $iterm connect $net
 }
 
+# New names keep to letters, digits and underscores, which every netlist and
+# parasitics file spells alike.
+proc plain {name} {
+  return [regsub -all {[^A-Za-z0-9_]+} $name _]
+}
+
 proc new_inst {master name location} {
-  set inst [odb::dbInst_create $::block [master $master] $name]
+  set inst [odb::dbInst_create $::block [master $master] [plain $name]]
   $inst setLocation {*}$location
   $inst setPlacementStatus PLACED
   return $inst
 }
 
 proc new_net {name} {
-  return [odb::dbNet_create $::block $name]
+  return [odb::dbNet_create $::block [plain $name]]
 }
 
 proc q_net {inst} {
@@ -264,7 +270,7 @@ proc scan_in_net {port} {
   set bterm [$::block findBTerm $port]
   set net [$bterm getNet]
   if {$net eq "NULL"} {
-    set net [new_net $port]
+    set net [odb::dbNet_create $::block $port]
     $bterm connect $net
   }
   set box [$bterm getBBox]
