@@ -9,5 +9,10 @@
 #   preferred via enclosure (DRT-9890); density is left to the kit's deck,
 #   current density is read off the sign-off's drop analysis, and the
 #   preferred enclosure is no rule.
-check_run -allow {STA-1556 STA-9738 DRT-9890} $::env(FLOW_CHECKS)
+# A target may let more pass in FLOW_ALLOW, with its reason in the make include.
+set allowed {STA-1556 STA-9738 DRT-9890}
+if {[info exists ::env(FLOW_ALLOW)]} {
+  lappend allowed {*}$::env(FLOW_ALLOW)
+}
+check_run -allow $allowed $::env(FLOW_CHECKS)
 source $::env(FLOW_SCRIPT)
