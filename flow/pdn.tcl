@@ -26,7 +26,7 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch -
 # Metal5 straps run midway between two rails on a pitch of whole rows: the rails' via stacks to TopMetal1
 # pass beside them, and a wider strap or one off the row grid leaves rails unconnected
 add_pdn_stripe -grid core -layer Metal5 -width $m5_width -pitch $m5_pitch \
-  -offset [expr {13 * $row_height + ($row_height - $m5_width) / 2.0}]
+  -offset [expr {13 * $row_height + $row_height / 2.0}]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
