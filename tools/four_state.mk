@@ -17,6 +17,9 @@ FOUR_STATE_SRAMS = $(addprefix $(FOUR_STATE_KIT)/sg13g2_sram/verilog/, \
   RM_IHPSG13_1P_512x32_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 FOUR_STATE_CELLS = $(addprefix $(FOUR_STATE_KIT)/sg13g2_stdcell/verilog/, sg13g2_udp.v sg13g2_stdcell.v)
 
+# STITCHED leaves scan_out out, for netlists whose chains are stitched
+FOUR_STATE_DEFINES ?=
+
 FOUR_STATE_NETLIST_STAGE = $(notdir $(patsubst %/,%,$(dir $(NETLIST))))
 
 # $(1): run folder, $(2): design files. A missing file, a crash, a timeout or a
@@ -31,7 +34,7 @@ define four_state_run
 	  for file in $(FOUR_STATE_CELLS); do echo "-v $$(realpath $$file)"; done; } > $$run/files.f; \
 	echo "four-state: $(1), log in $$run/sim.log"; \
 	start=$$(date +%s.%N); status=0; \
-	timeout $(FOUR_STATE_TIMEOUT_S) $(FOUR_STATE_SIM) +define+FUNCTIONAL -nospecify --timescale 1ns/1ps \
+	timeout $(FOUR_STATE_TIMEOUT_S) $(FOUR_STATE_SIM) +define+FUNCTIONAL $(FOUR_STATE_DEFINES) -nospecify --timescale 1ns/1ps \
 	  -f $$run/files.f --top $(FOUR_STATE_TOP) --seed $(FOUR_STATE_SEED) > $$run/sim.log 2>&1 || status=$$?; \
 	end=$$(date +%s.%N); \
 	grep -E 'four-state|FOUR_STATE|rror' $$run/sim.log | head -40 || true; \

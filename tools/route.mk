@@ -37,7 +37,7 @@ $(RESULTS)/route/$(DESIGN).odb $(RESULTS)/route/$(DESIGN).def $(RESULTS)/grt/$(D
 $(RESULTS)/final/inputs.sha256: $(RESULTS)/route/$(DESIGN).odb flow/finish.tcl flow/report.tcl $(ROUTE_COMMON) FORCE
 	$(stamp)
 $(RESULTS)/final/$(DESIGN).odb $(RESULTS)/final/$(DESIGN).def $(RESULTS)/final/$(DESIGN).v \
-    $(RESULTS)/final/$(DESIGN).spef &: $(RESULTS)/final/inputs.sha256
+    $(RESULTS)/final/$(DESIGN).spef $(RESULTS)/final/timing.rpt &: $(RESULTS)/final/inputs.sha256
 	$(call route_step,final,flow/finish.tcl,placement routed antennas)
 
 # GDS with the kit's cell and SRAM layouts
@@ -121,5 +121,12 @@ images: $(RESULTS)/final/$(DESIGN).def $(RESULTS)/grt/$(DESIGN).def flow/images.
 signoff:
 	rm -rf $(RESULTS)
 	$(MAKE) gds views
-	status=0; $(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) scan-shift skew || status=1; exit $$status
+	status=0; $(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) scan-shift skew loop-check four-state check-floorplan || status=1; \
+	$(MAKE) four-state-netlist NETLIST=$(RESULTS)/final/$(DESIGN).v FOUR_STATE_DEFINES=+define+STITCHED || status=1; \
+	exit $$status
+
+# the model loop's worst path on the routed database, with no exception on it
+.PHONY: loop-check
+loop-check: $(RESULTS)/final/timing.rpt
+	python3 tests/loop/loop_check.py $(RESULTS)/final/timing.rpt $(SDC_FILES)
