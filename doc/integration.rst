@@ -1,0 +1,104 @@
+Integration notes
+=================
+
+``agrigento_chan`` is delivered as a hard macro for the chip's top level. The
+chip holds two of these channelizers, one per polarization; this one is the
+instance that the formatter's frame bus crosses. Everything below refers to
+the block's own coordinates, with the origin at the die's lower-left corner.
+
+Views
+-----
+
+``make views`` writes the hand-off views from the routed database into
+``build/agrigento_chan/views/``. They are built, not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Notes
+   * - layout
+     - ``agrigento_chan.gds``
+     - the kit's cell and SRAM layouts merged in
+   * - abstract
+     - ``agrigento_chan.lef``
+     - pins, obstructions on Metal1 to TopMetal1, supply pins on TopMetal1
+   * - timing, slow and fast
+     - ``agrigento_chan_slow.lib``, ``agrigento_chan_fast.lib``
+     - each written in a session with one corner loaded, from the functional constraints without ``set_driving_cell``
+   * - netlist
+     - ``agrigento_chan.v``
+     - with scan, without fill cells
+   * - parasitics
+     - ``agrigento_chan.spef``
+     - from the routed database
+   * - constraints
+     - ``agrigento_chan_func.sdc``, ``agrigento_chan_shift.sdc``
+     - one for each mode
+
+Supply
+------
+
+The block's supply pins are its TopMetal1 straps, 2.2 um wide, vertical, in a
+VDD and VSS pair every 100 um across the whole core height. The block draws
+nothing on TopMetal2. The chip's TopMetal2 straps are expected to run
+horizontally across the block in a VDD and VSS pair every 200 um, VDD at
+y = 50 + 200 k um and VSS at y = 150 + 200 k um, and to feed the TopMetal1
+straps through vias where they cross. Sign-off takes exactly those crossings
+as the feed points of its static IR-drop check, listed in
+``signoff/agrigento_chan.toml`` by ``flow/power_sources.py``. The 3% limit is
+the block's own, and the chip's grid above TopMetal2 adds its drop on top.
+
+Pins and edges
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+   * - ddc_*
+     - west, at the mouth of the delay channel between the two 2P banks
+     - Metal3
+   * - s_axil_*, core_clk, axi_clk, core_rst_n, axi_rst_n, test_mode, scan_en, scan_in, scan_out
+     - west, north of the SRAM stack
+     - Metal3
+   * - chan_*
+     - east, within 120 um of mid-height
+     - Metal3
+   * - fb_in_data, fb_in_side
+     - north, 1.92 um apart, in the band between the 2P banks and the 1P tables
+     - Metal4
+   * - fb_out_data, fb_out_side
+     - south, each bit at exactly the x of its fb_in bit
+     - Metal4
+
+The frame bus passes through exactly two core_clk register stages. Stage 1
+lies within 60 um of the north edge and stage 2 within 60 um of the south
+edge, so the chip's wires to and from the formatter and the MAC can run
+straight north and south, and the port budgets of 4.3 ns hold on each side.
+
+Clocks and resets
+-----------------
+
+core_clk and axi_clk enter on the west edge and are asynchronous to each
+other. Each has its own tree inside the block; the port budgets count from the
+mean clock arrival at the block's registers, which the timing views carry.
+core_rst_n and axi_rst_n are asynchronous and active low, with minimum lengths
+of five and three axi_clk periods; both together need five axi_clk periods.
+Both resets are synchronized inside the block, so the chip needs no reset
+synchronizer of its own for them. Both polarizations count samples from the
+release of their own core reset, so their core resets should be released by
+one signal.
+
+Test
+----
+
+test_mode is a static strap: 0 in functional operation, 1 for scan. In scan
+shift, scan_en is the shift enable and the test enable of every clock gate.
+The eight chains run from scan_in[n] to scan_out[n]: chains 0 to 6 on
+core_clk, chain 7 on axi_clk. Their lengths are in
+``build/agrigento_chan/stitch/chains.txt``. In functional mode scan_out shows
+the last register of each chain and carries no information.
