@@ -81,6 +81,11 @@ reason = "a strap, constant in each mode, held by case analysis"
 # Sign-off's pairing finds no partner for the FFT's output registers and
 # another next state for its frame tag and delay lines, which the equivalence
 # check proves equal to the RTL, so their logic rests on random runs.
+# the outline, frozen at RTL freeze (1,655.94 x 1,103.96 um)
+[[goal]]
+figure = "die_area_um2"
+max = 1828092
+
 [[retimed]]
 registers = ["u_fft.*"]
 reason = "register pairing fails inside the FFT (x_valid, x_bin, frame_bin, delay lines) although the equivalence check proves the netlist equal to the RTL"
@@ -101,7 +106,194 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock branch to the next"
 
-# The workload run gives the activity. Supply feed points are added with the
-# power grid.
+# The workload run gives the activity. The supplies are fed only where the
+# chip's TopMetal2 straps (a pair every 200 um, VDD at y = 50 + 200k, VSS at
+# y = 150 + 200k) cross the block's TopMetal1 straps; the points are listed by
+# flow/power_sources.py from the routed DEF.
 [power]
 workload = "test=workload"
+sources.VDD = [
+  ["TopMetal1", 85.080, 50.0],
+  ["TopMetal1", 85.080, 250.0],
+  ["TopMetal1", 85.080, 450.0],
+  ["TopMetal1", 85.080, 650.0],
+  ["TopMetal1", 85.080, 850.0],
+  ["TopMetal1", 85.080, 1050.0],
+  ["TopMetal1", 185.080, 50.0],
+  ["TopMetal1", 185.080, 250.0],
+  ["TopMetal1", 185.080, 450.0],
+  ["TopMetal1", 185.080, 650.0],
+  ["TopMetal1", 185.080, 850.0],
+  ["TopMetal1", 185.080, 1050.0],
+  ["TopMetal1", 285.080, 50.0],
+  ["TopMetal1", 285.080, 250.0],
+  ["TopMetal1", 285.080, 450.0],
+  ["TopMetal1", 285.080, 650.0],
+  ["TopMetal1", 285.080, 850.0],
+  ["TopMetal1", 285.080, 1050.0],
+  ["TopMetal1", 385.080, 50.0],
+  ["TopMetal1", 385.080, 250.0],
+  ["TopMetal1", 385.080, 450.0],
+  ["TopMetal1", 385.080, 650.0],
+  ["TopMetal1", 385.080, 850.0],
+  ["TopMetal1", 385.080, 1050.0],
+  ["TopMetal1", 485.080, 50.0],
+  ["TopMetal1", 485.080, 250.0],
+  ["TopMetal1", 485.080, 450.0],
+  ["TopMetal1", 485.080, 650.0],
+  ["TopMetal1", 485.080, 850.0],
+  ["TopMetal1", 485.080, 1050.0],
+  ["TopMetal1", 585.080, 50.0],
+  ["TopMetal1", 585.080, 250.0],
+  ["TopMetal1", 585.080, 450.0],
+  ["TopMetal1", 585.080, 650.0],
+  ["TopMetal1", 585.080, 850.0],
+  ["TopMetal1", 585.080, 1050.0],
+  ["TopMetal1", 685.080, 50.0],
+  ["TopMetal1", 685.080, 250.0],
+  ["TopMetal1", 685.080, 450.0],
+  ["TopMetal1", 685.080, 650.0],
+  ["TopMetal1", 685.080, 850.0],
+  ["TopMetal1", 685.080, 1050.0],
+  ["TopMetal1", 785.080, 50.0],
+  ["TopMetal1", 785.080, 250.0],
+  ["TopMetal1", 785.080, 450.0],
+  ["TopMetal1", 785.080, 650.0],
+  ["TopMetal1", 785.080, 850.0],
+  ["TopMetal1", 785.080, 1050.0],
+  ["TopMetal1", 885.080, 50.0],
+  ["TopMetal1", 885.080, 250.0],
+  ["TopMetal1", 885.080, 450.0],
+  ["TopMetal1", 885.080, 650.0],
+  ["TopMetal1", 885.080, 850.0],
+  ["TopMetal1", 885.080, 1050.0],
+  ["TopMetal1", 985.080, 50.0],
+  ["TopMetal1", 985.080, 250.0],
+  ["TopMetal1", 985.080, 450.0],
+  ["TopMetal1", 985.080, 650.0],
+  ["TopMetal1", 985.080, 850.0],
+  ["TopMetal1", 985.080, 1050.0],
+  ["TopMetal1", 1085.080, 50.0],
+  ["TopMetal1", 1085.080, 250.0],
+  ["TopMetal1", 1085.080, 450.0],
+  ["TopMetal1", 1085.080, 650.0],
+  ["TopMetal1", 1085.080, 850.0],
+  ["TopMetal1", 1085.080, 1050.0],
+  ["TopMetal1", 1185.080, 50.0],
+  ["TopMetal1", 1185.080, 250.0],
+  ["TopMetal1", 1185.080, 450.0],
+  ["TopMetal1", 1185.080, 650.0],
+  ["TopMetal1", 1185.080, 850.0],
+  ["TopMetal1", 1185.080, 1050.0],
+  ["TopMetal1", 1285.080, 50.0],
+  ["TopMetal1", 1285.080, 250.0],
+  ["TopMetal1", 1285.080, 450.0],
+  ["TopMetal1", 1285.080, 650.0],
+  ["TopMetal1", 1285.080, 850.0],
+  ["TopMetal1", 1285.080, 1050.0],
+  ["TopMetal1", 1385.080, 50.0],
+  ["TopMetal1", 1385.080, 250.0],
+  ["TopMetal1", 1385.080, 450.0],
+  ["TopMetal1", 1385.080, 650.0],
+  ["TopMetal1", 1385.080, 850.0],
+  ["TopMetal1", 1385.080, 1050.0],
+  ["TopMetal1", 1485.080, 50.0],
+  ["TopMetal1", 1485.080, 250.0],
+  ["TopMetal1", 1485.080, 450.0],
+  ["TopMetal1", 1485.080, 650.0],
+  ["TopMetal1", 1485.080, 850.0],
+  ["TopMetal1", 1485.080, 1050.0],
+  ["TopMetal1", 1585.080, 50.0],
+  ["TopMetal1", 1585.080, 250.0],
+  ["TopMetal1", 1585.080, 450.0],
+  ["TopMetal1", 1585.080, 650.0],
+  ["TopMetal1", 1585.080, 850.0],
+  ["TopMetal1", 1585.080, 1050.0],
+]
+sources.VSS = [
+  ["TopMetal1", 35.080, 150.0],
+  ["TopMetal1", 35.080, 350.0],
+  ["TopMetal1", 35.080, 550.0],
+  ["TopMetal1", 35.080, 750.0],
+  ["TopMetal1", 35.080, 950.0],
+  ["TopMetal1", 135.080, 150.0],
+  ["TopMetal1", 135.080, 350.0],
+  ["TopMetal1", 135.080, 550.0],
+  ["TopMetal1", 135.080, 750.0],
+  ["TopMetal1", 135.080, 950.0],
+  ["TopMetal1", 235.080, 150.0],
+  ["TopMetal1", 235.080, 350.0],
+  ["TopMetal1", 235.080, 550.0],
+  ["TopMetal1", 235.080, 750.0],
+  ["TopMetal1", 235.080, 950.0],
+  ["TopMetal1", 335.080, 150.0],
+  ["TopMetal1", 335.080, 350.0],
+  ["TopMetal1", 335.080, 550.0],
+  ["TopMetal1", 335.080, 750.0],
+  ["TopMetal1", 335.080, 950.0],
+  ["TopMetal1", 435.080, 150.0],
+  ["TopMetal1", 435.080, 350.0],
+  ["TopMetal1", 435.080, 550.0],
+  ["TopMetal1", 435.080, 750.0],
+  ["TopMetal1", 435.080, 950.0],
+  ["TopMetal1", 535.080, 150.0],
+  ["TopMetal1", 535.080, 350.0],
+  ["TopMetal1", 535.080, 550.0],
+  ["TopMetal1", 535.080, 750.0],
+  ["TopMetal1", 535.080, 950.0],
+  ["TopMetal1", 635.080, 150.0],
+  ["TopMetal1", 635.080, 350.0],
+  ["TopMetal1", 635.080, 550.0],
+  ["TopMetal1", 635.080, 750.0],
+  ["TopMetal1", 635.080, 950.0],
+  ["TopMetal1", 735.080, 150.0],
+  ["TopMetal1", 735.080, 350.0],
+  ["TopMetal1", 735.080, 550.0],
+  ["TopMetal1", 735.080, 750.0],
+  ["TopMetal1", 735.080, 950.0],
+  ["TopMetal1", 835.080, 150.0],
+  ["TopMetal1", 835.080, 350.0],
+  ["TopMetal1", 835.080, 550.0],
+  ["TopMetal1", 835.080, 750.0],
+  ["TopMetal1", 835.080, 950.0],
+  ["TopMetal1", 935.080, 150.0],
+  ["TopMetal1", 935.080, 350.0],
+  ["TopMetal1", 935.080, 550.0],
+  ["TopMetal1", 935.080, 750.0],
+  ["TopMetal1", 935.080, 950.0],
+  ["TopMetal1", 1035.080, 150.0],
+  ["TopMetal1", 1035.080, 350.0],
+  ["TopMetal1", 1035.080, 550.0],
+  ["TopMetal1", 1035.080, 750.0],
+  ["TopMetal1", 1035.080, 950.0],
+  ["TopMetal1", 1135.080, 150.0],
+  ["TopMetal1", 1135.080, 350.0],
+  ["TopMetal1", 1135.080, 550.0],
+  ["TopMetal1", 1135.080, 750.0],
+  ["TopMetal1", 1135.080, 950.0],
+  ["TopMetal1", 1235.080, 150.0],
+  ["TopMetal1", 1235.080, 350.0],
+  ["TopMetal1", 1235.080, 550.0],
+  ["TopMetal1", 1235.080, 750.0],
+  ["TopMetal1", 1235.080, 950.0],
+  ["TopMetal1", 1335.080, 150.0],
+  ["TopMetal1", 1335.080, 350.0],
+  ["TopMetal1", 1335.080, 550.0],
+  ["TopMetal1", 1335.080, 750.0],
+  ["TopMetal1", 1335.080, 950.0],
+  ["TopMetal1", 1435.080, 150.0],
+  ["TopMetal1", 1435.080, 350.0],
+  ["TopMetal1", 1435.080, 550.0],
+  ["TopMetal1", 1435.080, 750.0],
+  ["TopMetal1", 1435.080, 950.0],
+  ["TopMetal1", 1535.080, 150.0],
+  ["TopMetal1", 1535.080, 350.0],
+  ["TopMetal1", 1535.080, 550.0],
+  ["TopMetal1", 1535.080, 750.0],
+  ["TopMetal1", 1535.080, 950.0],
+  ["TopMetal1", 1635.080, 150.0],
+  ["TopMetal1", 1635.080, 350.0],
+  ["TopMetal1", 1635.080, 550.0],
+  ["TopMetal1", 1635.080, 750.0],
+  ["TopMetal1", 1635.080, 950.0],
+]
