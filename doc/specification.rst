@@ -10,8 +10,13 @@ crosses the block from north to south through two register stages.
 
 The block is hardened flat as one level, ``agrigento_chan``, in IHP SG13G2 at
 115 MHz. It contains about 32,000 placed cells and four SRAM macros. Ports and
-registers are specified in :doc:`interface`; this document gives the function,
-the number formats, the clocks and resets, the floorplan and the budgets.
+registers are specified in :doc:`interface`, and the floorplan, power grid and
+budgets in :doc:`implementation`. This document gives the function, the number
+formats, the clocks and resets, and the macros.
+
+The RTL is frozen at commit e1ad202, with TAPS = 3. From then on, an RTL
+change needs a reason from a report, a review or a failing test, recorded in
+``runs/``.
 
 Data path
 ---------
@@ -328,8 +333,9 @@ loaded through PFB_COEF, and ``r(n) = 0`` for samples before the run start.
 ``|y| <= 2^8 * TAPS``, so no saturation is needed up to TAPS = 6.
 
 ``TAPS`` is a package constant with the range 3 to 6. It sets the filter's
-length and stopband. The first synthesis ran at 4, and the chosen value and
-its reason are recorded in the run records.
+length and stopband. The first synthesis and placement ran at 4 and gave
+35,354 placed cells; each tap costs about 2,300 cells, so TAPS = 3 comes
+nearest the planned 32,000 and was chosen (run 1 in ``runs/``).
 
 FFT
 ~~~

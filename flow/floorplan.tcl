@@ -42,6 +42,9 @@ set a $die_ratio
 set b [expr {2.0 * $m * ($a + 1.0)}]
 set die_height [expr {($b + sqrt($b * $b - 4.0 * $a * (4.0 * $m * $m - $core_target))) / (2.0 * $a)}]
 set die_height [expr {floor($die_height * 50.0) / 50.0}]
+if {[info exists frozen_die_height]} {
+  set die_height $frozen_die_height
+}
 while 1 {
   set die_width [on_grid [expr {$a * $die_height}]]
   set core_lx [expr {ceil($m / $site_width) * $site_width}]
@@ -49,7 +52,7 @@ while 1 {
   set sites [expr {int(floor(($die_width - $m - $core_lx) / $site_width + 1e-9))}]
   set rows [expr {int(floor(($die_height - $m - $core_ly) / $row_height + 1e-9))}]
   set core_area [expr {$sites * $site_width * $rows * $row_height}]
-  if {$core_area >= $core_target} {
+  if {$core_area >= $core_target || [info exists frozen_die_height]} {
     break
   }
   set die_height [expr {$die_height + 0.02}]

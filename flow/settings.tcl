@@ -1,9 +1,10 @@
 set design agrigento_chan
 
-# outline
+# outline: sized for 52% from the first synthesis at TAPS = 3, frozen at RTL freeze
 set utilization 0.52
 set die_ratio 1.5
 set core_margin 10.0
+set frozen_die_height 1103.96
 
 # views: the flow platform's technology and cell LEFs, which sign-off reads too, and the kit's SRAMs
 set sram_2p RM_IHPSG13_2P_512x32_c2_bm_bist
