@@ -84,7 +84,7 @@ early: $(RESULTS)/stitch/$(DESIGN).odb
 # what every landing runs
 .PHONY: ci
 ci:
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(RESULTS)/ci
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(RESULTS)/ci
 	$(MAKE) flow-check
 	$(MAKE) equiv EQUIV_NETLIST=$(RESULTS)/stitch/$(DESIGN).v EQUIV_SCAN=1
 	$(MAKE) early
