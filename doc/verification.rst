@@ -62,6 +62,17 @@ chain, a short four-state simulation in which no control output is unknown
 after reset, and the report of the model loop's worst path from the routed
 database.
 
+The four-state check (``tests/four_state``) holds both resets for their
+minimum lengths with every other input unknown, then checks the control
+outputs (chan_tvalid, chan_tuser, the AXI4-Lite ready, valid and response
+ports, and scan_out) until 400 cycles after release, and the frame bus two
+cycles after its input is known. On a netlist with stitched chains scan_out is
+left out: three chains end on datapath registers that have no reset, so in
+functional mode their scan_out bits stay unknown until those registers load.
+This is listed as a known weakness of the stitching, not of the function.
+Removing the reset of chan_output alone is not caught by it, since its inputs
+are reset upstream; the bench's mid-frame reset run covers that case.
+
 Mutants
 -------
 

@@ -64,4 +64,9 @@ placed cells (about 32,900 expected) and was set in e1ad202, with the cases
 regenerated for it. It keeps a three-frame prototype filter of 48 taps,
 inside the range that the requirements accept.
 
+After the change (row 2p of the table, commit 6eedc6f) synthesis gave 29,634
+cells and placement 32,514, with WNS +0.985 ns and TNS 0 on a die of
+1,653.63 x 1,102.42 um. The model loop's worst path there was u_model.p2[1] to
+u_model.p[78] at +1.601 ns.
+
 Not run: clock tree, routing and any hold analysis at this stage.

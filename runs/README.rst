@@ -36,3 +36,43 @@ the propagated clock tree. Cell counts leave out fill, decap and tap cells.
      - not run
      - not run
      - :doc:`001_first_placement`
+   * - 2p
+     - 6eedc6f
+     - 3
+     - detailed placement
+     - 32,514
+     - 538,440
+     - 57%
+     - +0.985
+     - 0
+     - not run
+     - not run
+     - not run
+     - :doc:`001_first_placement`
+   * - 2
+     - 63ea5ca
+     - 3
+     - sign-off (FAIL: drc)
+     - 36,842
+     - 587,775
+     - 59.3%
+     - +1.548
+     - 0
+     - +0.091
+     - none
+     - 235 (M5.b)
+     - :doc:`002_first_signoff`
+   * - 3
+     - ad0b3ce
+     - 3
+     - sign-off (PASS)
+     - 36,572
+     - 583,792
+     - 59.1%
+     - +1.423
+     - 0
+     - +0.108
+     - none
+     - 0
+     - :doc:`003_signoff_pass`
+
