@@ -1,6 +1,6 @@
 set design agrigento_chan
 
-# outline: sized for 52% from the first synthesis at TAPS = 3, frozen at RTL freeze
+# outline: sized for 52% from the synthesis of the frozen RTL, then fixed
 set utilization 0.52
 set die_ratio 1.5
 set core_margin 10.0

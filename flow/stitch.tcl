@@ -375,6 +375,9 @@ while {[llength $loads] > 1} {
 puts [format "scan: %d chains, %d registers, %d lockup latches, scan enable tree of %d levels" \
   [llength $chains] [llength $registers] $lockups $level]
 
+# supplies of the buffers, lockup latches and tie cells that stitching added
+global_connect
+
 detailed_placement
 check_placement
 
