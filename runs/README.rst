@@ -75,4 +75,29 @@ the propagated clock tree. Cell counts leave out fill, decap and tap cells.
      - none
      - 0
      - :doc:`003_signoff_pass`
-
+   * - 4
+     - 63a8b3d
+     - 3
+     - sign-off (PASS)
+     - 36,572
+     - 583,792
+     - 59.1%
+     - +1.423
+     - 0
+     - +0.108
+     - none
+     - 0
+     - :doc:`004_final_signoff`
+   * - 5
+     - 46c22b5
+     - 3
+     - sign-off (PASS)
+     - 36,842
+     - 585,414
+     - 59.2%
+     - +1.436
+     - 0
+     - +0.105
+     - none
+     - 0
+     - :doc:`004_final_signoff`
