@@ -196,6 +196,15 @@ All figures are at the slow corner (1.08 V, 125 C) with 5% OCV.
      - 8.695 ns, hold cut
      - request, acknowledge, held data both ways, the core reset into axi_clk
 
+Routing
+-------
+
+Signals use Metal2 to Metal5 and clocks the same layers; nothing is routed on
+TopMetal1 or TopMetal2. Global routing uses capacity adjustments of 0.65 on
+Metal2, 0.5 on Metal3 and 0.15 above, and ends without overflow.
+``doc/images/congestion.png`` shows its congestion map and
+``doc/images/layout.png`` the routed layout, both from run 5.
+
 Scan
 ----
 

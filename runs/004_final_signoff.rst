@@ -78,5 +78,5 @@ empty build folder at that commit.
      - 28 of 30 and 19 of 20; lines 100%, branches 99.2%
 
 The clean-clone CI run (``.ci/run`` with an empty HOME) passed at 46c22b5 in
-2 minutes 45 seconds. It found no ``../shared`` beside the clone, so its lock
-check printed not applicable there.
+2 minutes 45 seconds. The clone stood outside the project's folder, where the
+locked limits are not found, so its lock check printed not applicable there.
