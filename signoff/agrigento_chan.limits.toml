@@ -92,3 +92,8 @@ output_ns = [0.0, 10.0]
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 2.0
+
+# outline frozen at RTL freeze: 1,655.94 x 1,103.96 um, 3:2, sized for 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1828092

@@ -81,11 +81,6 @@ reason = "a strap, constant in each mode, held by case analysis"
 # Sign-off's pairing finds no partner for the FFT's output registers and
 # another next state for its frame tag and delay lines, which the equivalence
 # check proves equal to the RTL, so their logic rests on random runs.
-# the outline, frozen at RTL freeze (1,655.94 x 1,103.96 um)
-[[goal]]
-figure = "die_area_um2"
-max = 1828092
-
 [[retimed]]
 registers = ["u_fft.*"]
 reason = "register pairing fails inside the FFT (x_valid, x_bin, frame_bin, delay lines) although the equivalence check proves the netlist equal to the RTL"
