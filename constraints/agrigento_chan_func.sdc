@@ -54,37 +54,29 @@ set_output_delay {*}$axi_ref -max 2.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$axi_ref -min 0.0 [get_ports {scan_out[7]}]
 
 # resets
-# Synthesis leaves every register enable ungated while an untimed input reaches
-# the clears, so it sets resets_as_inputs and times the resets and the static
-# test_mode as plain inputs. In this mode they reach only the reset synchronizers.
-if {[info exists ::resets_as_inputs] && $::resets_as_inputs} {
-  set_input_delay 0.0 -clock core_clk [get_ports {core_rst_n test_mode}]
-  set_input_delay 0.0 -clock axi_clk [get_ports axi_rst_n]
-} else {
-  # A zero arrival on each clock starts the bounds below, which the timer
-  # otherwise leaves unconstrained at the synchronizers' first stages.
-  set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
-  set_input_delay 0.0 -clock axi_clk [get_ports axi_rst_n]
-  # core_rst_n asserts at any time and reaches only its own synchronizer here
-  # (the bypass is off), so bound it to one core period
-  set_max_delay 8.695 -ignore_clock_latency -from [get_ports core_rst_n] \
-    -to [get_pins {u_core_reset.stage1_q*/RESET_B u_core_reset.stage2_q*/RESET_B}]
-  # asynchronous to every clock, so no hold check
-  set_false_path -hold -from [get_ports core_rst_n] \
-    -to [get_pins {u_core_reset.stage1_q*/RESET_B u_core_reset.stage2_q*/RESET_B}]
-  # core_rst_n also enters axi_clk as data through a plain two-flop synchronizer,
-  # so the bridge closes its port within the reset; bound it to one core period.
-  # In shift mode the tester drives it against the shift clock, so there it is
-  # timed as an input with its 10 ns budget instead.
-  set_max_delay 8.695 -ignore_clock_latency -from [get_ports core_rst_n] \
-    -to [get_pins u_bridge.u_core_ready_sync.stage1_q*/D]
-  # asynchronous into the synchronizer, so no hold check
-  set_false_path -hold -from [get_ports core_rst_n] \
-    -to [get_pins u_bridge.u_core_ready_sync.stage1_q*/D]
-  # axi_rst_n likewise reaches only the AXI side's reset synchronizer
-  set_max_delay 8.695 -ignore_clock_latency -from [get_ports axi_rst_n] \
-    -to [get_pins {u_axi_reset.stage1_q*/RESET_B u_axi_reset.stage2_q*/RESET_B}]
-  # asynchronous, so no hold check
-  set_false_path -hold -from [get_ports axi_rst_n] \
-    -to [get_pins {u_axi_reset.stage1_q*/RESET_B u_axi_reset.stage2_q*/RESET_B}]
-}
+# A zero arrival on each clock starts the bounds below, which the timer
+# otherwise leaves unconstrained at the synchronizers' first stages.
+set_input_delay 0.0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0.0 -clock axi_clk [get_ports axi_rst_n]
+# core_rst_n asserts at any time and reaches only its own synchronizer here
+# (the bypass is off), so bound it to one core period
+set_max_delay 8.695 -ignore_clock_latency -from [get_ports core_rst_n] \
+  -to [get_pins {u_core_reset.stage1_q*/RESET_B u_core_reset.stage2_q*/RESET_B}]
+# asynchronous to every clock, so no hold check
+set_false_path -hold -from [get_ports core_rst_n] \
+  -to [get_pins {u_core_reset.stage1_q*/RESET_B u_core_reset.stage2_q*/RESET_B}]
+# core_rst_n also enters axi_clk as data through a plain two-flop synchronizer,
+# so the bridge closes its port within the reset; bound it to one core period.
+# In shift mode the tester drives it against the shift clock, so there it is
+# timed as an input with its 10 ns budget instead.
+set_max_delay 8.695 -ignore_clock_latency -from [get_ports core_rst_n] \
+  -to [get_pins u_bridge.u_core_ready_sync.stage1_q*/D]
+# asynchronous into the synchronizer, so no hold check
+set_false_path -hold -from [get_ports core_rst_n] \
+  -to [get_pins u_bridge.u_core_ready_sync.stage1_q*/D]
+# axi_rst_n likewise reaches only the AXI side's reset synchronizer
+set_max_delay 8.695 -ignore_clock_latency -from [get_ports axi_rst_n] \
+  -to [get_pins {u_axi_reset.stage1_q*/RESET_B u_axi_reset.stage2_q*/RESET_B}]
+# asynchronous, so no hold check
+set_false_path -hold -from [get_ports axi_rst_n] \
+  -to [get_pins {u_axi_reset.stage1_q*/RESET_B u_axi_reset.stage2_q*/RESET_B}]
