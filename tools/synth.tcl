@@ -32,10 +32,35 @@ set_design_rules -same_polarity
 # clock gates on every register enable
 set_clock_gating -cells sg13g2_slgcp_1
 
-# Synthesis gates no enable behind a clear that an untimed input reaches, so the
-# functional constraints time the resets as plain inputs here.
-set resets_as_inputs 1
-read_sdc -read_dir /opt/signoff constraints/agrigento_chan_func.sdc
+# functional constraints
+# gatesyn gates no enable once the constraints bound the reset ports into their
+# synchronizers (even a query of those pins is enough), and unset_path_exceptions
+# takes nothing back. The constraints are therefore run here command by command,
+# leaving out the set_max_delay and set_false_path lines from core_rst_n and
+# axi_rst_n, and test_mode is timed as an input. In functional mode these ports
+# reach only the reset synchronizers, so the netlist does not depend on it.
+set sdc constraints/agrigento_chan_func.sdc
+set file [open $sdc]
+set command ""
+set left_out 0
+info script $sdc
+foreach line [split [read $file] \n] {
+  append command $line \n
+  if {![info complete $command] || [string index $line end] eq "\\"} {
+    continue
+  }
+  if {[regexp {^\s*set_(max_delay|false_path)\M[^\n]*-from \[get_ports (core|axi)_rst_n\]} $command]} {
+    incr left_out
+  } else {
+    uplevel #0 $command
+  }
+  set command ""
+}
+close $file
+if {$left_out != 6} {
+  error "expected 6 reset bounds in $sdc, found $left_out"
+}
+set_input_delay 0.0 -clock core_clk [get_ports test_mode]
 
 synthesize -stages $out/stages
 
