@@ -41,17 +41,19 @@ set_input_delay {*}$axi_ref -min 0.0 $axil_in
 set_output_delay {*}$axi_ref -max 8.7 $axil_out
 set_output_delay {*}$axi_ref -min 0.0 $axil_out
 
-# scan ports, idle in functional mode; chain 7 runs on axi_clk
+# scan ports, idle in functional mode; chain 7 starts on axi_clk and ends on core_clk
 set scan_core_in [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set scan_core_out [get_ports {scan_out[*]}]
 set_input_delay {*}$core_ref -max 2.0 $scan_core_in
 set_input_delay {*}$core_ref -min 0.0 $scan_core_in
 set_output_delay {*}$core_ref -max 2.0 $scan_core_out
 set_output_delay {*}$core_ref -min 0.0 $scan_core_out
 set_input_delay {*}$axi_ref -max 2.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$axi_ref -min 0.0 [get_ports {scan_in[7]}]
-set_output_delay {*}$axi_ref -max 2.0 [get_ports {scan_out[7]}]
-set_output_delay {*}$axi_ref -min 0.0 [get_ports {scan_out[7]}]
+# Chain 7 steps once from axi_clk to core_clk, through a lockup latch into a
+# scan data pin. scan_en is low in this mode, so no scan data pin is selected;
+# the step is timed in shift mode.
+set_false_path -from [get_clocks axi_clk] -to [get_pins */SCD]
 
 # resets
 # A zero arrival on each clock starts the bounds below, which the timer

@@ -16,17 +16,17 @@ set axi_ref [at_mean_arrival axi_clk]
 set core_in [get_ports {core_rst_n ddc_tvalid ddc_tdata[*] fb_in_data[*] fb_in_side[*]
   scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_out [get_ports {chan_tvalid chan_tdata[*] chan_tuser[*] fb_out_data[*] fb_out_side[*]
-  scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+  scan_out[*]}]
 set_input_delay {*}$core_ref -max 10.0 $core_in
 set_input_delay {*}$core_ref -min 0.0 $core_in
 set_output_delay {*}$core_ref -max 10.0 $core_out
 set_output_delay {*}$core_ref -min 0.0 $core_out
 
-# axi_clk ports, chain 7 among them
+# axi_clk ports, with the start of chain 7
 set axi_in [get_ports {axi_rst_n s_axil_awvalid s_axil_awaddr[*] s_axil_wvalid s_axil_wdata[*]
   s_axil_wstrb[*] s_axil_bready s_axil_arvalid s_axil_araddr[*] s_axil_rready scan_in[7]}]
 set axi_out [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready
-  s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*] scan_out[7]}]
+  s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
 set_input_delay {*}$axi_ref -max 10.0 $axi_in
 set_input_delay {*}$axi_ref -min 0.0 $axi_in
 set_output_delay {*}$axi_ref -max 10.0 $axi_out

@@ -65,6 +65,7 @@ foreach inst [$block getInsts] {
 }
 foreach inst $registers {
   lassign [clock_branch $inst] clock gate
+  set domain($inst) $clock
   set branch($inst) [expr {$gate eq "" ? $clock : $gate}]
   dict lappend by_branch $clock,$branch($inst) $inst
 }
@@ -118,9 +119,37 @@ proc located {insts} {
   return [lmap inst $insts { list $inst {*}[center_of $inst] }]
 }
 
-# A gated branch is cut into compact units of up to 32 registers that stay
-# together in a chain; registers on the clock root are units of their own, a
-# synchronizer with its second stage.
+# A register is defined by reset when its clear comes from a reset, not from a
+# tie cell; buffers and inverters that repair put on the way are passed.
+proc has_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set iterm [driver_of $net]
+    if {$iterm eq ""} {
+      return 0
+    }
+    set cell [$iterm getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+      return 0
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+      return 1
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return 0
+}
+
+proc is_pair {unit} {
+  return [dict exists $::second_stage [lindex $unit 1 0]]
+}
+
+# A gated branch is cut into compact units of up to 32 registers. Registers on
+# the clock root are units of their own, a synchronizer with its second stage.
 set unit_limit 32
 proc units_of {clock} {
   set units {}
@@ -129,22 +158,26 @@ proc units_of {clock} {
     if {$unit_clock ne $clock} {
       continue
     }
-    if {$branch ne $clock} {
-      foreach group [bisect [located $insts] $::unit_limit] {
-        set members [lsort -command by_x [lmap item $group { lindex $item 0 }]]
-        lappend units [list [centroid $members] $members]
-      }
-      continue
-    }
+    set singles {}
     foreach inst $insts {
       if {$inst in $::followers} {
         continue
       }
-      set members [list $inst]
       if {[dict exists $::second_stage $inst]} {
-        lappend members [dict get $::second_stage $inst]
+        lappend units [list [center_of $inst] [list $inst [dict get $::second_stage $inst]]]
+      } else {
+        lappend singles $inst
       }
-      lappend units [list [center_of $inst] $members]
+    }
+    if {$branch eq $clock} {
+      foreach inst $singles {
+        lappend units [list [center_of $inst] [list $inst]]
+      }
+      continue
+    }
+    foreach group [bisect [located $singles] $::unit_limit] {
+      set members [lsort -command by_x [lmap item $group { lindex $item 0 }]]
+      lappend units [list [centroid $members] $members]
     }
   }
   return $units
@@ -158,64 +191,120 @@ proc unit_size {unit} {
   return [llength [lindex $unit 1]]
 }
 
-# Each chain runs east along the lower half of its band and back west along the
-# upper half, so that both its ends lie near the scan ports on the west edge.
-proc order_chains {units count} {
+# Units, from south to north, fill bands of exactly the given sizes. A unit
+# that overflows a band is split, but a synchronizer pair moves whole behind
+# the next unit.
+proc cut_bands {units sizes} {
   set units [lsort -integer -index {0 1} $units]
-  set total 0
-  foreach unit $units {
-    incr total [unit_size $unit]
-  }
-  set chains {}
+  set bands {}
   set band {}
   set filled 0
-  set index 1
-  foreach unit $units {
-    lappend band $unit
-    incr filled [unit_size $unit]
-    if {$filled >= $index * $total / $count && $index < $count} {
-      lappend chains $band
+  set moves 0
+  while {[llength $units] > 0} {
+    set units [lassign $units unit]
+    set room [expr {[lindex $sizes [llength $bands]] - $filled}]
+    set members [lindex $unit 1]
+    if {[llength $members] <= $room} {
+      lappend band $unit
+      incr filled [llength $members]
+    } elseif {[is_pair $unit]} {
+      if {[llength $units] == 0 || [incr moves] > 100} {
+        error "scan: no place for the synchronizer [lindex $members 0]"
+      }
+      set units [linsert $units 1 $unit]
+      continue
+    } else {
+      set head [lrange $members 0 $room-1]
+      set tail [lrange $members $room end]
+      lappend band [list [centroid $head] $head]
+      set units [linsert $units 0 [list [centroid $tail] $tail]]
+      incr filled $room
+    }
+    if {$filled == [lindex $sizes [llength $bands]]} {
+      lappend bands $band
       set band {}
-      incr index
+      set filled 0
     }
   }
-  lappend chains $band
-
-  set ordered {}
-  foreach band $chains {
-    set half 0
-    set lower {}
-    set upper {}
-    set size 0
-    foreach unit $band {
-      incr size [unit_size $unit]
-    }
-    foreach unit $band {
-      if {$half < $size / 2} {
-        lappend lower $unit
-      } else {
-        lappend upper $unit
-      }
-      incr half [unit_size $unit]
-    }
-    set chain {}
-    foreach unit [lsort -integer -index {0 0} $lower] {
-      lappend chain {*}[lindex $unit 1]
-    }
-    foreach unit [lsort -integer -decreasing -index {0 0} $upper] {
-      set members [lindex $unit 1]
-      if {[llength $members] > 2} {
-        set members [lreverse $members]
-      }
-      lappend chain {*}$members
-    }
-    lappend ordered $chain
+  if {[llength $band] > 0} {
+    error "scan: [llength $band] units left over the chain sizes"
   }
-  return $ordered
+  return $bands
 }
 
-set chains [order_chains [units_of core_clk] 7]
-lappend chains {*}[order_chains [units_of axi_clk] 1]
+# A band runs east along its lower half and back west along its upper half,
+# so that both its ends lie near the scan ports on the west edge.
+proc order_band {band} {
+  set size 0
+  foreach unit $band {
+    incr size [unit_size $unit]
+  }
+  set half 0
+  set lower {}
+  set upper {}
+  foreach unit [lsort -integer -index {0 1} $band] {
+    if {$half < $size / 2} {
+      lappend lower $unit
+    } else {
+      lappend upper $unit
+    }
+    incr half [unit_size $unit]
+  }
+  set chain {}
+  foreach unit [lsort -integer -index {0 0} $lower] {
+    lappend chain {*}[lindex $unit 1]
+  }
+  foreach unit [lsort -integer -decreasing -index {0 0} $upper] {
+    set members [lindex $unit 1]
+    if {![is_pair $unit]} {
+      set members [lreverse $members]
+    }
+    lappend chain {*}$members
+  }
+  return $chain
+}
+
+# A chain ends on a register that reset defines, so that scan_out is known
+# after reset in functional mode; the last such register moves to the end.
+proc end_on_reset {chain} {
+  set last [lindex $chain end]
+  if {[has_reset $last] && ![dict exists $::second_stage $last]} {
+    return $chain
+  }
+  for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+    set inst [lindex $chain $index]
+    if {[has_reset $inst] && ![dict exists $::second_stage $inst] && $inst ni $::followers} {
+      return [concat [lreplace $chain $index $index] [list $inst]]
+    }
+  }
+  error "scan: no register with a reset in the chain that starts at [[lindex $chain 0] getName]"
+}
+
+# Eight chains of equal length within one register. The core_clk registers
+# fill chains 0 to 6 and the start of chain 7, which takes the axi_clk
+# registers first, so that only chain 7 changes clock, once.
+set chain_count 8
+set core_units [units_of core_clk]
+set axi_units [units_of axi_clk]
+set total [llength $registers]
+set axi_total 0
+foreach unit $axi_units {
+  incr axi_total [unit_size $unit]
+}
+set sizes {}
+for {set index 0} {$index < $chain_count} {incr index} {
+  lappend sizes [expr {($total * ($index + 1)) / $chain_count - ($total * $index) / $chain_count}]
+}
+set sizes [lsort -integer -decreasing $sizes]
+set core_sizes [lreplace $sizes end end [expr {[lindex $sizes end] - $axi_total}]]
+
+set chains {}
+set bands [cut_bands $core_units $core_sizes]
+foreach band [lrange $bands 0 end-1] {
+  lappend chains [end_on_reset [order_band $band]]
+}
+set axi_band [order_band [lindex [cut_bands $axi_units [list $axi_total]] 0]]
+lappend chains [end_on_reset [concat $axi_band [order_band [lindex $bands end]]]]
 
 # the scan enable reaches every scan register through the tree built below
 set scan_en_net [$block findNet scan_en]
@@ -231,6 +320,11 @@ proc connect_pin {inst pin net} {
 # parasitics file spells alike.
 proc plain {name} {
   return [regsub -all {[^A-Za-z0-9_]+} $name _]
+}
+
+proc port_center {port} {
+  set box [[$::block findBTerm $port] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 proc new_inst {master name location} {
@@ -282,18 +376,25 @@ proc scan_in_net {port} {
   return $out
 }
 
-# stitching, with a lockup latch wherever the chain moves to another clock branch
+# stitching, with a lockup latch where a chain moves to the other clock
 set lockups 0
 file mkdir $results/stitch
 set report [open $results/stitch/chains.txt w]
-puts $report "chain\tregisters\tlockups\tfirst\tlast"
+puts $report "chain\tregisters\tlockups\twire_um\tfirst\tlast"
+set wire_total 0
 set index 0
 foreach chain $chains {
   set previous_net [scan_in_net "scan_in\[$index\]"]
   set previous ""
   set chain_lockups 0
+  lassign [port_center "scan_in\[$index\]"] last_x last_y
+  set wire 0
   foreach inst $chain {
-    if {$previous ne "" && $branch($previous) ne $branch($inst)} {
+    lassign [center_of $inst] x y
+    incr wire [expr {abs($x - $last_x) + abs($y - $last_y)}]
+    set last_x $x
+    set last_y $y
+    if {$previous ne "" && $domain($previous) ne $domain($inst)} {
       set location [center_of $previous]
       set latch [new_inst sg13g2_dllrq_1 "scan_lockup_${index}_$chain_lockups" $location]
       set tie [new_inst sg13g2_tiehi "scan_lockup_${index}_${chain_lockups}_tie" $location]
@@ -318,7 +419,12 @@ foreach chain $chains {
     error "scan: chain $index ends on the synchronizer stage [$previous getName]"
   }
   connect_scan_out "scan_out\[$index\]" $previous_net
-  puts $report [join [list $index [llength $chain] $chain_lockups [[lindex $chain 0] getName] [$previous getName]] \t]
+  lassign [port_center "scan_out\[$index\]"] x y
+  incr wire [expr {abs($x - $last_x) + abs($y - $last_y)}]
+  set wire_um [expr {$wire / double($dbu)}]
+  set wire_total [expr {$wire_total + $wire_um}]
+  puts $report [join [list $index [llength $chain] $chain_lockups [format %.0f $wire_um] \
+    [[lindex $chain 0] getName] [$previous getName]] \t]
   incr lockups $chain_lockups
   incr index
 }
@@ -372,8 +478,8 @@ while {[llength $loads] > 1} {
   set loads $next
   incr level
 }
-puts [format "scan: %d chains, %d registers, %d lockup latches, scan enable tree of %d levels" \
-  [llength $chains] [llength $registers] $lockups $level]
+puts [format "scan: %d chains, %d registers, %d lockup latches, %.0f um of chain wire by Manhattan distance, scan enable tree of %d levels" \
+  [llength $chains] [llength $registers] $lockups $wire_total $level]
 
 # supplies of the buffers, lockup latches and tie cells that stitching added
 global_connect

@@ -120,11 +120,7 @@ module four_state_tb;
     check_port("s_axil_rvalid", 1, s_axil_rvalid, when);
     check_port("s_axil_bresp", 2, s_axil_bresp, when);
     check_port("s_axil_rresp", 2, s_axil_rresp, when);
-    // Stitched chains end on datapath registers that have no reset, so outside
-    // shift scan_out shows such a register; it is checked before stitching only.
-`ifndef STITCHED
     check_port("scan_out", 8, scan_out, when);
-`endif
   endtask
 
   // idle input, sampled in the middle of every cycle of both clocks
