@@ -17,7 +17,6 @@ FOUR_STATE_SRAMS = $(addprefix $(FOUR_STATE_KIT)/sg13g2_sram/verilog/, \
   RM_IHPSG13_1P_512x32_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 FOUR_STATE_CELLS = $(addprefix $(FOUR_STATE_KIT)/sg13g2_stdcell/verilog/, sg13g2_udp.v sg13g2_stdcell.v)
 
-# STITCHED leaves scan_out out, for netlists whose chains are stitched
 FOUR_STATE_DEFINES ?=
 
 FOUR_STATE_NETLIST_STAGE = $(notdir $(patsubst %/,%,$(dir $(NETLIST))))

@@ -123,7 +123,7 @@ signoff:
 	$(MAKE) gds views
 	status=0; $(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) scan-shift skew loop-check four-state check-floorplan || status=1; \
-	$(MAKE) four-state-netlist NETLIST=$(RESULTS)/final/$(DESIGN).v FOUR_STATE_DEFINES=+define+STITCHED || status=1; \
+	$(MAKE) four-state-netlist NETLIST=$(RESULTS)/final/$(DESIGN).v || status=1; \
 	exit $$status
 
 # the model loop's worst path on the routed database, with no exception on it

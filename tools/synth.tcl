@@ -51,8 +51,13 @@ foreach line [split [read $file] \n] {
   }
   if {[regexp {^\s*set_(max_delay|false_path)\M[^\n]*-from \[get_ports (core|axi)_rst_n\]} $command]} {
     incr left_out
-  } else {
-    uplevel #0 $command
+  } elseif {[catch {uplevel #0 $command} message]} {
+    # read_sdc drops a command that names nothing with a warning, as for the
+    # scan pins, which exist only after layout; anything else stops here
+    if {![string match "*names nothing, so the command is dropped" $message]} {
+      error $message
+    }
+    puts "dropped: [string trim $command]"
   }
   set command ""
 }
