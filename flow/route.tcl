@@ -39,17 +39,17 @@ repair_antennas $diode -ratio_margin 30
 check_antennas -report_file $results/grt/antenna.txt
 save_stage grt
 
+# Decap fills every gap of four sites or more, and plain fill the rest, ahead
+# of the router, so that the router sees their Metal1 shapes.
+filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
 # The router cures the antennas that its own wires leave, by metal bridges
 # and diodes, at the end of the route.
 file mkdir $results/route
 detailed_route -output_drc $results/route/drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5
 check_antennas -report_file $results/route/antenna.txt
-
-# plain fill only, since the decap cells break the Metal1 rules
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-filler_placement $fill_cells
-global_connect
-check_placement
 
 # the database is written ahead of extraction, which drops the router's patches
 save_stage route

@@ -34,7 +34,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
   read_db $results/final/$design.odb
   set ::clock_tree_built 1
   write_abstract_lef -bloat_occupied_layers $folder/$design.lef
-  write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $folder/$design.v
+  write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_decap_4 sg13g2_decap_8} $folder/$design.v
   file copy -force $results/final/$design.spef $folder/$design.spef
   read_modes
   read_spef $results/final/$design.spef
