@@ -39,30 +39,28 @@ module chan_fft (
   localparam int STAGE3_LEVEL = STAGE2_LEVEL + 1 + TWIDDLE_LATENCY;
   localparam int LAST_LEVEL = STAGE3_LEVEL + 1;
 
-  logic       valid_at [1:LAST_LEVEL];
-  logic [2:0] tag_at [1:LAST_LEVEL];
+  // These are packed vectors, because sign-off's RTL reader flattens an unpacked
+  // [1:N] array with element N at bit 0 and then pairs valid_at[k] with the
+  // wrong register of the netlist.
+  logic [LAST_LEVEL:1]      valid_at;
+  logic [LAST_LEVEL:1][2:0] tag_at;
 
   // the stage delays of 4, 2 and 1 beats move the tag back by as many
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_at[1] <= 1'b0;
-      tag_at[1] <= 3'd0;
+      valid_at <= '0;
+      tag_at <= '0;
     end else begin
-      valid_at[1] <= p_valid;
+      valid_at <= {valid_at[LAST_LEVEL-1:1], p_valid};
       tag_at[1] <= beat - 3'd4;
-    end
-  end
-
-  for (genvar level = 2; level <= LAST_LEVEL; level++) begin : g_level
-    localparam logic [2:0] SHIFT = level == STAGE2_LEVEL + 1 ? 3'd2 : level == STAGE3_LEVEL + 1 ? 3'd1 : 3'd0;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        valid_at[level] <= 1'b0;
-        tag_at[level] <= 3'd0;
-      end else begin
-        valid_at[level] <= valid_at[level-1];
-        tag_at[level] <= tag_at[level-1] - SHIFT;
+      for (int level = 2; level <= LAST_LEVEL; level++) begin
+        if (level == STAGE2_LEVEL + 1) begin
+          tag_at[level] <= tag_at[level-1] - 3'd2;
+        end else if (level == STAGE3_LEVEL + 1) begin
+          tag_at[level] <= tag_at[level-1] - 3'd1;
+        end else begin
+          tag_at[level] <= tag_at[level-1];
+        end
       end
     end
   end
@@ -182,8 +180,8 @@ module chan_fft (
   // stage 2 twiddles, e = 0 or 4 in lane 0, which the butterfly covers, and 2 or 6 in lane 1
   logic [12:0] twiddle2_lane1_i;
   logic [12:0] twiddle2_lane1_q;
-  logic [12:0] align_lane0_i [TWIDDLE_LATENCY];
-  logic [12:0] align_lane0_q [TWIDDLE_LATENCY];
+  logic [TWIDDLE_LATENCY-1:0][12:0] align_lane0_i;
+  logic [TWIDDLE_LATENCY-1:0][12:0] align_lane0_q;
 
   chan_fft_twiddle_diagonal u_twiddle2_lane1 (
     .clk    (clk),

@@ -11,8 +11,8 @@ module chan_fft_stage #(
   output logic [12:0] out_q
 );
 
-  logic [12:0] delay_i [DEPTH];
-  logic [12:0] delay_q [DEPTH];
+  logic [DEPTH-1:0][12:0] delay_i;
+  logic [DEPTH-1:0][12:0] delay_q;
   logic [12:0] sum_i;
   logic [12:0] sum_q;
   logic [12:0] diff_i;
@@ -35,12 +35,7 @@ module chan_fft_stage #(
     if (valid) begin
       delay_i[0] <= second ? diff_i : in_i;
       delay_q[0] <= second ? diff_q : in_q;
-    end
-  end
-
-  for (genvar k = 1; k < DEPTH; k++) begin : g_delay
-    always_ff @(posedge clk) begin
-      if (valid) begin
+      for (int k = 1; k < DEPTH; k++) begin
         delay_i[k] <= delay_i[k-1];
         delay_q[k] <= delay_q[k-1];
       end
