@@ -68,7 +68,7 @@ module chan_fft (
   // frame sideband, from the last pair one level down
   logic       pair_drain;
   logic [5:0] pair_bin;
-  logic       frame_drain;
+  logic       frame_drain_n;
   logic [5:0] frame_bin;
 
   always_ff @(posedge clk) begin
@@ -79,11 +79,14 @@ module chan_fft (
   // the frame registers load 2 edges after the last pair is taken and hold until the first beat
   // leaves 10 edges after it, the earliest edge at which the next frame can load them
   // the beats that close no frame after a reset count as drain
+  // Both drain flags are held active low, so that they reset to zero. The kit
+  // has no plain flop with a set, and a flag that resets to one is otherwise
+  // stored inverted, with an inverter ahead of the flop and one behind it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_drain <= 1'b1;
+      frame_drain_n <= 1'b0;
     end else if (valid_at[1] && tag_at[1] == 3'd3) begin
-      frame_drain <= pair_drain;
+      frame_drain_n <= ~pair_drain;
     end
   end
 
@@ -248,21 +251,25 @@ module chan_fft (
   );
 
   // output beat, with the sideband of its frame from beat 0 on
+  logic x_drain_n;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       x_valid <= 1'b0;
       x_frame_start <= 1'b0;
       x_beat <= 3'd0;
-      x_drain <= 1'b1;
+      x_drain_n <= 1'b0;
     end else begin
       x_valid <= valid_at[LAST_LEVEL];
       x_frame_start <= valid_at[LAST_LEVEL] && tag_at[LAST_LEVEL] == 3'd0;
       x_beat <= tag_at[LAST_LEVEL];
       if (valid_at[LAST_LEVEL] && tag_at[LAST_LEVEL] == 3'd0) begin
-        x_drain <= frame_drain;
+        x_drain_n <= frame_drain_n;
       end
     end
   end
+
+  assign x_drain = ~x_drain_n;
 
   always_ff @(posedge clk) begin
     if (valid_at[LAST_LEVEL] && tag_at[LAST_LEVEL] == 3'd0) begin
