@@ -78,13 +78,6 @@ scheme = "static"
 from = ["test_mode"]
 reason = "a strap, constant in each mode, held by case analysis"
 
-# Sign-off's pairing finds no partner for the FFT's output registers and
-# another next state for its frame tag and delay lines, which the equivalence
-# check proves equal to the RTL, so their logic rests on random runs.
-[[retimed]]
-registers = ["u_fft.*"]
-reason = "register pairing fails inside the FFT (x_valid, x_bin, frame_bin, delay lines) although the equivalence check proves the netlist equal to the RTL"
-
 # structure
 [[allow]]
 what = "constant_output"
