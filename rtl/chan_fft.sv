@@ -39,30 +39,28 @@ module chan_fft (
   localparam int STAGE3_LEVEL = STAGE2_LEVEL + 1 + TWIDDLE_LATENCY;
   localparam int LAST_LEVEL = STAGE3_LEVEL + 1;
 
-  logic       valid_at [1:LAST_LEVEL];
-  logic [2:0] tag_at [1:LAST_LEVEL];
+  // These are packed vectors, because sign-off's RTL reader flattens an unpacked
+  // [1:N] array with element N at bit 0 and then pairs valid_at[k] with the
+  // wrong register of the netlist.
+  logic [LAST_LEVEL:1]      valid_at;
+  logic [LAST_LEVEL:1][2:0] tag_at;
 
   // the stage delays of 4, 2 and 1 beats move the tag back by as many
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_at[1] <= 1'b0;
-      tag_at[1] <= 3'd0;
+      valid_at <= '0;
+      tag_at <= '0;
     end else begin
-      valid_at[1] <= p_valid;
+      valid_at <= {valid_at[LAST_LEVEL-1:1], p_valid};
       tag_at[1] <= beat - 3'd4;
-    end
-  end
-
-  for (genvar level = 2; level <= LAST_LEVEL; level++) begin : g_level
-    localparam logic [2:0] SHIFT = level == STAGE2_LEVEL + 1 ? 3'd2 : level == STAGE3_LEVEL + 1 ? 3'd1 : 3'd0;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        valid_at[level] <= 1'b0;
-        tag_at[level] <= 3'd0;
-      end else begin
-        valid_at[level] <= valid_at[level-1];
-        tag_at[level] <= tag_at[level-1] - SHIFT;
+      for (int level = 2; level <= LAST_LEVEL; level++) begin
+        if (level == STAGE2_LEVEL + 1) begin
+          tag_at[level] <= tag_at[level-1] - 3'd2;
+        end else if (level == STAGE3_LEVEL + 1) begin
+          tag_at[level] <= tag_at[level-1] - 3'd1;
+        end else begin
+          tag_at[level] <= tag_at[level-1];
+        end
       end
     end
   end
@@ -70,7 +68,7 @@ module chan_fft (
   // frame sideband, from the last pair one level down
   logic       pair_drain;
   logic [5:0] pair_bin;
-  logic       frame_drain;
+  logic       frame_drain_n;
   logic [5:0] frame_bin;
 
   always_ff @(posedge clk) begin
@@ -81,11 +79,14 @@ module chan_fft (
   // the frame registers load 2 edges after the last pair is taken and hold until the first beat
   // leaves 10 edges after it, the earliest edge at which the next frame can load them
   // the beats that close no frame after a reset count as drain
+  // Both drain flags are held active low, so that they reset to zero. The kit
+  // has no plain flop with a set, and a flag that resets to one is otherwise
+  // stored inverted, with an inverter ahead of the flop and one behind it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_drain <= 1'b1;
+      frame_drain_n <= 1'b0;
     end else if (valid_at[1] && tag_at[1] == 3'd3) begin
-      frame_drain <= pair_drain;
+      frame_drain_n <= ~pair_drain;
     end
   end
 
@@ -182,8 +183,8 @@ module chan_fft (
   // stage 2 twiddles, e = 0 or 4 in lane 0, which the butterfly covers, and 2 or 6 in lane 1
   logic [12:0] twiddle2_lane1_i;
   logic [12:0] twiddle2_lane1_q;
-  logic [12:0] align_lane0_i [TWIDDLE_LATENCY];
-  logic [12:0] align_lane0_q [TWIDDLE_LATENCY];
+  logic [TWIDDLE_LATENCY-1:0][12:0] align_lane0_i;
+  logic [TWIDDLE_LATENCY-1:0][12:0] align_lane0_q;
 
   chan_fft_twiddle_diagonal u_twiddle2_lane1 (
     .clk    (clk),
@@ -250,21 +251,25 @@ module chan_fft (
   );
 
   // output beat, with the sideband of its frame from beat 0 on
+  logic x_drain_n;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       x_valid <= 1'b0;
       x_frame_start <= 1'b0;
       x_beat <= 3'd0;
-      x_drain <= 1'b1;
+      x_drain_n <= 1'b0;
     end else begin
       x_valid <= valid_at[LAST_LEVEL];
       x_frame_start <= valid_at[LAST_LEVEL] && tag_at[LAST_LEVEL] == 3'd0;
       x_beat <= tag_at[LAST_LEVEL];
       if (valid_at[LAST_LEVEL] && tag_at[LAST_LEVEL] == 3'd0) begin
-        x_drain <= frame_drain;
+        x_drain_n <= frame_drain_n;
       end
     end
   end
+
+  assign x_drain = ~x_drain_n;
 
   always_ff @(posedge clk) begin
     if (valid_at[LAST_LEVEL] && tag_at[LAST_LEVEL] == 3'd0) begin
