@@ -210,6 +210,15 @@ module agrigento_chan_tb;
   bit trace_axi = 1'b0;
   initial trace_axi = $test$plusargs("trace_axi");
 
+  // +cases=DIR reads the cases from another folder, and +taps=N expects that
+  // TAPS in ID and in the cases
+  string case_root = "tests/cases";
+  int expected_taps = 0;
+  initial begin
+    void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("taps=%d", expected_taps));
+  end
+
   // monitor state
   int core_low_edges = 0;
   int axi_core_low_edges = 0;
@@ -464,7 +473,7 @@ module agrigento_chan_tb;
 
   task automatic load_case(input string name);
     string folder;
-    folder = {"tests/cases/", name, "/"};
+    folder = {case_root, "/", name, "/"};
     for (int i = 0; i < STIM_DEPTH; i++) stim[i] = '1;
     for (int i = 0; i < OPS_DEPTH; i++) ops[i] = '1;
     for (int i = 0; i < EXPECT_DEPTH; i++) expected[i] = '1;
@@ -497,6 +506,12 @@ module agrigento_chan_tb;
     for (int i = 0; i < OPS_DEPTH && ops_count < 0; i++)
       if (ops[i][62:56] === 7'h7f) ops_count = i + 1;
     if (ops_count < 0) fail({folder, "ops.hex has no end-of-case operation (7f)"});
+
+    // every case reads ID first, with the TAPS it was written for
+    if (expected_taps != 0 && (ops[0][62:56] !== 7'h03 || ops[0][44:32] !== REG_ID ||
+                               int'(ops[0][3:0]) != expected_taps))
+      fail($sformatf("%sops.hex does not start with a read of ID giving TAPS = %0d", folder,
+                     expected_taps));
 
     next_blocking[ops_count] = ops_count;
     for (int i = ops_count - 1; i >= 0; i--)
@@ -1066,6 +1081,8 @@ module agrigento_chan_tb;
       fail($sformatf("ID %h", id_value));
     taps = int'(id_value[3:0]);
     if (taps < 3 || taps > 6) fail($sformatf("ID gives TAPS = %0d, outside 3 to 6", taps));
+    if (expected_taps != 0 && taps != expected_taps)
+      fail($sformatf("ID gives TAPS = %0d, expected %0d", taps, expected_taps));
     coef_count = 16 * taps;
   endtask
 
