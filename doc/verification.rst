@@ -91,3 +91,8 @@ survivors are listed with the reason no test at the ports can show them:
      - A write then also shows the written word at the macro's read data. Every user of that data reads first: register reads wait for their own read, the datapath reads for every beat, and tables are written only in HELD.
    * - acknowledge of a table read two core cycles early (``chan_regs``)
      - The bridge takes the response no earlier than two synchronizer flops and one more axi_clk edge after the acknowledge, about 35 ns, by when the right word has been in the response register for several core cycles.
+
+``make taps-range`` runs every bench run at TAPS = 4 and 6 on copies of the
+RTL with cases written for that length. There the hold run catches the
+``u_rotator.r_run_start`` mutant, applied by hand, while sign-off's draw at
+TAPS = 3 still lists it as a survivor (run 8 in ``runs/``).
