@@ -1,0 +1,72 @@
+# crossing premises: the bench with its premise checks bound in, on the RTL
+# and on copies that each patch in tests/premises breaks
+
+PREMISES_DIR ?= $(RESULTS)/premises
+PREMISES_CHECKS = tb/crossing_premises.sv
+PREMISES_BROKEN_TEST = axi_reset
+PREMISES_SEED = 1
+PREMISES_TIMEOUT_S = 300
+PREMISES_SIM = $(SIM) --build-threads $(SIM_THREADS)
+
+PREMISES_DESIGN = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+PREMISES_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+PREMISES_TESTS = $(shell python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+PREMISES_SRAMS = $(addprefix $(KIT_LIB)/sg13g2_sram/verilog/, \
+  RM_IHPSG13_2P_512x32_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  RM_IHPSG13_1P_512x32_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+PREMISES_CELLS = $(addprefix $(KIT_LIB)/sg13g2_stdcell/verilog/, sg13g2_udp.v sg13g2_stdcell.v)
+
+# $(1): run folder, $(2): folder that holds rtl/, $(3): test. Leaves the exit
+# status in the folder's status file and the log in sim.log.
+define premises_run
+	mkdir -p $(1); \
+	{ for file in $(PREMISES_DESIGN); do realpath $(2)/$$file; done; \
+	  for file in $(PREMISES_BENCH) $(PREMISES_CHECKS) $(PREMISES_SRAMS); do realpath $$file; done; \
+	  for file in $(PREMISES_CELLS); do echo "-v $$(realpath $$file)"; done; } > $(1)/files.f; \
+	status=0; timeout $(PREMISES_TIMEOUT_S) $(PREMISES_SIM) +define+FUNCTIONAL -nospecify --timescale 1ns/1ps \
+	  -f $(1)/files.f --top agrigento_chan_tb --seed $(PREMISES_SEED) +test=$(3) > $(1)/sim.log 2>&1 || status=$$?; \
+	echo $$status > $(1)/status
+endef
+
+# Every bench run on the RTL must pass with no premise message. A patch named
+# request_* must then trip the request check and response_* the response
+# check: the run exits non-zero and its log holds that check's message.
+.PHONY: premises
+premises:
+	@set -e; rm -rf $(PREMISES_DIR); mkdir -p $(PREMISES_DIR); \
+	for file in $(PREMISES_CHECKS) $(PREMISES_SRAMS) $(PREMISES_CELLS); do \
+	  if [ ! -f $$file ]; then echo "premises: missing $$file"; exit 1; fi; \
+	done; \
+	if [ -z "$(strip $(PREMISES_TESTS))" ]; then echo "premises: no bench runs in design.json"; exit 1; fi; \
+	patches=$$(ls tests/premises/*.patch 2>/dev/null || true); \
+	if [ -z "$$patches" ]; then echo "premises: no patches in tests/premises"; exit 1; fi; \
+	failed=0; \
+	for test in $(PREMISES_TESTS); do \
+	  run=$(PREMISES_DIR)/rtl/$$test; \
+	  $(call premises_run,$$run,.,$$test); \
+	  if [ $$(cat $$run/status) -eq 0 ] && [ "$$(tail -1 $$run/sim.log)" = "BENCH PASS" ] && \
+	     ! grep -q "crossing premise" $$run/sim.log; then \
+	    echo "premises: rtl test=$$test passes"; \
+	  else \
+	    echo "premises: rtl test=$$test FAILS, exit $$(cat $$run/status), log $$run/sim.log"; \
+	    grep -m 3 "crossing premise\|BENCH FAIL" $$run/sim.log || tail -5 $$run/sim.log; failed=1; \
+	  fi; \
+	done; \
+	for patch in $$patches; do \
+	  name=$$(basename $$patch .patch); \
+	  check=u_$${name%%_*}_premise; \
+	  copy=$(PREMISES_DIR)/$$name; \
+	  mkdir -p $$copy; cp -r rtl $$copy/; \
+	  if ! patch -p1 -s -d $$copy < $$patch; then echo "premises: $$name does not apply"; failed=1; continue; fi; \
+	  $(call premises_run,$$copy,$$copy,$(PREMISES_BROKEN_TEST)); \
+	  message=$$(grep -m 1 "crossing premise: .*\.$$check:" $$copy/sim.log || true); \
+	  if [ $$(cat $$copy/status) -ne 0 ] && [ -n "$$message" ]; then \
+	    echo "premises: $$name fails as it must, exit $$(cat $$copy/status), $$(grep -c "crossing premise" $$copy/sim.log) messages, the first:"; \
+	    echo "  $$message"; \
+	  else \
+	    echo "premises: $$name NOT CAUGHT by $$check, exit $$(cat $$copy/status), log $$copy/sim.log"; failed=1; \
+	  fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "PREMISES FAIL"; exit 1; fi; \
+	echo "PREMISES PASS"
