@@ -85,6 +85,7 @@ early: $(RESULTS)/stitch/$(DESIGN).odb
 .PHONY: ci
 ci:
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(RESULTS)/ci
+	$(MAKE) premises
 	$(MAKE) flow-check
 	$(MAKE) equiv EQUIV_NETLIST=$(RESULTS)/stitch/$(DESIGN).v EQUIV_SCAN=1
 	$(MAKE) early
