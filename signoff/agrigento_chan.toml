@@ -78,25 +78,6 @@ scheme = "static"
 from = ["test_mode"]
 reason = "a strap, constant in each mode, held by case analysis"
 
-# The held request and response must stay still while the other clock reads
-# them, or the crossing bounds in the constraints do not hold. Their checks
-# bind inside the design, which the bench may not do, so they run as a second
-# bench over the same runs, in coverage and mutants.
-[[extra_bench]]
-top = "agrigento_chan_tb"
-files = ["tb/agrigento_chan_tb.sv", "tb/crossing_premises.sv"]
-timescale = "1ns/1ps"
-plusargs = [
-  "+test=workload",
-  "+test=segments",
-  "+test=hold",
-  "+test=regs",
-  "+test=core_reset",
-  "+test=axi_reset",
-  "+test=reset_sweep",
-  "+test=reset_both",
-]
-
 # Sign-off's pairing finds no partner for the FFT's output registers and
 # another next state for its frame tag and delay lines, which the equivalence
 # check proves equal to the RTL, so their logic rests on random runs.

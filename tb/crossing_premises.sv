@@ -62,9 +62,9 @@ module crossing_response_premise (
 endmodule
 
 // The checks bind into the bridge and the register file. The sign-off bench
-// may not reach inside the design, so this file joins it only in a second
-// bench of its own and in make premises. A netlist has neither module, and a
-// bind to a missing module is dropped.
+// may not reach inside the design, so make premises adds this file to the
+// bench on the RTL. A netlist or a flattened design has neither module, and a
+// bind to a missing module is dropped there without a word.
 bind chan_axil_bridge crossing_request_premise u_request_premise (
   .clk       (clk),
   .rst_n     (rst_n),
