@@ -3,7 +3,6 @@
 
 PREMISES_DIR ?= $(RESULTS)/premises
 PREMISES_CHECKS = tb/crossing_premises.sv
-PREMISES_BROKEN_TEST = axi_reset
 PREMISES_SEED = 1
 PREMISES_TIMEOUT_S = 300
 PREMISES_SIM = $(SIM) --build-threads $(SIM_THREADS)
@@ -29,9 +28,10 @@ define premises_run
 	echo $$status > $(1)/status
 endef
 
-# Every bench run on the RTL must pass with no premise message. A patch named
-# request_* must then trip the request check and response_* the response
-# check: the run exits non-zero and its log holds that check's message.
+# Every bench run on the RTL must pass with no premise message. On the copy
+# that a patch named request_* breaks, the request check must then fail some
+# run: the run exits non-zero and its log holds that check's message. A patch
+# named response_* must trip the response check alike.
 .PHONY: premises
 premises:
 	@set -e; rm -rf $(PREMISES_DIR); mkdir -p $(PREMISES_DIR); \
@@ -59,13 +59,21 @@ premises:
 	  copy=$(PREMISES_DIR)/$$name; \
 	  mkdir -p $$copy; cp -r rtl $$copy/; \
 	  if ! patch -p1 -s -d $$copy < $$patch; then echo "premises: $$name does not apply"; failed=1; continue; fi; \
-	  $(call premises_run,$$copy,$$copy,$(PREMISES_BROKEN_TEST)); \
-	  message=$$(grep -m 1 "crossing premise: .*\.$$check:" $$copy/sim.log || true); \
-	  if [ $$(cat $$copy/status) -ne 0 ] && [ -n "$$message" ]; then \
-	    echo "premises: $$name fails as it must, exit $$(cat $$copy/status), $$(grep -c "crossing premise" $$copy/sim.log) messages, the first:"; \
-	    echo "  $$message"; \
+	  tripped=; first=; \
+	  for test in $(PREMISES_TESTS); do \
+	    run=$$copy/runs/$$test; \
+	    $(call premises_run,$$run,$$copy,$$test); \
+	    message=$$(grep -m 1 "crossing premise: .*\.$$check:" $$run/sim.log || true); \
+	    if [ $$(cat $$run/status) -ne 0 ] && [ -n "$$message" ]; then \
+	      tripped="$$tripped $$test"; \
+	      if [ -z "$$first" ]; then first="$$test: $$message"; fi; \
+	    fi; \
+	  done; \
+	  if [ -n "$$tripped" ]; then \
+	    echo "premises: $$name trips $$check in$$tripped; the first message:"; \
+	    echo "  $$first"; \
 	  else \
-	    echo "premises: $$name NOT CAUGHT by $$check, exit $$(cat $$copy/status), log $$copy/sim.log"; failed=1; \
+	    echo "premises: $$name NOT CAUGHT by $$check in any run, logs in $$copy/runs"; failed=1; \
 	  fi; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "PREMISES FAIL"; exit 1; fi; \
