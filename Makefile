@@ -81,6 +81,23 @@ flow-check: $(RESULTS)/stitch/$(DESIGN).odb flow/flow_check.tcl $(SDC_FILES)
 early: $(RESULTS)/stitch/$(DESIGN).odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --early $(RESULTS)/stitch/$(DESIGN).def --out $(RESULTS)/early
 
+# what each timing exception covers on the final layout, in each mode: its
+# endpoints, with the clocks that launch and capture their paths
+COVER_DEF ?= $(RESULTS)/final/$(DESIGN).def
+COVER_SPEF ?= $(RESULTS)/final/$(DESIGN).spef
+COVER_DIR ?= $(RESULTS)/exceptions
+
+.PHONY: exception-cover
+exception-cover: $(COVER_DEF) $(COVER_SPEF) flow/exception_cover.tcl $(SDC_FILES)
+	@mkdir -p $(COVER_DIR)
+	@for mode in func shift; do \
+	  COVER_MODE=$$mode COVER_DEF=$(COVER_DEF) COVER_SPEF=$(COVER_SPEF) COVER_REPORT=$(COVER_DIR)/$$mode.txt \
+	    $(OPENROAD) -exit flow/exception_cover.tcl > $(COVER_DIR)/$$mode.log 2>&1 || \
+	    { tail -20 $(COVER_DIR)/$$mode.log; exit 1; }; \
+	  cat $(COVER_DIR)/$$mode.txt; \
+	done
+	@awk '/^total/ { sum += $$2 } END { print "all modes:", sum, "excepted endpoints" }' $(COVER_DIR)/func.txt $(COVER_DIR)/shift.txt
+
 # what every landing runs
 .PHONY: ci
 ci:
