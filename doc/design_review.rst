@@ -43,7 +43,7 @@ Plan review
      - An AXI reset at 12 ns clears the held address and data of a write whose request the core already holds, and the core writes the cleared values.
      - serious
      - Held transfer registers have no reset and load only while idle; only the handshake state is reset.
-     - ``test=reset_sweep``: each reset alone in every cycle of a write and a read
+     - ``test=reset_sweep``: each reset alone in every cycle of a write and a read; ``make premises``: the held request never changes while req or ack is high
    * - R6
      - A hold leaves part of the last frame in the FFT's delay lines; it comes out in the next run, corrected with tables written during the hold.
      - serious

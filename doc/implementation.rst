@@ -196,6 +196,167 @@ All figures are at the slow corner (1.08 V, 125 C) with 5% OCV.
      - 8.695 ns, hold cut
      - request, acknowledge, held data both ways, the core reset into axi_clk
 
+Register port crossing
+----------------------
+
+The bridge (axi_clk) and the register file (core_clk) pass one transfer at a
+time by a four-phase handshake on two levels, req and ack, each taken into the
+other clock by a two-flop synchronizer (``u_regs.u_req_sync``,
+``u_bridge.u_ack_sync``). The transfer and its response cross as held
+registers. The constraints bound every path out of them to one core period
+(8.695 ns) and cut their hold checks, which is safe only while the held
+registers stay still for as long as the other clock reads them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Clock
+     - Written on
+     - Still at every edge before which
+   * - ``u_bridge.req_write``, ``req_addr``, ``req_wdata``, ``req_wstrb``
+     - axi_clk
+     - the edge after a transfer is accepted, which is also the edge that raises req
+     - req or ack is high
+   * - ``u_regs.rsp_rdata_q``, ``rsp_err_q``
+     - core_clk
+     - the edges of an access, before which the synchronized request is high and ack low; the last of them raises ack
+     - ack is high, or the synchronized request is low
+
+The held registers therefore change on the same edge as the level that
+announces them, not ahead of it, although the comments in the constraints
+speak of them as held from before req or ack rises. The synchronizers cover
+this. The core reads the request no earlier than the third core_clk edge
+after req reaches its synchronizer, more than 17.39 ns after req and the
+request left the bridge, and the bridge takes the response on the third
+axi_clk edge after ack reaches its synchronizer, more than 34.78 ns after both
+left the register file. The bridge accepts the next transfer only once its
+synchronizer shows ack low, so the request is still until after ack falls.
+
+``tb/crossing_premises.sv`` checks both rows in every bench run. Its checks
+are bound into the bridge and the register file and compare the held
+registers at each edge with their values at the edge before. Since sign-off's
+bench may not reach inside the design, ``make premises`` runs them, in CI as
+well. It also runs them on the broken copies of ``tests/premises``, each of
+which must fail its check.
+
+Timing exceptions
+-----------------
+
+The constraints hold 17 exception commands: the common file's four crossing
+bounds and their four hold cuts, read in both modes, the functional file's
+three reset bounds with their hold cuts, and three case analyses. Sign-off
+records 3,958 excepted endpoints in ``runs/signoff.csv``. That file holds only
+this total and the count of commands. The share of each command below is from
+``make exception-cover`` (``flow/exception_cover.tcl``, commit a790072) on the
+routed layout of run 5, whose sign-off measured the same total, at the slow
+corner. The router's database is in a schema that OpenROAD does not
+read, so the session reads the DEF of the same stage with its SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Exception
+     - Launch and capture
+     - func
+     - shift
+   * - common 18
+     - bound, ``u_bridge.req_q`` to ``u_regs.u_req_sync.stage1_q/D``
+     - axi_clk to core_clk
+     - 1
+     - 1
+   * - common 21
+     - hold cut, the same path
+     - axi_clk to core_clk
+     - 1
+     - 1
+   * - common 26
+     - bound, ``u_regs.ack_q`` to ``u_bridge.u_ack_sync.stage1_q/D``
+     - core_clk to axi_clk
+     - 1
+     - 1
+   * - common 29
+     - hold cut, the same path
+     - core_clk to axi_clk
+     - 1
+     - 1
+   * - common 34
+     - bound, held request to every core_clk endpoint
+     - axi_clk to core_clk
+     - 952
+     - 952
+   * - common 38
+     - hold cut, the same paths
+     - axi_clk to core_clk
+     - 952
+     - 952
+   * - common 44
+     - bound, held response to every axi_clk endpoint
+     - core_clk to axi_clk
+     - 33
+     - 33
+   * - common 48
+     - hold cut, the same paths
+     - core_clk to axi_clk
+     - 33
+     - 33
+   * - func 70
+     - bound, core_rst_n to both stages of ``u_core_reset``
+     - the port to core_clk
+     - 2
+     - none
+   * - func 73
+     - hold cut, the same paths
+     - the port to core_clk
+     - 2
+     - none
+   * - func 79
+     - bound, core_rst_n to ``u_bridge.u_core_ready_sync.stage1_q/D``
+     - the port to axi_clk
+     - 1
+     - none
+   * - func 82
+     - hold cut, the same path
+     - the port to axi_clk
+     - 1
+     - none
+   * - func 85
+     - bound, axi_rst_n to both stages of ``u_axi_reset``
+     - the port to axi_clk
+     - 2
+     - none
+   * - func 88
+     - hold cut, the same paths
+     - the port to axi_clk
+     - 2
+     - none
+   * - func 6, func 8, shift 7
+     - case analysis on test_mode and scan_en
+     - constants
+     - 0
+     - 0
+   * - total
+     -
+     -
+     - 1,984
+     - 1,974
+
+The two modes add up to 3,958, the recorded figure, with a bound and its hold
+cut counted apart and the common lines counted once in each mode. The modes
+have 992 and 987 distinct endpoints. The reason for each line stands in the
+comment above it in the constraints.
+
+No excepted path lies inside one clock. Every path of the eight crossing lines
+is launched by one clock and captured by the other, and the six reset lines
+start at an asynchronous input port, whose zero input delay on the capturing
+clock only gives the bound a start. The held request reaches 371 data pins
+and 43 clock gate enables in ``u_regs``, 384 coefficient register inputs and
+one clock gate enable in ``u_pfb``, one register in ``u_fraction``, and 152
+pins of the two table SRAMs (address 18, data 64, bit mask 64, and the memory,
+write and read enables 6). Its worst path has 1.986 ns of slack against the
+bound with the flow's parasitics, and the other bounds have 6.7 ns or more.
+
 Routing
 -------
 

@@ -51,6 +51,11 @@ In every run the bench checks that the frame bus delays its input by exactly
 two cycles, that every chan_* change falls on a rising core_clk edge, and that
 chan_tuser[3] stays low.
 
+``make premises`` repeats every run with ``tb/crossing_premises.sv`` bound into
+the bridge and the register file, which checks that the held request and
+response stay still while the other clock reads them (:doc:`implementation`),
+and shows each check failing on the broken copies of ``tests/premises``.
+
 Own scripts
 -----------
 
@@ -90,4 +95,4 @@ survivors are listed with the reason no test at the ports can show them:
    * - table read enable held high during writes (``chan_sram_1p``)
      - A write then also shows the written word at the macro's read data. Every user of that data reads first: register reads wait for their own read, the datapath reads for every beat, and tables are written only in HELD.
    * - acknowledge of a table read two core cycles early (``chan_regs``)
-     - The bridge takes the response no earlier than two synchronizer flops and one more axi_clk edge after the acknowledge, about 35 ns, by when the right word has been in the response register for several core cycles.
+     - The bridge takes the response no earlier than two synchronizer flops and one more axi_clk edge after the acknowledge, about 35 ns, by when the right word has been in the response register for several core cycles. The response check of ``make premises`` fails it (``tests/premises/response_early_table_ack.patch``), but sign-off's mutant runs simulate the design flattened, where that check is not bound.
