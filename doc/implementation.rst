@@ -248,7 +248,7 @@ bounds and their four hold cuts, read in both modes, the functional file's
 three reset bounds with their hold cuts, and three case analyses. Sign-off
 records 3,958 excepted endpoints in ``runs/signoff.csv``. That file holds only
 this total and the count of commands. The share of each command below is from
-``make exception-cover`` (``flow/exception_cover.tcl``, commit a790072) on the
+``make exception-cover`` (``flow/exception_cover.tcl``, commit 7cfca47) on the
 routed layout of run 5, whose sign-off measured the same total, at the slow
 corner. The router's database is in a schema that OpenROAD does not
 read, so the session reads the DEF of the same stage with its SPEF.

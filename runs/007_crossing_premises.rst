@@ -6,7 +6,7 @@ response (``u_regs.rsp_rdata_q``, ``rsp_err_q``) rest on two premises that
 nothing checked: each set stays still while the other clock reads it. The
 exact rules, by clock, are in ``doc/implementation.rst`` (Register port
 crossing). ``tb/crossing_premises.sv`` now checks them in every bench run, and
-``make premises`` (commit 266ab7e) runs the eight bench runs with the checks
+``make premises`` (commit 5ff6771) runs the eight bench runs with the checks
 on the RTL, then on three copies of the RTL that a patch in ``tests/premises``
 breaks.
 
@@ -22,12 +22,12 @@ design check refused them, since they bind into two modules of the design:
 A second bench in the sign-off configuration (4b19bb8) passed, but its mutant
 runs simulate the design flattened into one module, where both binds found no
 module and were dropped without a warning, so it was taken out again
-(2deaa80). The checks run only in ``make premises``, which CI now calls.
+(cfb5c5e). The checks run only in ``make premises``, which CI now calls.
 
 Failing runs
 ------------
 
-``make premises`` at commit 053f2af, seed 1. All eight runs pass on the RTL,
+``make premises`` at commit 5721586, seed 1. All eight runs pass on the RTL,
 and every broken copy fails its check:
 
 .. code-block:: text
@@ -63,7 +63,7 @@ Sign-off
 --------
 
 ``signoff run signoff/agrigento_chan.toml -j 4 --only design,bench,coverage,mutants --out build/sg_bench``
-at commit 266ab7e, with the configuration as it is now:
+at commit 5ff6771, with the configuration as it is now:
 
 .. code-block:: text
 
@@ -101,9 +101,9 @@ at commit 266ab7e, with the configuration as it is now:
 Excepted endpoints
 ------------------
 
-``make exception-cover COVER_DEF=... COVER_SPEF=...`` at commit a790072 read
-the DEF and SPEF of run 5 (the DEF whose sha256 begins ea111b86, as in that
-sign-off's inputs). The main build's ``final`` folder had by then been rebuilt
+``make exception-cover`` at commit 7cfca47, with ``COVER_DEF`` and
+``COVER_SPEF`` naming copies of run 5's DEF and SPEF (the DEF whose sha256
+begins ea111b86, as in that sign-off's inputs), took 1.5 minutes. The main build's ``final`` folder had by then been rebuilt
 from a later commit, so the copy of run 5 kept beside it was used.
 
 .. code-block:: text
