@@ -5,12 +5,12 @@ The bounds and hold cuts on the held request (``u_bridge.req_*``) and the held
 response (``u_regs.rsp_rdata_q``, ``rsp_err_q``) rest on two premises that
 nothing checked: each set stays still while the other clock reads it. The
 exact rules, by clock, are in ``doc/implementation.rst`` (Register port
-crossing). ``tb/crossing_premises.sv`` now checks them in every bench run, and
-``make premises`` (commit 5ff6771) runs the eight bench runs with the checks
-on the RTL, then on three copies of the RTL that a patch in ``tests/premises``
-breaks.
+crossing). ``tb/crossing_premises.sv`` now checks them, and ``make premises``
+(commit 5ff6771) runs the eight bench runs with the checks on the RTL, then on
+three copies of the RTL that a patch in ``tests/premises`` breaks.
 
-The checks were first added to the bench files of ``design.json``. Sign-off's
+The checks were first added, uncommitted, to the bench files of
+``design.json``. Sign-off's
 design check refused them, since they bind into two modules of the design:
 
 .. code-block:: text
