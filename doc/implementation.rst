@@ -233,12 +233,12 @@ axi_clk edge after ack reaches its synchronizer, more than 34.78 ns after both
 left the register file. The bridge accepts the next transfer only once its
 synchronizer shows ack low, so the request is still until after ack falls.
 
-``tb/crossing_premises.sv`` checks both rows in every bench run. Its checks
-are bound into the bridge and the register file and compare the held
-registers at each edge with their values at the edge before. Since sign-off's
-bench may not reach inside the design, ``make premises`` runs them, in CI as
-well. It also runs them on the broken copies of ``tests/premises``, each of
-which must fail its check.
+``tb/crossing_premises.sv`` checks both rows. Its checks are bound into the
+bridge and the register file and compare the held registers at each edge with
+their values at the edge before. Since sign-off's bench may not reach inside
+the design, ``make premises`` runs every bench run with them, in CI as well.
+It also runs them on the broken copies of ``tests/premises``, each of which
+must fail its check.
 
 Timing exceptions
 -----------------
