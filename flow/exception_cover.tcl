@@ -125,14 +125,30 @@ foreach exception $exceptions {
       lassign [cover $arguments max] count pairs worst endpoints
     }
     set_false_path {
-      if {[lsearch -exact $arguments -hold] < 0} {
-        error "$where: only hold false paths are counted"
-      }
       # lift the false path for the count, then set it again
       set from [option $arguments -from]
       set to [option $arguments -to]
-      unset_path_exceptions -hold -from $from -to $to
-      lassign [cover $arguments min] count pairs worst endpoints
+      set checks {}
+      if {[lsearch -exact $arguments -hold] < 0} {
+        lappend checks max
+      }
+      if {[lsearch -exact $arguments -setup] < 0} {
+        lappend checks min
+      }
+      unset_path_exceptions -from $from -to $to {*}[lmap check $checks {
+        expr {$check eq "max" ? "-setup" : "-hold"}
+      }]
+      set found [dict create]
+      set pairs [dict create]
+      foreach check $checks {
+        lassign [cover $arguments $check] count check_pairs worst check_endpoints
+        foreach endpoint $check_endpoints {
+          dict set found $endpoint 1
+        }
+        set pairs [dict merge $pairs $check_pairs]
+      }
+      set endpoints [dict keys $found]
+      set count [llength $endpoints]
       ::sta::set_false_path_as_read {*}$arguments
     }
     set_case_analysis {
