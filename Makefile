@@ -89,3 +89,28 @@ ci:
 	$(MAKE) equiv EQUIV_NETLIST=$(RESULTS)/stitch/$(DESIGN).v EQUIV_SCAN=1
 	$(MAKE) early
 	$(MAKE) check-floorplan
+
+# Hand-off views read back as chip integration reads them, beginning with the
+# abstract in an empty design. VIEW_DIR points the check at other views; each
+# session fails on a mismatch and on any warning in its log.
+STA ?= sta -no_splash -threads 1
+VIEW_DIR ?= $(RESULTS)/views
+READBACK ?= $(RESULTS)/views_check
+
+# $(call read_back,NAME,SETTINGS,TOOL,SCRIPT): one session, its log in the check folder
+define read_back
+	@mkdir -p $(READBACK)
+	VIEW_DIR=$(VIEW_DIR) READBACK_DIR=$(READBACK) $(2) $(3) -exit $(4) > $(READBACK)/$(1).log 2>&1; \
+	status=$$?; grep -E '^(lef|netlist|timing): ' $(READBACK)/$(1).log | tail -25; \
+	if grep -E '^(\[WARNING|\[ERROR|Warning|Error)' $(READBACK)/$(1).log; then status=1; fi; exit $$status
+endef
+
+.PHONY: views-check views-check-lef
+views-check-lef:
+	$(call read_back,lef,,$(OPENROAD),flow/read_back_lef.tcl)
+
+# Every part runs, and the target fails if one did.
+views-check: views
+	rm -rf $(READBACK)
+	status=0; for part in lef; do \
+	  $(MAKE) --no-print-directory views-check-$$part || status=1; done; exit $$status
