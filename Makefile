@@ -90,9 +90,10 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
-# Hand-off views read back as chip integration reads them, beginning with the
-# abstract in an empty design. VIEW_DIR points the check at other views; each
-# session fails on a mismatch and on any warning in its log.
+# Hand-off views read back as chip integration reads them: the abstract into
+# an empty design, and the netlist with the parasitics and each mode's
+# constraints. VIEW_DIR points the check at other views; each session fails on
+# a mismatch and on any warning in its log.
 STA ?= sta -no_splash -threads 1
 VIEW_DIR ?= $(RESULTS)/views
 READBACK ?= $(RESULTS)/views_check
@@ -109,8 +110,12 @@ endef
 views-check-lef:
 	$(call read_back,lef,,$(OPENROAD),flow/read_back_lef.tcl)
 
-# Every part runs, and the target fails if one did.
+views-check-netlist-%:
+	$(call read_back,netlist_$*,READBACK_MODE=$*,$(STA),flow/read_back_netlist.tcl)
+
+# The abstract goes first, since the other sessions compare their pins with
+# its list. Every part runs, and the target fails if one did.
 views-check: views
 	rm -rf $(READBACK)
-	status=0; for part in lef; do \
+	status=0; for part in lef netlist-func netlist-shift; do \
 	  $(MAKE) --no-print-directory views-check-$$part || status=1; done; exit $$status
