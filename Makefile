@@ -91,9 +91,10 @@ ci:
 	$(MAKE) check-floorplan
 
 # Hand-off views read back as chip integration reads them: the abstract into
-# an empty design, and the netlist with the parasitics and each mode's
-# constraints. VIEW_DIR points the check at other views; each session fails on
-# a mismatch and on any warning in its log.
+# an empty design, each timing view as the one cell of a top under the port
+# budgets and against the routed block flat at its corner, and the netlist
+# with the parasitics and each mode's constraints. VIEW_DIR points the check at
+# other views; each session fails on a mismatch and on any warning in its log.
 STA ?= sta -no_splash -threads 1
 VIEW_DIR ?= $(RESULTS)/views
 READBACK ?= $(RESULTS)/views_check
@@ -113,9 +114,13 @@ views-check-lef:
 views-check-netlist-%:
 	$(call read_back,netlist_$*,READBACK_MODE=$*,$(STA),flow/read_back_netlist.tcl)
 
+views-check-timing-%:
+	$(call read_back,block_$*,READBACK_CORNER=$* READBACK_SIDE=block,$(STA),flow/read_back_timing.tcl)
+	$(call read_back,model_$*,READBACK_CORNER=$* READBACK_SIDE=model,$(STA),flow/read_back_timing.tcl)
+
 # The abstract goes first, since the other sessions compare their pins with
 # its list. Every part runs, and the target fails if one did.
 views-check: views
 	rm -rf $(READBACK)
-	status=0; for part in lef netlist-func netlist-shift; do \
+	status=0; for part in lef netlist-func netlist-shift timing-slow timing-fast; do \
 	  $(MAKE) --no-print-directory views-check-$$part || status=1; done; exit $$status
