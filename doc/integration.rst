@@ -10,32 +10,74 @@ Views
 -----
 
 ``make views`` writes the hand-off views from the routed database into
-``build/agrigento_chan/views/``. They are built, not committed.
+``build/agrigento_chan/views/``. They are built, not committed. Each view also
+has a target of its own, and the two timing views are written in separate
+sessions with one corner loaded.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Written by
+     - Corner
+     - Mode
      - Notes
    * - layout
      - ``agrigento_chan.gds``
+     - ``make view-gds``, a copy of the GDS that ``make gds`` merges with KLayout (``flow/gds.py``)
+     -
+     -
      - the kit's cell and SRAM layouts merged in
    * - abstract
      - ``agrigento_chan.lef``
+     - ``make view-lef``, ``write_abstract_lef -bloat_occupied_layers``
+     -
+     -
      - pins, obstructions on Metal1 to TopMetal1, supply pins on TopMetal1
-   * - timing, slow and fast
-     - ``agrigento_chan_slow.lib``, ``agrigento_chan_fast.lib``
-     - each written in a session with one corner loaded, from the functional constraints without ``set_driving_cell``
+   * - timing, slow
+     - ``agrigento_chan_slow.lib``
+     - ``make view-lib``, ``write_timing_model``
+     - slow: 1.08 V, 125 C
+     - func
+     - from the functional constraints without ``set_driving_cell``
+   * - timing, fast
+     - ``agrigento_chan_fast.lib``
+     - ``make view-lib``, ``write_timing_model``
+     - fast: 1.32 V, -40 C (SRAMs -55 C)
+     - func
+     - as the slow view
    * - netlist
      - ``agrigento_chan.v``
+     - ``make view-netlist``, ``write_verilog``
+     -
+     - both
      - with scan, without fill cells
    * - parasitics
      - ``agrigento_chan.spef``
+     - ``make view-spef``, a copy of the final extraction (``extract_parasitics``)
+     - one set of the platform's RC rules, for both corners
+     -
      - from the routed database
    * - constraints
      - ``agrigento_chan_func.sdc``, ``agrigento_chan_shift.sdc``
-     - one for each mode
+     - ``make view-sdc``, ``write_sdc``
+     - written at slow
+     - func, shift
+     - one for each mode, for the flat netlist
+
+``make views-check`` reads the views back as the chip does and fails on a
+mismatch: the abstract against the pin table below and the frozen outline,
+each timing view against the routed block at its corner, and the netlist with
+the parasitics and each mode's constraints. The first run is recorded in
+``runs/009_views_readback.rst``. Three points follow from it for the chip's
+timing. The clock-to-output arcs of the timing views are nominal, while their
+setup and hold values already hold the block's 5% derate, so the chip's
+derate applies to the cell as to any other. core_rst_n and axi_rst_n appear
+with plain setup and hold values, since the block's bounds on them end on
+inner pins, and must be timed as asynchronous. The port budgets count from
+the clock arrival at one register of the block, which the timing views do not
+carry, and the record gives it for each clock and corner.
 
 Supply
 ------
