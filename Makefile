@@ -107,3 +107,38 @@ ci:
 	$(MAKE) equiv EQUIV_NETLIST=$(RESULTS)/stitch/$(DESIGN).v EQUIV_SCAN=1
 	$(MAKE) early
 	$(MAKE) check-floorplan
+
+# Hand-off views read back as chip integration reads them: the abstract into
+# an empty design, each timing view as the one cell of a top under the port
+# budgets and against the routed block flat at its corner, and the netlist
+# with the parasitics and each mode's constraints. VIEW_DIR points the check at
+# other views; each session fails on a mismatch and on any warning in its log.
+STA ?= sta -no_splash -threads 1
+VIEW_DIR ?= $(RESULTS)/views
+READBACK ?= $(RESULTS)/views_check
+
+# $(call read_back,NAME,SETTINGS,TOOL,SCRIPT): one session, its log in the check folder
+define read_back
+	@mkdir -p $(READBACK)
+	VIEW_DIR=$(VIEW_DIR) READBACK_DIR=$(READBACK) $(2) $(3) -exit $(4) > $(READBACK)/$(1).log 2>&1; \
+	status=$$?; grep -E '^(lef|netlist|timing): ' $(READBACK)/$(1).log | tail -25; \
+	if grep -E '^(\[WARNING|\[ERROR|Warning|Error)' $(READBACK)/$(1).log; then status=1; fi; exit $$status
+endef
+
+.PHONY: views-check views-check-lef
+views-check-lef:
+	$(call read_back,lef,,$(OPENROAD),flow/read_back_lef.tcl)
+
+views-check-netlist-%:
+	$(call read_back,netlist_$*,READBACK_MODE=$*,$(STA),flow/read_back_netlist.tcl)
+
+views-check-timing-%:
+	$(call read_back,block_$*,READBACK_CORNER=$* READBACK_SIDE=block,$(STA),flow/read_back_timing.tcl)
+	$(call read_back,model_$*,READBACK_CORNER=$* READBACK_SIDE=model,$(STA),flow/read_back_timing.tcl)
+
+# The abstract goes first, since the other sessions compare their pins with
+# its list. Every part runs, and the target fails if one did.
+views-check: views
+	rm -rf $(READBACK)
+	status=0; for part in lef netlist-func netlist-shift timing-slow timing-fast; do \
+	  $(MAKE) --no-print-directory views-check-$$part || status=1; done; exit $$status
