@@ -51,9 +51,12 @@ set_output_delay {*}$core_ref -min 0.0 $scan_core_out
 set_input_delay {*}$axi_ref -max 2.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$axi_ref -min 0.0 [get_ports {scan_in[7]}]
 # Chain 7 steps once from axi_clk to core_clk, through a lockup latch into a
-# scan data pin. scan_en is low in this mode, so no scan data pin is selected;
-# the step is timed in shift mode.
-set_false_path -from [get_clocks axi_clk] -to [get_pins */SCD]
+# scan data pin. scan_en is low in this mode, so that pin is never selected;
+# the step is bounded like a crossing here and timed in shift mode.
+set scan_step [get_pins -of_objects [all_registers -clock core_clk] -filter "name == SCD"]
+set_max_delay 8.695 -ignore_clock_latency -from [all_registers -clock axi_clk] -to $scan_step
+# no hold check on that step in this mode
+set_false_path -hold -from [all_registers -clock axi_clk] -to $scan_step
 
 # resets
 # A zero arrival on each clock starts the bounds below, which the timer
