@@ -481,6 +481,31 @@ while {[llength $loads] > 1} {
 puts [format "scan: %d chains, %d registers, %d lockup latches, %.0f um of chain wire by Manhattan distance, scan enable tree of %d levels" \
   [llength $chains] [llength $registers] $lockups $wire_total $level]
 
+# Placement repair buffered the tied scan pins and the constant scan outputs,
+# which stitching rewired; buffers and inverters left without a load go.
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [expr {[$inst findITerm X] ne "NULL" ? [$inst findITerm X] : [$inst findITerm Y]}]
+    set net [$output getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+    set found 1
+  }
+}
+puts "scan: $removed buffers and inverters without a load removed"
+
 # supplies of the buffers, lockup latches and tie cells that stitching added
 global_connect
 
