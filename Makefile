@@ -117,12 +117,17 @@ STA ?= sta -no_splash -threads 1
 VIEW_DIR ?= $(RESULTS)/views
 READBACK ?= $(RESULTS)/views_check
 
-# $(call read_back,NAME,SETTINGS,TOOL,SCRIPT): one session, its log in the check folder
+# $(call read_back,NAME,SETTINGS,TOOL,SCRIPT): one session, its log in the check
+# folder. The timer warns that axi_clk and core_clk have no common period when
+# it times the scan chain's one step between them through the lockup latch,
+# which the functional constraints bound by a maximum delay; only that
+# warning is let pass.
+READBACK_ALLOWED = Warning 1010: No common period was found between clocks axi_clk and core_clk.
 define read_back
 	@mkdir -p $(READBACK)
 	VIEW_DIR=$(VIEW_DIR) READBACK_DIR=$(READBACK) $(2) $(3) -exit $(4) > $(READBACK)/$(1).log 2>&1; \
 	status=$$?; grep -E '^(lef|netlist|timing): ' $(READBACK)/$(1).log | tail -25; \
-	if grep -E '^(\[WARNING|\[ERROR|Warning|Error)' $(READBACK)/$(1).log; then status=1; fi; exit $$status
+	if grep -v -x -F '$(READBACK_ALLOWED)' $(READBACK)/$(1).log | grep -E '^(\[WARNING|\[ERROR|Warning|Error)'; then status=1; fi; exit $$status
 endef
 
 .PHONY: views-check views-check-lef

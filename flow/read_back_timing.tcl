@@ -68,6 +68,14 @@ if {$side eq "block"} {
     puts $out [format "reference\t%s\t%s\t%.4f\t%.4f" [get_name $clock] [get_full_name $reference] \
       [get_property $reference arrival_max_rise] [get_property $reference arrival_min_rise]]
   }
+  # and at each reference pin that the hand-off constraints name
+  set text [read [open $views/${design}_func.sdc]]
+  foreach name [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]*\}\]} $text]] {
+    regexp {\{([^\}]*)\}} $name -> pin_name
+    set pin [get_pins $pin_name]
+    puts $out [format "pin\t%s\t%.4f\t%.4f" $pin_name \
+      [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  }
   dict for {name figures} [port_figures] {
     puts $out [join [list port $name {*}$figures] \t]
   }
@@ -147,6 +155,8 @@ foreach line [split [string trim [read [open $folder/block_$corner.tsv]]] \n] {
   if {[lindex $fields 0] eq "reference"} {
     set clock [lindex $fields 1]
     lassign [lrange $fields 3 4] late($clock) early($clock)
+  } elseif {[lindex $fields 0] eq "pin"} {
+    lassign [lrange $fields 2 3] pin_late([lindex $fields 1]) pin_early([lindex $fields 1])
   } else {
     dict set block [lindex $fields 1] [lrange $fields 2 end]
   }
@@ -167,12 +177,14 @@ foreach line [split $text \n] {
       eval $line
     }
     set_input_delay - set_output_delay {
-      if {[regexp {^(\S+) (\S+) (.*) -reference_pin \[get_pins \{[^\}]*\}\](.*)$} $line -> command value head tail]} {
-        regexp {\-clock \[get_clocks \{(\S+)\}\]} $head -> clock
+      if {[regexp {^(\S+) (\S+) (.*) -reference_pin \[get_pins \{([^\}]*)\}\](.*)$} $line -> command value head pin_name tail]} {
+        if {![info exists pin_late($pin_name)]} {
+          error "timing: no block arrival for the reference pin $pin_name"
+        }
         if {[string match "* -min *" "$head "]} {
-          set shift $early($clock)
+          set shift $pin_early($pin_name)
         } else {
-          set shift $late($clock)
+          set shift $pin_late($pin_name)
         }
         if {$command eq "set_input_delay"} {
           set value [expr {$value + $shift}]
