@@ -103,6 +103,7 @@ exception-cover: $(COVER_DEF) $(COVER_SPEF) flow/exception_cover.tcl $(SDC_FILES
 ci:
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(RESULTS)/ci
 	$(MAKE) premises
+	$(MAKE) taps-range
 	$(MAKE) flow-check
 	$(MAKE) equiv EQUIV_NETLIST=$(RESULTS)/stitch/$(DESIGN).v EQUIV_SCAN=1
 	$(MAKE) early
