@@ -36,6 +36,8 @@ if {[info exists ::env(VIEW_CORNER)]} {
   write_abstract_lef -bloat_occupied_layers $folder/$design.lef
   write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_decap_4 sg13g2_decap_8} $folder/$design.v
   file copy -force $results/final/$design.spef $folder/$design.spef
+  # the copy keeps its source's date, which would leave make judging it stale
+  file mtime $folder/$design.spef [clock seconds]
   read_modes
   read_spef $results/final/$design.spef
   foreach mode $modes {
