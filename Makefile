@@ -98,6 +98,12 @@ exception-cover: $(COVER_DEF) $(COVER_SPEF) flow/exception_cover.tcl $(SDC_FILES
 	done
 	@awk '/^total/ { sum += $$2 } END { print "all modes:", sum, "excepted endpoints" }' $(COVER_DIR)/func.txt $(COVER_DIR)/shift.txt
 
+# worst shift-mode hold on the scan data pins at the fast corner
+.PHONY: scan-hold
+scan-hold: $(RESULTS)/final/$(DESIGN).v $(RESULTS)/final/$(DESIGN).spef flow/scan_hold.tcl
+	SCAN_HOLD_NETLIST=$(RESULTS)/final/$(DESIGN).v SCAN_HOLD_SPEF=$(RESULTS)/final/$(DESIGN).spef \
+	  $(STA) -exit flow/scan_hold.tcl | grep -v -x -F '$(READBACK_ALLOWED)'
+
 # what every landing runs
 .PHONY: ci
 ci:
