@@ -108,8 +108,9 @@ scan-shift: $(SCAN_NETLIST) $(RESULTS)/stitch/chains.txt tests/scan/scan_shift_t
 
 # pictures of the routed layout and of the global route's congestion
 .PHONY: images
-images: $(RESULTS)/final/$(DESIGN).def $(RESULTS)/grt/$(DESIGN).def flow/images.tcl
+images: $(RESULTS)/final/$(DESIGN).def $(RESULTS)/grt/$(DESIGN).def flow/images.tcl $(PICTURE)
 	@mkdir -p doc/images
+	cp $(PICTURE) doc/images/placement.png
 	QT_QPA_PLATFORM=offscreen IMAGE_KIND=layout IMAGE_DEF=$(RESULTS)/final/$(DESIGN).def IMAGE_PNG=doc/images/layout.png \
 	  $(OPENROAD) -exit flow/images.tcl > $(RESULTS)/final/image_layout.log 2>&1 || (tail -20 $(RESULTS)/final/image_layout.log; exit 1)
 	QT_QPA_PLATFORM=offscreen IMAGE_KIND=congestion IMAGE_DEF=$(RESULTS)/grt/$(DESIGN).def IMAGE_PNG=doc/images/congestion.png \
