@@ -52,11 +52,64 @@ Macros and units
 Every signal pin of these macros lies on the master's south edge, so the
 orientation turns it to the logic that uses it. The two banks stand at the
 west core edge with a delay channel of 162 um between their pin edges (160 um
-rounded up to a row boundary). The write path, the read capture registers and
-the ddc_* pins sit in and at the west mouth of that channel. The register
-file, bridge and the AXI4-Lite, clock, reset and scan pins use the region
-north of the stack. The model unit, rotator, filterbank and FFT follow west
-to east, and each fraction lane sits at its own table's pin edge.
+rounded up to a row boundary), and the tables stand in the east corners.
+Only the macros, the keep-outs, the frame bus regions and the pins are fixed;
+the placer places every unit.
+
+.. image:: images/placement.png
+   :width: 600
+
+The placed layout of run 10 (``doc/images/placement.png``, written by
+``make images``) differs from the plan's sketch, which put the model unit and
+the register file at the east mouth of the delay channel. The write path, the
+read capture registers and the ddc_* pins sit in the channel and at its west
+mouth as planned. The model unit and the register file were placed north of
+the odd bank, west of the core's centre, next to the bridge and the west pins.
+The rotator and the filterbank fill the middle of the core from the channel's
+east mouth northwards, the FFT lies south-east of them, and each fraction lane
+sits at its own table's pin edge. The south-west of the middle, between the
+even bank and the south table, holds little logic.
+
+.. list-table:: Placed units, run 10 (``flow/placement_report.py`` on the placed DEF)
+   :header-rows: 1
+
+   * - Unit
+     - Centre (um)
+     - 90% of its named cells within (um)
+   * - model loop registers (u_model d, d1, d2, p, p1, p2)
+     - 616, 949
+     - x 389 to 836, y 807 to 1,072
+   * - u_regs
+     - 609, 837
+     - x 364 to 828, y 724 to 954
+   * - u_bridge
+     - 79, 783
+     - x 25 to 213, y 705 to 928
+   * - u_delay
+     - 378, 391
+     - x 55 to 679, y 248 to 758
+   * - u_rotator
+     - 632, 421
+     - x 383 to 1,045, y 266 to 781
+   * - u_pfb
+     - 867, 477
+     - x 712 to 1,042, y 172 to 762
+   * - u_fft
+     - 1,221, 408
+     - x 1,008 to 1,471, y 127 to 656
+   * - u_fraction
+     - 1,419, 622
+     - x 1,224 to 1,619, y 217 to 886
+
+The model loop's registers span 447 x 265 um. Its worst path has 1.711 ns of
+slack after placement and 1.673 ns on the routed layout, both at the slow
+corner, so the placement away from the channel costs it nothing that matters.
+The loop outputs reach the rotator lanes and the table address generators
+through their registered copies. In bins of 37.8 um (ten rows), with the
+macros and their keep-outs taken out, the placed density is 54% at the median
+and 77% at the 99th percentile, and peaks at 88.6% in one bin at x 1,550,
+y 680 um, beside the north table's pin edge. One bin in a thousand is above
+80%.
 
 Each macro has a hard keep-out of 12 um along its pin edge, for the escape
 routes, and 4 um on its other edges, and rows are cut 4 um around it. No
@@ -154,8 +207,9 @@ fanout of at most 8 at every level, which the kit's Liberty sets. The SRAM
 clock pins are taken early: their reads need 6.56 ns (2P) and 6.38 ns (1P) of
 the 8.695 ns period before derating, while their address and data inputs have
 several nanoseconds to spare. axi_clk drives a small tree of its own in the
-north-west. 376 clock gates (sg13g2_slgcp_1) hold every register group that
-has an enable, with scan_en as their test enable.
+north-west. 334 clock gates (sg13g2_slgcp_1), 285 of them inferred by
+synthesis and 49 instantiated in the RTL, hold every register group that has
+an enable, with scan_en as their test enable.
 
 Timing budgets
 --------------
@@ -243,15 +297,14 @@ must fail its check.
 Timing exceptions
 -----------------
 
-The constraints hold 17 exception commands: the common file's four crossing
+The constraints hold 19 exception commands: the common file's four crossing
 bounds and their four hold cuts, read in both modes, the functional file's
-three reset bounds with their hold cuts, and three case analyses. Sign-off
-records 3,958 excepted endpoints in ``runs/signoff.csv``. That file holds only
-this total and the count of commands. The share of each command below is from
-``make exception-cover`` (``flow/exception_cover.tcl``, commit 7cfca47) on the
-routed layout of run 5, whose sign-off measured the same total, at the slow
-corner. The router's database is in a schema that OpenROAD does not
-read, so the session reads the DEF of the same stage with its SPEF.
+bound on the scan chain's one step between the clocks and three reset bounds,
+each with its hold cut, and three case analyses. Sign-off records 3,960
+excepted endpoints in ``runs/signoff.csv``. That file holds only this total
+and the count of commands. The share of each command below is from
+``make exception-cover`` (``flow/exception_cover.tcl``) on the routed layout
+of run 10, at the slow corner, whose sign-off measured the same total.
 
 .. list-table::
    :header-rows: 1
@@ -301,32 +354,42 @@ read, so the session reads the DEF of the same stage with its SPEF.
      - core_clk to axi_clk
      - 33
      - 33
-   * - func 70
+   * - func 57
+     - bound, chain 7's step from the lockup latch into a core_clk scan data pin
+     - axi_clk to core_clk
+     - 1
+     - none
+   * - func 59
+     - hold cut, the same path
+     - axi_clk to core_clk
+     - 1
+     - none
+   * - func 68
      - bound, core_rst_n to both stages of ``u_core_reset``
      - the port to core_clk
      - 2
      - none
-   * - func 73
+   * - func 71
      - hold cut, the same paths
      - the port to core_clk
      - 2
      - none
-   * - func 79
+   * - func 77
      - bound, core_rst_n to ``u_bridge.u_core_ready_sync.stage1_q/D``
      - the port to axi_clk
      - 1
      - none
-   * - func 82
+   * - func 80
      - hold cut, the same path
      - the port to axi_clk
      - 1
      - none
-   * - func 85
+   * - func 83
      - bound, axi_rst_n to both stages of ``u_axi_reset``
      - the port to axi_clk
      - 2
      - none
-   * - func 88
+   * - func 86
      - hold cut, the same paths
      - the port to axi_clk
      - 2
@@ -339,23 +402,28 @@ read, so the session reads the DEF of the same stage with its SPEF.
    * - total
      -
      -
-     - 1,984
+     - 1,986
      - 1,974
 
-The two modes add up to 3,958, the recorded figure, with a bound and its hold
+The two modes add up to 3,960, the recorded figure, with a bound and its hold
 cut counted apart and the common lines counted once in each mode. The modes
-have 992 and 987 distinct endpoints. The reason for each line stands in the
+have 993 and 987 distinct endpoints. The reason for each line stands in the
 comment above it in the constraints.
 
-No excepted path lies inside one clock. Every path of the eight crossing lines
-is launched by one clock and captured by the other, and the six reset lines
-start at an asynchronous input port, whose zero input delay on the capturing
-clock only gives the bound a start. The held request reaches 371 data pins
-and 43 clock gate enables in ``u_regs``, 384 coefficient register inputs and
-one clock gate enable in ``u_pfb``, one register in ``u_fraction``, and 152
-pins of the two table SRAMs (address 18, data 64, bit mask 64, and the memory,
-write and read enables 6). Its worst path has 1.986 ns of slack against the
-bound with the flow's parasitics, and the other bounds have 6.7 ns or more.
+No excepted path lies inside one clock; the script counts such paths for
+every command and finds none. Every path of the eight crossing lines and of
+the scan step is launched by one clock and captured by the other, and the six
+reset lines start at an asynchronous input port, whose zero input delay on the
+capturing clock only gives the bound a start. The scan step bound names the
+scan data pins of every core_clk register but starts only at axi_clk
+registers, and the only such path is the lockup latch's; axi_clk's own scan
+steps stay timed as any path of that clock. The held request reaches 371 data
+pins and 43 clock gate enables in ``u_regs``, 384 coefficient register inputs
+and one clock gate enable in ``u_pfb``, one register in ``u_fraction``, and
+152 pins of the two table SRAMs (address 18, data 64, bit mask 64, and the
+memory, write and read enables 6), counted on run 5's layout. Its worst path
+has 2.160 ns of slack against the bound with the flow's parasitics, and the
+other bounds have 7.3 ns or more.
 
 Routing
 -------
@@ -364,13 +432,64 @@ Signals use Metal2 to Metal5 and clocks the same layers; nothing is routed on
 TopMetal1 or TopMetal2. Global routing uses capacity adjustments of 0.65 on
 Metal2, 0.5 on Metal3 and 0.15 above, and ends without overflow.
 ``doc/images/congestion.png`` shows its congestion map and
-``doc/images/layout.png`` the routed layout, both from run 5.
+``doc/images/layout.png`` the routed layout, both from run 10.
+
+Fill and decap
+--------------
+
+After global routing and antenna repair, and before detailed routing, every
+gap of four sites or more in the rows is filled with decap cells
+(sg13g2_decap_8, then sg13g2_decap_4) and the rest with sg13g2_fill_2 and
+sg13g2_fill_1, so that the router sees their Metal1 shapes. The gaps beside
+the clock tree's buffers and along the SRAMs' keep-outs are filled like any
+other. Run 10 holds 54,887 decap cells (49,680 of the 8-site cell and 5,207 of
+the 4-site one) with 668,766 um2, 37.8% of the core, and 13,369 fill cells;
+sign-off's DRC found no violation. The whole block leaks 0.05 mW at the
+typical corner.
 
 Scan
 ----
 
 Every flop is swapped to its scan twin after the floorplan and before the
 power grid. After global placement the flops are stitched by location into
-eight chains, seven on core_clk and one on axi_clk, with a lockup latch
-wherever a chain changes clock branch. No chain ends on a synchronizer's first
-stage. scan_en gets a buffer tree.
+eight chains of 539 registers, the last of 538. A gated branch of the clock
+tree is cut into compact groups of up to 32 registers, which stay together in
+a chain, and the ungated registers and the synchronizer pairs are placed by
+location alone. The groups fill horizontal bands of the core from south to
+north, each band running east along its lower half and back west along its
+upper half, so that both ends of a chain lie near the scan pins on the west
+edge. Chains 0 to 6 hold core_clk registers. Chain 7 starts on the 92 axi_clk
+registers and passes to core_clk through the block's only lockup latch
+(sg13g2_dllrq_1, enabled while axi_clk is low). Between the branches of one
+clock tree no latch stands: the tree is balanced, and the flow's hold repair
+in shift mode at the fast corner pads the few scan steps that need it. Each
+chain ends on a register that reset defines, never on a synchronizer's first
+stage, so scan_out is known after a functional reset. Buffers and inverters
+that placement repair had put on the tied scan pins and that stitching leaves
+without a load are removed. scan_en gets a buffer tree of five levels.
+
+.. list-table:: Scan, runs 5 and 10
+   :header-rows: 1
+
+   * - Figure
+     - Run 5
+     - Run 10
+   * - lockup latches
+     - 415, one at every change of clock gate branch
+     - 1, at the change of clock
+   * - chain lengths
+     - 598 to 608 on core_clk, 92 on axi_clk
+     - 539 (seven chains), 538
+   * - chain wire, Manhattan distance between successive registers and the pins
+     - 131.5 mm
+     - 140.9 mm
+   * - worst shift-mode hold on a scan data pin, fast corner (``make scan-hold``)
+     - +0.112 ns
+     - +0.106 ns
+   * - scan_out after reset, four-state check on the final netlist
+     - unknown on 3 chains, left out of the check
+     - known on all 8, checked
+
+The chain wire is 7% longer than run 5's, because the groups of a branch are
+cut into bands of exact length; the estimate is the distance between the
+registers, not the routed length.

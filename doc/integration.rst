@@ -117,30 +117,96 @@ Pins and edges
      - south, each bit at exactly the x of its fb_in bit
      - Metal4
 
-The frame bus passes through exactly two core_clk register stages. Stage 1
-lies within 60 um of the north edge and stage 2 within 60 um of the south
-edge, so the chip's wires to and from the formatter and the MAC can run
-straight north and south, and the port budgets of 4.3 ns hold on each side.
+Frame bus
+---------
+
+The frame bus passes through exactly two core_clk register stages, so
+fb_out_data and fb_out_side show at the second rising core_clk edge the values
+that fb_in_data and fb_in_side held at the first; the formatter and the MAC
+budget exactly these two cycles. Stage 1 lies within 60 um of the north edge
+and stage 2 within 60 um of the south edge, and each fb_out pin stands at
+exactly the x of its fb_in pin, 1.92 um apart from its neighbours. The chip's
+wires to and from the formatter and the MAC can therefore run straight north
+and south across the block's outline, and each side has its 4.3 ns port
+budget. The stages have no reset and are not cleared by core_rst_n.
+
+The chip's other channelizer is the same macro, and the frame bus does not
+cross it. There, fb_in_data and fb_in_side must be tied low at the top level
+(a tie cell beside each pin, or a strap of the chip's own), so that no input
+floats, and fb_out_data and fb_out_side are left open. Both stages then hold
+zero and switch no data; they still take their clock.
 
 Clocks and resets
 -----------------
 
 core_clk and axi_clk enter on the west edge and are asynchronous to each
-other. Each has its own tree inside the block; the port budgets count from the
-mean clock arrival at the block's registers, which the timing views carry.
-core_rst_n and axi_rst_n are asynchronous and active low, with minimum lengths
-of five and three axi_clk periods; both together need five axi_clk periods.
-Both resets are synchronized inside the block, so the chip needs no reset
-synchronizer of its own for them. Both polarizations count samples from the
-release of their own core reset, so their core resets should be released by
-one signal.
+other. Each has its own tree inside the block. The port budgets count from
+the mean clock arrival at the block's registers. The timing views carry the
+trees' shortest and longest insertion, not the mean, so the chip balances its
+own tree to the figures below (run 10, ``make skew``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers: earliest, mean, latest (ns)
+     - SRAM clock pins (ns)
+   * - core_clk
+     - slow (1.08 V, 125 C)
+     - 1.379, 1.524, 1.700
+     - 0.612 to 0.920
+   * - core_clk
+     - fast (1.32 V, -40 C)
+     - 0.571, 0.655, 0.761
+     - 0.259 to 0.364
+   * - axi_clk
+     - slow
+     - 0.562, 0.639, 0.697
+     -
+   * - axi_clk
+     - fast
+     - 0.239, 0.275, 0.300
+     -
+
+core_rst_n and axi_rst_n are asynchronous and active low, and each is
+synchronized inside the block, so the chip needs no reset synchronizer of its
+own for them. Their minimum lengths are five axi_clk periods (87 ns) for
+core_rst_n, three (52 ns) for axi_rst_n, and five for both together. They may
+be released in either order. A transfer accepted while the core is in reset
+completes with SLVERR, and after axi_rst_n the bridge accepts a new transfer
+once the core's acknowledge is low. Both polarizations count samples from the
+release of their own core reset, so the two channelizers' core_rst_n should be
+one signal. The timing views give both resets plain setup and hold values,
+since the block bounds them only to its synchronizers' inner pins; the chip
+times them as asynchronous inputs.
 
 Test
 ----
 
-test_mode is a static strap: 0 in functional operation, 1 for scan. In scan
-shift, scan_en is the shift enable and the test enable of every clock gate.
-The eight chains run from scan_in[n] to scan_out[n]: chains 0 to 6 on
-core_clk, chain 7 on axi_clk. Their lengths are in
-``build/agrigento_chan/stitch/chains.txt``. In functional mode scan_out shows
-the last register of each chain and carries no information.
+test_mode is a static strap: 0 in functional operation, 1 for scan. It
+bypasses both reset synchronizers, so the tester drives core_rst_n and
+axi_rst_n directly. In shift mode both clocks are driven by the tester at
+40 ns (25 MHz), in phase, and scan_en is the shift enable and the test enable
+of every clock gate. The eight chains run from scan_in[n] to scan_out[n], all
+on the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Registers each
+     - Clock
+   * - 0 to 6
+     - 539
+     - core_clk
+   * - 7
+     - 538: 92 on axi_clk, then 446 on core_clk
+     - axi_clk, then core_clk
+
+Chain 7 starts on its 92 axi_clk registers and passes to core_clk through the
+block's one lockup latch, which is transparent while axi_clk is low and holds
+the last axi_clk bit through the high phase. scan_in[7] is timed against axi_clk and scan_out[7] against
+core_clk. A pattern is loaded in 539 shift cycles. Every chain ends on a
+register that reset defines, so scan_out is known after a functional reset;
+in functional mode it carries no information.

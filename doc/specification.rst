@@ -486,9 +486,11 @@ Modes
      - test_mode = 1, scan_en free, so that shift and capture paths and the scan enable tree are timed
 
 scan_en is the only clock-gate test enable. Every register is on a scan chain.
-Eight chains are stitched by location, seven on core_clk and one on axi_clk,
-with scan_in[7:0] and scan_out[7:0] on the west edge. No chain ends on a
-synchronizer's first stage.
+Eight chains of 538 or 539 registers are stitched by clock and location, with
+scan_in[7:0] and scan_out[7:0] on the west edge. Chains 0 to 6 are on
+core_clk. Chain 7 holds every axi_clk register and then passes to core_clk
+through a lockup latch. Every chain ends on a register that reset defines,
+never on a synchronizer's first stage.
 
 Macros
 ------
@@ -520,3 +522,28 @@ Macros
 At the slow corner the macros need 6.56 ns (2P) and 6.38 ns (1P) from clock to
 read data, so their read data go straight into a register with no logic ahead
 of it.
+
+Verification
+------------
+
+The testbench (``tb/agrigento_chan_tb.sv``) is written from this
+specification and checks the channel stream, the model state and every
+register access against cases that the reference model
+(``model/agrigento_model.py``) generates. Its eight runs and the sign-off
+command's checks are listed in ``doc/verification.rst``. Two results go
+beyond what the sign-off command judges, and both come from run 10
+(``runs/010_closure.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Figure
+   * - sustained run (workload)
+     - 26,463 stream cycles with 26,005 valid pairs and 15 input-valid gaps; a run start at a programmed count and five further segment swaps; 24,976 output beats of two channel samples each and 10 delay and phase snapshots, 8 of them during traffic, all bit-exact against the model; 2.000 channel samples per cycle over a gap-free window of 2,872 beats in 2,872 core cycles
+   * - model loop on the routed layout
+     - worst path ``u_model.p2[47]`` to ``u_model.p[79]``, +1.673 ns of slack at the slow corner with 5% OCV and 0.26 ns uncertainty, in the core_clk path group; no timing exception names the model unit or lies on the loop
+
+The only exception that reaches a pin of the model unit is the functional
+bound on chain 7's step into a core_clk scan data pin. It starts only at
+axi_clk registers, so no path of the loop falls under it.

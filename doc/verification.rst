@@ -71,19 +71,20 @@ The four-state check (``tests/four_state``) holds both resets for their
 minimum lengths with every other input unknown, then checks the control
 outputs (chan_tvalid, chan_tuser, the AXI4-Lite ready, valid and response
 ports, and scan_out) until 400 cycles after release, and the frame bus two
-cycles after its input is known. On a netlist with stitched chains scan_out is
-left out: three chains end on datapath registers that have no reset, so in
-functional mode their scan_out bits stay unknown until those registers load.
-This is listed as a known weakness of the stitching, not of the function.
-Removing the reset of chan_output alone is not caught by it, since its inputs
+cycles after its input is known. scan_out is checked on the stitched netlists
+too, since every chain ends on a register that reset defines. Run on the
+final netlist of run 5, whose chains ended on registers without reset, the
+check failed (``scan_out is 8'b100001xx at the end of the minimum core
+reset``). Removing the reset of chan_output alone is not caught by it, since its inputs
 are reset upstream; the bench's mid-frame reset run covers that case.
 
 Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic. The
-bench catches 28 of the 30 and 19 of the 20 (run of commit 9b56fe4). The
-survivors are listed with the reason no test at the ports can show them:
+bench catches 28 of the 30 and 19 of the 20 (run 10, commit 8d0733c, as at
+commit 9b56fe4). The survivors are listed with the reason no test at the
+ports can show them:
 
 .. list-table::
    :header-rows: 1

@@ -101,3 +101,22 @@ the propagated clock tree. Cell counts leave out fill, decap and tap cells.
      - none
      - 0
      - :doc:`004_final_signoff`
+   * - 10
+     - 8d0733c
+     - 3
+     - sign-off (PASS)
+     - 34,522
+     - 563,645
+     - 57.9%
+     - +1.456
+     - 0
+     - +0.103
+     - none
+     - 0
+     - :doc:`010_closure`
+
+Records 006 to 009 are checks without a layout of their own: register pairing
+inside the FFT (:doc:`006_fft_pairing`), the crossing premises and the
+excepted endpoints (:doc:`007_crossing_premises`), the bench at TAPS = 4 and 6
+(:doc:`008_taps_range`), and the read-back of the hand-off views
+(:doc:`009_views_readback`).
