@@ -46,15 +46,14 @@ proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# The nets from a sink's leaf up to the clock port, each with its late arrival
-# at the slow corner and its fanout.
+# The nets from a sink's leaf up to the output of the root buffer, each with
+# its late arrival at the slow corner and its fanout.
 proc tree_path {iterm} {
   set path {}
   set net [$iterm getNet]
   while 1 {
     set driver [driver_of $net]
     if {$driver eq ""} {
-      lappend path [list $net 0.0 [llength [loads_of $net]]]
       return $path
     }
     set arrival [get_property [get_pins [pin_name $driver]] arrival_max_rise]
@@ -87,7 +86,10 @@ proc prune {net} {
 # several nanoseconds to spare, so their clock pins are moved up the tree to
 # arrive early by the planned amount, behind a buffer of their own. That also
 # covers the macros' hold time on their inputs. The buffer's input is tried on
-# each net of the way to the root, and the one nearest the aim is kept.
+# each net of the way to the root buffer, and the one nearest the aim is kept.
+# The clock port's own net is never tried, so that it stays a stub to the root
+# buffer. A buffer there hangs its wire on the block's clock pin, which the
+# timing views lump into one pin capacitance.
 set sram_early 0.6
 set early_buffer sg13g2_buf_4
 set mean_arrival [mean_clock_arrival core_clk slow]
