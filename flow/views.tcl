@@ -30,15 +30,31 @@ if {[info exists ::env(VIEW_CORNER)]} {
   write_timing_model -library_name ${design}_$corner $folder/${design}_$corner.lib
 } else {
   # abstract, netlist, parasitics and constraints
-  read_corners {slow}
+  read_corners {slow fast}
   read_db $results/final/$design.odb
   set ::clock_tree_built 1
   write_abstract_lef -bloat_occupied_layers $folder/$design.lef
   write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_decap_4 sg13g2_decap_8} $folder/$design.v
   file copy -force $results/final/$design.spef $folder/$design.spef
-  read_modes
+
+  # The port budgets of the written constraints name one reference pin a
+  # clock for both corners. It is chosen with the parasitics read and both
+  # corners loaded, so that it arrives near the mean at either corner, as the
+  # pins that sign-off's timing finds at each corner do.
   read_spef $results/final/$design.spef
+  read_modes
+
+  # With two corners loaded the writer names the slow library on each driving
+  # cell. The chip reads these constraints at either corner, so the cell is
+  # named alone, as in the committed constraints.
   foreach mode $modes {
-    write_sdc -mode $mode $folder/${design}_$mode.sdc
+    set file $folder/${design}_$mode.sdc
+    write_sdc -mode $mode $file
+    set in [open $file]
+    set text [read $in]
+    close $in
+    set out [open $file w]
+    puts -nonewline $out [regsub -all -line {^(set_driving_cell) -library \S+} $text {\1}]
+    close $out
   }
 }
