@@ -153,8 +153,10 @@ the port registers at all four edges balanced to the mean arrival, and a
 fanout of at most 8 at every level, which the kit's Liberty sets. The SRAM
 clock pins are taken early: their reads need 6.56 ns (2P) and 6.38 ns (1P) of
 the 8.695 ns period before derating, while their address and data inputs have
-several nanoseconds to spare. axi_clk drives a small tree of its own in the
-north-west. 376 clock gates (sg13g2_slgcp_1) hold every register group that
+several nanoseconds to spare. Their buffers are tapped no higher than the
+output of the root buffer, so that the core_clk pin drives that buffer alone
+and stays one small load for the chip. axi_clk drives a small tree of its own
+in the north-west. 376 clock gates (sg13g2_slgcp_1) hold every register group that
 has an enable, with scan_en as their test enable.
 
 Timing budgets

@@ -62,7 +62,7 @@ sessions with one corner loaded.
    * - constraints
      - ``agrigento_chan_func.sdc``, ``agrigento_chan_shift.sdc``
      - ``make view-sdc``, ``write_sdc``
-     - written at slow
+     - written with slow and fast loaded
      - func, shift
      - one for each mode, for the flat netlist
 
@@ -77,7 +77,9 @@ derate applies to the cell as to any other. core_rst_n and axi_rst_n appear
 with plain setup and hold values, since the block's bounds on them end on
 inner pins, and must be timed as asynchronous. The port budgets count from
 the clock arrival at one register of the block, which the timing views do not
-carry, and the record gives it for each clock and corner.
+carry, and the record gives it for each clock and corner. The constraints name
+one such register for each clock, chosen to arrive near the mean at both
+corners.
 
 Supply
 ------
