@@ -461,3 +461,133 @@ none was read. The SPEF is one extraction with the platform's rules, used at
 both corners by the views and the flat reference alike, while sign-off
 extracts maximum and minimum RC itself, so the block figures here differ
 slightly from sign-off's.
+
+core_clk ports off the block at 836105a
+---------------------------------------
+
+At commit 836105a every core_clk port of both timing views stood 50 to 75 ps
+off the routed block when each budget was moved by the block's own reference
+arrival, in the direction of a later clock: outputs worse and inputs better
+for setup. The axi_clk ports still matched. Every build below ran
+``make views-check SYNTH_THREADS=4 PNR_THREADS=4 LAYOUT_THREADS=4
+EQUIV_THREADS=4``, and ``make skew`` ran on 836105a and a5d4b6c.
+
+The clock tree script moves each SRAM clock pin up the tree, behind a buffer
+of its own, to the net that arrives nearest 0.6 ns before the mean. Since the
+stitching with one lockup latch (5483c1a, built at bfd3cf5), the tree's
+mean arrival at that step fell from 1.45 to 1.14 ns, and the nearest net for
+the two phase tables on the east edge became the core_clk port net itself. Their buffers then hung
+about 1.4 mm of wire on the block's clock pin. The timing views take the pin
+as one capacitance of 0.238 pF, against 0.030 pF at 6676a30, and the stated
+driver (sg13g2_buf_4) charges all of it in 0.290 ns with a 0.388 ns slew,
+where the flat block, whose wire shields most of it, reads 0.238 ns at the
+pin. The views' clock tree figures came from the same net: the slow view's
+min_clock_tree_path (0.271 ns) is the A_CLK of ``u_fraction.u_table_0`` on
+that net, and its max_clock_tree_path (1.255 ns) is the latest register
+(``u_delay.word_odd[9]``), both without the derate and from an ideal edge at
+the pin, since the views are written without the driving cell. The
+lockup latch, which is on axi_clk, and the clock gates set neither figure.
+Building the clock tree at single commits placed the change: 87168bb, the
+packed FFT alone (d934112) and bfd3cf5 still had a clean port net, the merge
+of the packed FFT (5642574) put one table's buffer on it, and 836105a both.
+
+``make views-check`` nevertheless passed at 836105a. Since a24fa0f the
+read-back moves each budget by the block arrival of the reference pin that the
+hand-off constraints name, and that pin had been chosen from estimates at the
+slow corner alone, because ``flow/views.tcl`` read the constraints before the
+parasitics. It arrived 65 ps (slow) and 53 ps (fast) after the pin that
+sign-off's timing finds, which offset the views' own error by chance.
+
+Two changes fix it. The clock tree script no longer tries the port net for an
+SRAM's early buffer, so the earliest tap is the root buffer's output (ed5ac2c).
+The session that writes the hand-off constraints reads the parasitics first
+and loads both corners, so that the reference pin lies near the mean arrival
+at either corner, and the slow library's name, which the writer then puts on
+each driving cell, is dropped (a5d4b6c). Each change alone fails the
+read-back, with 716 mismatches at each corner, which shows both errors.
+
+.. list-table:: Largest difference of one port, model less block, in ps (setup / hold)
+   :header-rows: 1
+
+   * - Build
+     - core_clk inputs, slow
+     - core_clk outputs, slow
+     - core_clk inputs, fast
+     - core_clk outputs, fast
+     - axi_clk ports, both
+     - Result
+   * - 836105a
+     - +1.9 / -9.1
+     - -10.4 / +3.0
+     - +7.3 / -19.5
+     - -14.3 / +13.3
+     - 11
+     - pass
+   * - 836105a with a5d4b6c's views script
+     - +68.6 / -71.3
+     - -77.1 / +65.2
+     - +59.3 / -66.6
+     - -66.3 / +60.4
+     - 11
+     - FAIL
+   * - ed5ac2c
+     - -67.3 / +60.0
+     - +65.6 / -61.3
+     - -53.6 / +48.9
+     - +52.5 / -49.5
+     - 9
+     - FAIL
+   * - a5d4b6c
+     - +1.6 / -4.0
+     - -3.2 / +3.6
+     - -0.9 / +1.3
+     - -1.5 / -1.9
+     - 11
+     - pass
+
+.. code-block:: text
+
+   timing: chan_tdata         setup block   3.690 model   3.688 largest difference   -2.6 ps hold block   0.580 model   0.583 largest difference   +3.1 ps
+   timing: ddc_tdata          setup block   3.789 model   3.790 largest difference   +1.2 ps hold block   0.481 model   0.477 largest difference   -3.7 ps
+   timing: PASS at the slow corner, every port but core_rst_n axi_rst_n within 30.0 ps of the block
+   timing: chan_tdata         setup block   4.165 model   4.164 largest difference   -1.4 ps hold block   0.227 model   0.226 largest difference   -1.1 ps
+   timing: ddc_tdata          setup block   4.475 model   4.475 largest difference   +0.1 ps hold block   0.127 model   0.127 largest difference   +0.5 ps
+   timing: PASS at the fast corner, every port but core_rst_n axi_rst_n within 30.0 ps of the block
+
+.. list-table:: The block and its views before and after (slow corner unless named)
+   :header-rows: 1
+
+   * - Figure
+     - 836105a
+     - a5d4b6c
+   * - core_clk pin capacitance in the slow view (pF)
+     - 0.2376
+     - 0.0194
+   * - min and max clock tree path in the slow view (ns)
+     - 0.271, 1.255
+     - 0.491, 1.378
+   * - core_clk insertion, mean and max (``make skew``, ns)
+     - 1.524, 1.700
+     - 1.343, 1.505
+   * - core_clk skew, and port registers' spread (ns)
+     - 0.131, 0.073
+     - 0.131, 0.076
+   * - phase tables' clock ahead of the mean (ns)
+     - 0.920, 0.907
+     - 0.797, 0.792
+   * - hand-off reference pin late at slow and fast, less sign-off's (ps)
+     - +65, +53
+     - +0.5, +0.6
+   * - setup WNS, func and shift (final report, ns)
+     - 1.166, 2.160
+     - 1.180, 2.281
+   * - hold WNS, slow and fast (final report, ns)
+     - 0.227, 0.102
+     - 0.231, 0.098
+
+At a5d4b6c the hand-off constraints name ``u_pfb.history[0][6]$_DFFE_PP0P_/CLK``
+for core_clk, which arrives at 1.425 ns late and 1.257 ns early at slow and at
+0.705 and 0.618 ns at fast, and ``u_bridge.req_addr[3]$_DFF_P_/CLK`` for
+axi_clk, at 0.682 and 0.596 ns, and 0.295 and 0.255 ns. The item above on the
+hand-off constraints' reference pins is resolved by this. Sign-off was not run
+on either build, and the slacks above are the flow's own final report.
