@@ -589,5 +589,8 @@ At a5d4b6c the hand-off constraints name ``u_pfb.history[0][6]$_DFFE_PP0P_/CLK``
 for core_clk, which arrives at 1.425 ns late and 1.257 ns early at slow and at
 0.705 and 0.618 ns at fast, and ``u_bridge.req_addr[3]$_DFF_P_/CLK`` for
 axi_clk, at 0.682 and 0.596 ns, and 0.295 and 0.255 ns. The item above on the
-hand-off constraints' reference pins is resolved by this. Sign-off was not run
-on either build, and the slacks above are the flow's own final report.
+hand-off constraints' reference pins is resolved by this. The slacks above
+are the flow's own final report. On the a5d4b6c layout, ``signoff run
+signoff/agrigento_chan.toml --only timing`` passed all eight of its checks,
+clocks and electrical among them, with a setup slack of 1.462 ns and a hold
+slack of 0.105 ns. No other sign-off check was run, and none on 836105a.
