@@ -30,7 +30,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
   write_timing_model -library_name ${design}_$corner $folder/${design}_$corner.lib
 } else {
   # abstract, netlist, parasitics and constraints
-  read_corners {slow}
+  read_corners {slow fast}
   read_db $results/final/$design.odb
   set ::clock_tree_built 1
   write_abstract_lef -bloat_occupied_layers $folder/$design.lef
@@ -38,9 +38,25 @@ if {[info exists ::env(VIEW_CORNER)]} {
   file copy -force $results/final/$design.spef $folder/$design.spef
   # the copy keeps its source's date, which would leave make judging it stale
   file mtime $folder/$design.spef [clock seconds]
-  read_modes
+
+  # The port budgets of the written constraints name one reference pin a
+  # clock for both corners. It is chosen with the parasitics read and both
+  # corners loaded, so that it arrives near the mean at either corner, as the
+  # pins that sign-off's timing finds at each corner do.
   read_spef $results/final/$design.spef
+  read_modes
+
+  # With two corners loaded the writer names the slow library on each driving
+  # cell. The chip reads these constraints at either corner, so the cell is
+  # named alone, as in the committed constraints.
   foreach mode $modes {
-    write_sdc -mode $mode $folder/${design}_$mode.sdc
+    set file $folder/${design}_$mode.sdc
+    write_sdc -mode $mode $file
+    set in [open $file]
+    set text [read $in]
+    close $in
+    set out [open $file w]
+    puts -nonewline $out [regsub -all -line {^(set_driving_cell) -library \S+} $text {\1}]
+    close $out
   }
 }
