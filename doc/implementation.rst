@@ -59,8 +59,8 @@ the placer places every unit.
 .. image:: images/placement.png
    :width: 600
 
-The placed layout of run 10 (``doc/images/placement.png``, written by
-``make images``) differs from the plan's sketch, which put the model unit and
+The placed layout of runs 10 and 11, which is the same
+(``doc/images/placement.png``, written by ``make images``), differs from the plan's sketch, which put the model unit and
 the register file at the east mouth of the delay channel. The write path, the
 read capture registers and the ddc_* pins sit in the channel and at its west
 mouth as planned. The model unit and the register file were placed north of
@@ -70,7 +70,7 @@ east mouth northwards, the FFT lies south-east of them, and each fraction lane
 sits at its own table's pin edge. The south-west of the middle, between the
 even bank and the south table, holds little logic.
 
-.. list-table:: Placed units, run 10 (``flow/placement_report.py`` on the placed DEF)
+.. list-table:: Placed units, runs 10 and 11 (``flow/placement_report.py`` on the placed DEF)
    :header-rows: 1
 
    * - Unit
@@ -102,8 +102,8 @@ even bank and the south table, holds little logic.
      - x 1,224 to 1,619, y 217 to 886
 
 The model loop's registers span 447 x 265 um. Its worst path has 1.711 ns of
-slack after placement and 1.673 ns on the routed layout, both at the slow
-corner, so the placement away from the channel costs it nothing that matters.
+slack after placement and 1.750 ns on the routed layout of run 11, both at
+the slow corner, so the placement away from the channel costs it nothing that matters.
 The loop outputs reach the rotator lanes and the table address generators
 through their registered copies. In bins of 37.8 um (ten rows), with the
 macros and their keep-outs taken out, the placed density is 54% at the median
@@ -434,7 +434,7 @@ Signals use Metal2 to Metal5 and clocks the same layers; nothing is routed on
 TopMetal1 or TopMetal2. Global routing uses capacity adjustments of 0.65 on
 Metal2, 0.5 on Metal3 and 0.15 above, and ends without overflow.
 ``doc/images/congestion.png`` shows its congestion map and
-``doc/images/layout.png`` the routed layout, both from run 10.
+``doc/images/layout.png`` the routed layout, both from run 11.
 
 Fill and decap
 --------------
@@ -444,8 +444,8 @@ gap of four sites or more in the rows is filled with decap cells
 (sg13g2_decap_8, then sg13g2_decap_4) and the rest with sg13g2_fill_2 and
 sg13g2_fill_1, so that the router sees their Metal1 shapes. The gaps beside
 the clock tree's buffers and along the SRAMs' keep-outs are filled like any
-other. Run 10 holds 54,887 decap cells (49,680 of the 8-site cell and 5,207 of
-the 4-site one) with 668,766 um2, 37.8% of the core, and 13,369 fill cells;
+other. Run 11 holds 54,855 decap cells (49,669 of the 8-site cell and 5,186 of
+the 4-site one) with 663,769 um2, 37.5% of the core, and 13,309 fill cells;
 sign-off's DRC found no violation. The whole block leaks 0.05 mW at the
 typical corner.
 
@@ -470,12 +470,12 @@ stage, so scan_out is known after a functional reset. Buffers and inverters
 that placement repair had put on the tied scan pins and that stitching leaves
 without a load are removed. scan_en gets a buffer tree of five levels.
 
-.. list-table:: Scan, runs 5 and 10
+.. list-table:: Scan, runs 5 and 11
    :header-rows: 1
 
    * - Figure
      - Run 5
-     - Run 10
+     - Run 11
    * - lockup latches
      - 415, one at every change of clock gate branch
      - 1, at the change of clock
@@ -487,7 +487,7 @@ without a load are removed. scan_en gets a buffer tree of five levels.
      - 140.9 mm
    * - worst shift-mode hold on a scan data pin, fast corner (``make scan-hold``)
      - +0.112 ns
-     - +0.106 ns
+     - +0.114 ns
    * - scan_out after reset, four-state check on the final netlist
      - unknown on 3 chains, left out of the check
      - known on all 8, checked

@@ -145,7 +145,7 @@ core_clk and axi_clk enter on the west edge and are asynchronous to each
 other. Each has its own tree inside the block. The port budgets count from
 the mean clock arrival at the block's registers. The timing views carry the
 trees' shortest and longest insertion, not the mean, so the chip balances its
-own tree to the figures below (run 10, ``make skew``).
+own tree to the figures below (run 11, ``make skew``).
 
 .. list-table::
    :header-rows: 1
@@ -156,19 +156,19 @@ own tree to the figures below (run 10, ``make skew``).
      - SRAM clock pins (ns)
    * - core_clk
      - slow (1.08 V, 125 C)
-     - 1.379, 1.524, 1.700
-     - 0.612 to 0.920
+     - 1.206, 1.343, 1.505
+     - 0.611 to 0.797
    * - core_clk
      - fast (1.32 V, -40 C)
-     - 0.571, 0.655, 0.761
-     - 0.259 to 0.364
+     - 0.577, 0.661, 0.769
+     - 0.258 to 0.339
    * - axi_clk
      - slow
      - 0.562, 0.639, 0.697
      -
    * - axi_clk
      - fast
-     - 0.239, 0.275, 0.300
+     - 0.239, 0.275, 0.301
      -
 
 core_rst_n and axi_rst_n are asynchronous and active low, and each is

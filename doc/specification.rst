@@ -531,8 +531,8 @@ specification and checks the channel stream, the model state and every
 register access against cases that the reference model
 (``model/agrigento_model.py``) generates. Its eight runs and the sign-off
 command's checks are listed in ``doc/verification.rst``. Two results go
-beyond what the sign-off command judges, and both come from run 10
-(``runs/010_closure.rst``).
+beyond what the sign-off command judges. Both come from run 11
+(``runs/011_clock_port.rst``); the release run 12 repeated them.
 
 .. list-table::
    :header-rows: 1
@@ -542,7 +542,7 @@ beyond what the sign-off command judges, and both come from run 10
    * - sustained run (workload)
      - 26,463 stream cycles with 26,005 valid pairs and 15 input-valid gaps; a run start at a programmed count and five further segment swaps; 24,976 output beats of two channel samples each and 10 delay and phase snapshots, 8 of them during traffic, all bit-exact against the model; 2.000 channel samples per cycle over a gap-free window of 2,872 beats in 2,872 core cycles
    * - model loop on the routed layout
-     - worst path ``u_model.p2[47]`` to ``u_model.p[79]``, +1.673 ns of slack at the slow corner with 5% OCV and 0.26 ns uncertainty, in the core_clk path group; no timing exception names the model unit or lies on the loop
+     - worst path ``u_model.p1[0]`` to ``u_model.p[79]``, +1.750 ns of slack at the slow corner with 5% OCV and 0.26 ns uncertainty, in the core_clk path group; no timing exception names the model unit or lies on the loop
 
 The only exception that reaches a pin of the model unit is the functional
 bound on chain 7's step into a core_clk scan data pin. It starts only at

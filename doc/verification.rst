@@ -82,7 +82,7 @@ Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic. The
-bench catches 28 of the 30 and 19 of the 20 (run 10, commit 8d0733c, as at
+bench catches 28 of the 30 and 19 of the 20 (runs 10 and 11, as at
 commit 9b56fe4). The survivors are listed with the reason no test at the
 ports can show them:
 

@@ -114,6 +114,19 @@ the propagated clock tree. Cell counts leave out fill, decap and tap cells.
      - none
      - 0
      - :doc:`010_closure`
+   * - 11
+     - aa0c500
+     - 3
+     - sign-off (PASS)
+     - 34,516
+     - 564,088
+     - 57.9%
+     - +1.462
+     - 0
+     - +0.105
+     - none
+     - 0
+     - :doc:`011_clock_port`
 
 Records 006 to 009 are checks without a layout of their own: register pairing
 inside the FFT (:doc:`006_fft_pairing`), the crossing premises and the

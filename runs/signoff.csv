@@ -1,15 +1,15 @@
 name,figure,value
 agrigento_chan,bench_samples_per_cycle,2
-agrigento_chan,cell_area_um2,563645
+agrigento_chan,cell_area_um2,564088
 agrigento_chan,core_area_um2,1.76847e+06
 agrigento_chan,die_area_um2,1.82809e+06
 agrigento_chan,excepted_endpoints,3960
 agrigento_chan,exceptions,19
-agrigento_chan,hold_slack_ns,0.102717
+agrigento_chan,hold_slack_ns,0.104996
 agrigento_chan,max_delays_ns,8.695
 agrigento_chan,period_ns,8.695
-agrigento_chan,power_mw,39.0241
-agrigento_chan,setup_slack_ns,1.45589
+agrigento_chan,power_mw,39.0873
+agrigento_chan,setup_slack_ns,1.46216
 agrigento_chan,synth_cells,29698
 agrigento_chan,timed_endpoints,27735
-agrigento_chan,wire_length_um,1.73787e+06
+agrigento_chan,wire_length_um,1.73701e+06
