@@ -63,7 +63,7 @@ reads the parasitics first and loads both corners (``flow/views.tcl``).
      - 141 ps, 86 ps, 79 ps
      - 137 ps, 80 ps, 90 ps
    * - largest port difference of the timing views, core_clk / axi_clk
-     - 14 / 19 ps, with the two errors cancelling
+     - 19 / 11 ps, with the two errors cancelling
      - 4 / 11 ps
 
 The placement is the same in both runs (the placed DEFs are equal), so the
