@@ -127,6 +127,19 @@ the propagated clock tree. Cell counts leave out fill, decap and tap cells.
      - none
      - 0
      - :doc:`011_clock_port`
+   * - 12
+     - d4b9308
+     - 3
+     - release sign-off (PASS)
+     - 34,516
+     - 564,088
+     - 57.9%
+     - +1.462
+     - 0
+     - +0.105
+     - none
+     - 0
+     - :doc:`012_release`
 
 Records 006 to 009 are checks without a layout of their own: register pairing
 inside the FFT (:doc:`006_fft_pairing`), the crossing premises and the
