@@ -17,7 +17,7 @@ def loop_section(report):
     return text[start:line_end]
 
 
-def main(report, constraints):
+def main(report, constraints, least=0.0):
     section = loop_section(report)
     start = re.search(r"Startpoint: (\S+)", section)
     end = re.search(r"Endpoint: (\S+)", section)
@@ -40,10 +40,17 @@ def main(report, constraints):
         raise SystemExit(f"loop check: FAIL, exceptions name the model unit at {', '.join(named)}")
     if slack.group(2) != "MET" or float(slack.group(1)) < 0.0:
         raise SystemExit("loop check: FAIL, the model loop misses the period")
+    if float(slack.group(1)) < least:
+        raise SystemExit(f"loop check: FAIL, the model loop's slack is below {least:.3f} ns")
     print("loop check: PASS")
 
 
 if __name__ == "__main__":
-    if len(sys.argv) < 3:
-        raise SystemExit("usage: loop_check.py TIMING_REPORT SDC...")
-    main(sys.argv[1], sys.argv[2:])
+    arguments = sys.argv[1:]
+    least = 0.0
+    if arguments[:1] == ["--min-slack"]:
+        least = float(arguments[1])
+        arguments = arguments[2:]
+    if len(arguments) < 2:
+        raise SystemExit("usage: loop_check.py [--min-slack NS] TIMING_REPORT SDC...")
+    main(arguments[0], arguments[1:], least)

@@ -1,0 +1,279 @@
+# modes, functional first
+[[mode]]
+name = "func"
+sdc = ["constraints/agrigento_chan_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/agrigento_chan_shift.sdc"]
+
+# delay buffer banks and channel phase tables
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops become scan flops and the chains are stitched after placement, while the RTL ties scan_out low and leaves scan_in unread"
+
+# register port crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.req_q*"]
+to = ["u_regs.u_req_sync.stage1_q*"]
+reason = "request level from axi_clk into the core's two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.ack_q*"]
+to = ["u_bridge.u_ack_sync.stage1_q*"]
+reason = "acknowledge level from core_clk into the bridge's two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+to = ["u_bridge.u_core_ready_sync.stage1_q*"]
+reason = "the core reset read as data in axi_clk, so that the bridge closes its port during a core reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.req_write*", "u_bridge.req_addr*", "u_bridge.req_wdata*", "u_bridge.req_wstrb*"]
+gated_by = ["u_regs.u_req_sync.stage2_q*"]
+reason = "held request, loaded only while the handshake is idle and read by the core only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rsp_rdata_q*", "u_regs.rsp_err_q*"]
+gated_by = ["u_bridge.u_ack_sync.stage2_q*"]
+reason = "held response, loaded before the acknowledge rises and taken by the bridge only behind the synchronized acknowledge"
+
+# resets
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses both reset synchronizers, so the tester drives the resets on the shift clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, asserted at once and released through each domain's own reset synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "a strap, constant in each mode, held by case analysis"
+
+# structure
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the register port answers only OKAY (00) or SLVERR (10)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words, so address bits 1:0 are ignored"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock branch to the next"
+
+# The workload run gives the activity. The supplies are fed only where the
+# chip's TopMetal2 straps (a pair every 200 um, VDD at y = 50 + 200k, VSS at
+# y = 150 + 200k) cross the block's TopMetal1 straps; the points are listed by
+# flow/power_sources.py from the routed DEF.
+[power]
+workload = "test=workload"
+sources.VDD = [
+  ["TopMetal1", 85.080, 50.0],
+  ["TopMetal1", 85.080, 250.0],
+  ["TopMetal1", 85.080, 450.0],
+  ["TopMetal1", 85.080, 650.0],
+  ["TopMetal1", 85.080, 850.0],
+  ["TopMetal1", 85.080, 1050.0],
+  ["TopMetal1", 185.080, 50.0],
+  ["TopMetal1", 185.080, 250.0],
+  ["TopMetal1", 185.080, 450.0],
+  ["TopMetal1", 185.080, 650.0],
+  ["TopMetal1", 185.080, 850.0],
+  ["TopMetal1", 185.080, 1050.0],
+  ["TopMetal1", 285.080, 50.0],
+  ["TopMetal1", 285.080, 250.0],
+  ["TopMetal1", 285.080, 450.0],
+  ["TopMetal1", 285.080, 650.0],
+  ["TopMetal1", 285.080, 850.0],
+  ["TopMetal1", 285.080, 1050.0],
+  ["TopMetal1", 385.080, 50.0],
+  ["TopMetal1", 385.080, 250.0],
+  ["TopMetal1", 385.080, 450.0],
+  ["TopMetal1", 385.080, 650.0],
+  ["TopMetal1", 385.080, 850.0],
+  ["TopMetal1", 385.080, 1050.0],
+  ["TopMetal1", 485.080, 50.0],
+  ["TopMetal1", 485.080, 250.0],
+  ["TopMetal1", 485.080, 450.0],
+  ["TopMetal1", 485.080, 650.0],
+  ["TopMetal1", 485.080, 850.0],
+  ["TopMetal1", 485.080, 1050.0],
+  ["TopMetal1", 585.080, 50.0],
+  ["TopMetal1", 585.080, 250.0],
+  ["TopMetal1", 585.080, 450.0],
+  ["TopMetal1", 585.080, 650.0],
+  ["TopMetal1", 585.080, 850.0],
+  ["TopMetal1", 585.080, 1050.0],
+  ["TopMetal1", 685.080, 50.0],
+  ["TopMetal1", 685.080, 250.0],
+  ["TopMetal1", 685.080, 450.0],
+  ["TopMetal1", 685.080, 650.0],
+  ["TopMetal1", 685.080, 850.0],
+  ["TopMetal1", 685.080, 1050.0],
+  ["TopMetal1", 785.080, 50.0],
+  ["TopMetal1", 785.080, 250.0],
+  ["TopMetal1", 785.080, 450.0],
+  ["TopMetal1", 785.080, 650.0],
+  ["TopMetal1", 785.080, 850.0],
+  ["TopMetal1", 785.080, 1050.0],
+  ["TopMetal1", 885.080, 50.0],
+  ["TopMetal1", 885.080, 250.0],
+  ["TopMetal1", 885.080, 450.0],
+  ["TopMetal1", 885.080, 650.0],
+  ["TopMetal1", 885.080, 850.0],
+  ["TopMetal1", 885.080, 1050.0],
+  ["TopMetal1", 985.080, 50.0],
+  ["TopMetal1", 985.080, 250.0],
+  ["TopMetal1", 985.080, 450.0],
+  ["TopMetal1", 985.080, 650.0],
+  ["TopMetal1", 985.080, 850.0],
+  ["TopMetal1", 985.080, 1050.0],
+  ["TopMetal1", 1085.080, 50.0],
+  ["TopMetal1", 1085.080, 250.0],
+  ["TopMetal1", 1085.080, 450.0],
+  ["TopMetal1", 1085.080, 650.0],
+  ["TopMetal1", 1085.080, 850.0],
+  ["TopMetal1", 1085.080, 1050.0],
+  ["TopMetal1", 1185.080, 50.0],
+  ["TopMetal1", 1185.080, 250.0],
+  ["TopMetal1", 1185.080, 450.0],
+  ["TopMetal1", 1185.080, 650.0],
+  ["TopMetal1", 1185.080, 850.0],
+  ["TopMetal1", 1185.080, 1050.0],
+  ["TopMetal1", 1285.080, 50.0],
+  ["TopMetal1", 1285.080, 250.0],
+  ["TopMetal1", 1285.080, 450.0],
+  ["TopMetal1", 1285.080, 650.0],
+  ["TopMetal1", 1285.080, 850.0],
+  ["TopMetal1", 1285.080, 1050.0],
+  ["TopMetal1", 1385.080, 50.0],
+  ["TopMetal1", 1385.080, 250.0],
+  ["TopMetal1", 1385.080, 450.0],
+  ["TopMetal1", 1385.080, 650.0],
+  ["TopMetal1", 1385.080, 850.0],
+  ["TopMetal1", 1385.080, 1050.0],
+  ["TopMetal1", 1485.080, 50.0],
+  ["TopMetal1", 1485.080, 250.0],
+  ["TopMetal1", 1485.080, 450.0],
+  ["TopMetal1", 1485.080, 650.0],
+  ["TopMetal1", 1485.080, 850.0],
+  ["TopMetal1", 1485.080, 1050.0],
+  ["TopMetal1", 1585.080, 50.0],
+  ["TopMetal1", 1585.080, 250.0],
+  ["TopMetal1", 1585.080, 450.0],
+  ["TopMetal1", 1585.080, 650.0],
+  ["TopMetal1", 1585.080, 850.0],
+  ["TopMetal1", 1585.080, 1050.0],
+]
+sources.VSS = [
+  ["TopMetal1", 35.080, 150.0],
+  ["TopMetal1", 35.080, 350.0],
+  ["TopMetal1", 35.080, 550.0],
+  ["TopMetal1", 35.080, 750.0],
+  ["TopMetal1", 35.080, 950.0],
+  ["TopMetal1", 135.080, 150.0],
+  ["TopMetal1", 135.080, 350.0],
+  ["TopMetal1", 135.080, 550.0],
+  ["TopMetal1", 135.080, 750.0],
+  ["TopMetal1", 135.080, 950.0],
+  ["TopMetal1", 235.080, 150.0],
+  ["TopMetal1", 235.080, 350.0],
+  ["TopMetal1", 235.080, 550.0],
+  ["TopMetal1", 235.080, 750.0],
+  ["TopMetal1", 235.080, 950.0],
+  ["TopMetal1", 335.080, 150.0],
+  ["TopMetal1", 335.080, 350.0],
+  ["TopMetal1", 335.080, 550.0],
+  ["TopMetal1", 335.080, 750.0],
+  ["TopMetal1", 335.080, 950.0],
+  ["TopMetal1", 435.080, 150.0],
+  ["TopMetal1", 435.080, 350.0],
+  ["TopMetal1", 435.080, 550.0],
+  ["TopMetal1", 435.080, 750.0],
+  ["TopMetal1", 435.080, 950.0],
+  ["TopMetal1", 535.080, 150.0],
+  ["TopMetal1", 535.080, 350.0],
+  ["TopMetal1", 535.080, 550.0],
+  ["TopMetal1", 535.080, 750.0],
+  ["TopMetal1", 535.080, 950.0],
+  ["TopMetal1", 635.080, 150.0],
+  ["TopMetal1", 635.080, 350.0],
+  ["TopMetal1", 635.080, 550.0],
+  ["TopMetal1", 635.080, 750.0],
+  ["TopMetal1", 635.080, 950.0],
+  ["TopMetal1", 735.080, 150.0],
+  ["TopMetal1", 735.080, 350.0],
+  ["TopMetal1", 735.080, 550.0],
+  ["TopMetal1", 735.080, 750.0],
+  ["TopMetal1", 735.080, 950.0],
+  ["TopMetal1", 835.080, 150.0],
+  ["TopMetal1", 835.080, 350.0],
+  ["TopMetal1", 835.080, 550.0],
+  ["TopMetal1", 835.080, 750.0],
+  ["TopMetal1", 835.080, 950.0],
+  ["TopMetal1", 935.080, 150.0],
+  ["TopMetal1", 935.080, 350.0],
+  ["TopMetal1", 935.080, 550.0],
+  ["TopMetal1", 935.080, 750.0],
+  ["TopMetal1", 935.080, 950.0],
+  ["TopMetal1", 1035.080, 150.0],
+  ["TopMetal1", 1035.080, 350.0],
+  ["TopMetal1", 1035.080, 550.0],
+  ["TopMetal1", 1035.080, 750.0],
+  ["TopMetal1", 1035.080, 950.0],
+  ["TopMetal1", 1135.080, 150.0],
+  ["TopMetal1", 1135.080, 350.0],
+  ["TopMetal1", 1135.080, 550.0],
+  ["TopMetal1", 1135.080, 750.0],
+  ["TopMetal1", 1135.080, 950.0],
+  ["TopMetal1", 1235.080, 150.0],
+  ["TopMetal1", 1235.080, 350.0],
+  ["TopMetal1", 1235.080, 550.0],
+  ["TopMetal1", 1235.080, 750.0],
+  ["TopMetal1", 1235.080, 950.0],
+  ["TopMetal1", 1335.080, 150.0],
+  ["TopMetal1", 1335.080, 350.0],
+  ["TopMetal1", 1335.080, 550.0],
+  ["TopMetal1", 1335.080, 750.0],
+  ["TopMetal1", 1335.080, 950.0],
+  ["TopMetal1", 1435.080, 150.0],
+  ["TopMetal1", 1435.080, 350.0],
+  ["TopMetal1", 1435.080, 550.0],
+  ["TopMetal1", 1435.080, 750.0],
+  ["TopMetal1", 1435.080, 950.0],
+  ["TopMetal1", 1535.080, 150.0],
+  ["TopMetal1", 1535.080, 350.0],
+  ["TopMetal1", 1535.080, 550.0],
+  ["TopMetal1", 1535.080, 750.0],
+  ["TopMetal1", 1535.080, 950.0],
+  ["TopMetal1", 1635.080, 150.0],
+  ["TopMetal1", 1635.080, 350.0],
+  ["TopMetal1", 1635.080, 550.0],
+  ["TopMetal1", 1635.080, 750.0],
+  ["TopMetal1", 1635.080, 950.0],
+]
