@@ -130,6 +130,7 @@ signoff:
 	exit $$status
 
 # the model loop's worst path on the routed database, with no exception on it
+LOOP_MIN_SLACK ?= 0.0
 .PHONY: loop-check
 loop-check: $(RESULTS)/final/timing.rpt
-	python3 tests/loop/loop_check.py $(RESULTS)/final/timing.rpt $(SDC_FILES)
+	python3 tests/loop/loop_check.py --min-slack $(LOOP_MIN_SLACK) $(RESULTS)/final/timing.rpt $(SDC_FILES)
