@@ -232,7 +232,7 @@ Bits not named read as zero and ignore writes.
    * - 0x0000
      - ID
      - RO
-     - 31:16 0x4348, 15:8 0x01 (version), 3:0 TAPS
+     - 31:16 0x4348, 15:8 version (0x01 in release 1.0, 0x02 in release 1.1), 3:0 TAPS
    * - 0x0004
      - CONTROL
      - RW
@@ -257,6 +257,10 @@ Bits not named read as zero and ignore writes.
      - SNAP_CTRL
      - WO
      - 0 take a snapshot; reads as zero
+   * - 0x001C
+     - CLIP_COUNT (release 1.1)
+     - RW
+     - 15:0 full-scale rotated samples, saturating at 0xFFFF; a write of any value clears it
    * - 0x0020, 0x0024
      - SEG_DELAY_LO, _HI
      - RW
@@ -311,7 +315,49 @@ Bits not named read as zero and ignore writes.
      - as TABLE0
 
 The tables are SRAM and are not cleared by a reset. No other address is
-mapped.
+mapped. In release 1.0, 0x001C is not mapped and answers SLVERR.
+
+Releases
+~~~~~~~~
+
+Software tells the releases apart by ID's version field.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ID version
+     - 0x001C
+   * - 1.0
+     - 0x01
+     - not mapped, SLVERR
+   * - 1.1
+     - 0x02
+     - CLIP_COUNT, OKAY for reads and writes in every state
+
+Full-scale count
+~~~~~~~~~~~~~~~~
+
+CLIP_COUNT (release 1.1) counts the rotated samples whose I or Q is at full
+scale, +127 or -128, whether the rotator saturated them or not. Each valid
+rotator cycle carries two rotated samples, lane 0 with the pair's even sample
+and lane 1 with the odd one, and each adds one to the count if it is at full
+scale. Every accepted input pair is counted, including the pairs of a frame
+that a stop later discards. The count has no run-state term, so the pairs
+still in the pipeline at a stop are counted as well. The zero pairs of a drain
+and delayed samples that read as zero are never at full scale. The count
+stops at 0xFFFF. A core reset clears it, and so does a write of any value
+with any strobes.
+
+A register access is performed on the core_clk edge on which the register
+file takes it, which is the edge on which a write takes effect and on which a
+read's data is captured. A pair taken at the stream port on core edge ``e``
+is counted from edge ``e + 10`` on. A read performed on edge ``t`` returns
+the count of the pairs taken up to edge ``t - 10``, and a clear performed on
+edge ``t`` removes exactly those pairs, so the pairs taken from edge
+``t - 9`` on are counted after it. No port shows the edge on which an access
+is performed, so software that needs an exact count reads or clears it after
+the stream has paused for at least 10 core cycles.
 
 Snapshot
 ~~~~~~~~
@@ -349,6 +395,10 @@ Requests that meet
      - no effect, OKAY
    * - a FLAGS clear and a flag event in one core cycle
      - the flag stays set
+   * - a CLIP_COUNT clear and a full-scale sample counted on the same edge (release 1.1)
+     - the clear removes the old count and the samples of that edge are kept, so CLIP_COUNT then holds 0, 1 or 2
+   * - a CLIP_COUNT read or clear during traffic (release 1.1)
+     - it covers the pairs taken up to 10 core edges before it is performed; which pairs that is depends on the edge, which no port shows
    * - CONTROL.run = 0 against a valid input pair
      - the last pair accepted is one of those presented up to three core cycles after the write is performed; which one is free, and SNAP_COUNT tells it once HELD is reached
    * - a 48-bit SNAP or SEG value read in two halves
