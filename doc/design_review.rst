@@ -140,3 +140,49 @@ Review of the specification
      - minor
      - None: the state is visible in STATUS, and CONTROL.run = 0 returns to HELD at once.
      - ``test=regs``
+
+Review of release 1.1
+---------------------
+
+The full-scale count of release 1.1 was reviewed as a plan before the patch
+was written, by the same method.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A count enabled only in RUNNING drops the pairs still in the pipeline at a stop. CONTROL.run = 0 performed on edge t lets pairs in until t + 3, and a pair reaches the rotator's output seven edges after the port, so up to ten pairs of the last frames go uncounted.
+     - serious
+     - The count has no state term. It counts every valid rotator cycle, frames that a stop discards included.
+     - ``test=clip``: a stop in mid-count; ``test=workload``: CLIP_COUNT after the final hold
+   * - E2
+     - No port shows on which core edge a register access is performed, since the request crosses a two-flop synchronizer. A test that reads CLIP_COUNT during traffic cannot predict the value it gets.
+     - serious
+     - The interface gives the count's latency from the stream port (a pair taken on edge e is counted from e + 10 on). Exact reads and clears follow a pause of at least 10 core cycles, and a clear during traffic is checked against the window of edges it can fall in.
+     - ``test=workload``: reads after pauses against the model; ``test=clip``: a clear that meets a count
+   * - E3
+     - Flags taken from the rotator's unregistered results would copy the lanes' multiply, round and saturate logic into the ECO. That logic is 1,100 cells in release 1.0's synthesized netlist, beyond the 400-cell budget, and proofs over copied multipliers end undecided.
+     - serious
+     - The flags compare the registered 8-bit lane outputs with +127 and -128 and are registered once more, so the ECO copies only comparators, the counter and the clear's decode.
+     - ECO run: 109 cone cells, 181 cells added in all; sign-off equivalence of the ECO netlist against the patched synthesis
+   * - E4
+     - The frozen layout and the goals contradict the ECO's own steps. Keeping placement forbids the fill and decap that new cells must replace, legalization moves neighbours while cells_moved must be 0, repair resizes start cells, and new sinks change the clock tree that is kept.
+     - serious
+     - Every start cell is locked during legalization and held from repair, and a start cell that repair shifts goes back to its place. New sinks, the count's clock gate and its leaf buffers are listed as exceptions. Sign-off leaves fill out of the placement it compares, and an exception that matches no change fails, so the replaced fill is listed by the ECO in its own report instead.
+     - sign-off frozen check and goals on the ECO (cells_moved 0)
+   * - E5
+     - A magnitude-8 sample never saturates. (-8, 0) at k = 512 rotates to exactly +127, so a case built from such samples reaches full scale but never tests saturation.
+     - minor
+     - The full-scale case also drives (-8, -8), (7, 7) and (6, 6) near k = 128, 384, 640 and 896, whose magnitudes exceed 8, and keeps (-8, 0) at k = 512 as the full-scale sample that does not saturate.
+     - ``test=clip``
+   * - E6
+     - The interface must give both releases. Software written for 1.1 that reads 0x001C on a 1.0 block gets SLVERR, and without a version rule it cannot tell why.
+     - minor
+     - The register map gives CLIP_COUNT and the version field by release (0x01 for 1.0, 0x02 for 1.1).
+     - ``test=regs`` in each release's bench: the version and the response at 0x001C
