@@ -1,4 +1,8 @@
-"""Write the design file of the patched copy with paths from the repository root."""
+"""Write the design file of the patched copy with paths from the repository root.
+
+The layout flow, its constraints and the specification are the repository's
+own, since the patch changes none of them.
+"""
 
 import json
 import sys
@@ -21,7 +25,5 @@ bench["files"] = [moved(path) for path in bench["files"]]
 bench["inc"] = [moved(path) for path in bench["inc"]]
 bench["data"] = [moved(path) for path in bench["data"]]
 bench["plusargs"] = [f"{arguments} +cases={root}/tests/cases" for arguments in bench["plusargs"]]
-design["flow"]["sdc"] = [moved(path) for path in design["flow"]["sdc"]]
-design["flow"]["config"] = moved(design["flow"]["config"])
 json.dump(design, sys.stdout, indent=2)
 print()
