@@ -117,16 +117,20 @@ images: $(RESULTS)/final/$(DESIGN).def $(RESULTS)/grt/$(DESIGN).def flow/images.
 	  $(OPENROAD) -exit flow/images.tcl > $(RESULTS)/final/image_congestion.log 2>&1 || (tail -20 $(RESULTS)/final/image_congestion.log; exit 1)
 
 # Sign-off: the whole flow again from an empty build folder to the GDS and the
-# views, one whole sign-off run, then the project's own scripts; every script
-# runs, and the target fails if one failed.
+# views, one whole sign-off run, then the project's own scripts; then the ECO
+# of release 1.1 on that database, its own sign-off run and the same scripts
+# on its files. Every step runs, and the target fails if one failed.
 .PHONY: signoff
 signoff:
-	rm -rf $(RESULTS)
+	rm -rf $(RESULTS) $(ECO)
 	$(MAKE) gds views
 	status=0; $(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) scan-shift skew loop-check four-state check-floorplan || status=1; \
 	$(MAKE) four-state-netlist NETLIST=$(RESULTS)/final/$(DESIGN).v || status=1; \
 	$(MAKE) premises taps-range views-check exception-cover || status=1; \
+	$(MAKE) eco-gds eco-views || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco-checks || status=1; \
 	exit $$status
 
 # the model loop's worst path on the routed database, with no exception on it
