@@ -114,6 +114,8 @@ ci:
 	$(MAKE) equiv EQUIV_NETLIST=$(RESULTS)/stitch/$(DESIGN).v EQUIV_SCAN=1
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) eco-src
+	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(ECO)/ci
 
 # Hand-off views read back as chip integration reads them: the abstract into
 # an empty design, each timing view as the one cell of a top under the port
