@@ -59,8 +59,9 @@ $(VIEWS)/$(DESIGN).gds: $(RESULTS)/final/$(DESIGN).gds
 	cp $< $@
 
 # The timing model leaves out the exceptions with -to inner pins (LPN-0006):
-# they bound crossings and the reset synchronizers inside the block, which no
-# path of the model reaches, except core_rst_n, an asynchronous input.
+# they bound crossings inside the block, which no path of the model reaches,
+# and the resets to their synchronizers, whose arcs the views script writes
+# again from a model with ideal clocks.
 $(VIEWS)/$(DESIGN)_%.lib: export VIEW_CORNER = $*
 $(VIEWS)/$(DESIGN)_%.lib: export FLOW_ALLOW = LPN-0006
 $(VIEWS)/$(DESIGN)_%.lib: $(RESULTS)/final/$(DESIGN).odb $(RESULTS)/final/$(DESIGN).spef flow/views.tcl $(ROUTE_COMMON)
