@@ -120,6 +120,8 @@ ci:
 # budgets and against the routed block flat at its corner, and the netlist
 # with the parasitics and each mode's constraints. VIEW_DIR points the check at
 # other views; each session fails on a mismatch and on any warning in its log.
+# The check builds no view, so that it reads another build's or release's
+# views as they stand; make views goes first for this build's own.
 STA ?= sta -no_splash -threads 1
 VIEW_DIR ?= $(RESULTS)/views
 READBACK ?= $(RESULTS)/views_check
@@ -150,7 +152,7 @@ views-check-timing-%:
 
 # The abstract goes first, since the other sessions compare their pins with
 # its list. Every part runs, and the target fails if one did.
-views-check: views
+views-check:
 	rm -rf $(READBACK)
 	status=0; for part in lef netlist-func netlist-shift timing-slow timing-fast; do \
 	  $(MAKE) --no-print-directory views-check-$$part || status=1; done; exit $$status

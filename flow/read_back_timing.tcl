@@ -11,11 +11,6 @@ set corner_cells {slow slow_1p08V_125C fast fast_1p32V_m40C}
 set corner_srams {slow slow_1p08V_125C fast fast_1p32V_m55C}
 set cells $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $corner_cells $corner].lib
 
-# Reset ports are timed in the block under set_max_delay -ignore_clock_latency
-# and set_false_path -hold to the synchronizers' inner pins, which the model
-# cannot carry. Their figures are listed but not judged.
-set asynchronous {core_rst_n axi_rst_n}
-
 # A slack may differ by table interpolation and by the pins' lumped loads.
 # The model holds each input net as one pin capacitance, so the driving cell
 # is timed into the whole net while the model's arcs already hold the net's
@@ -129,10 +124,6 @@ close $out
 read_verilog $folder/top_$corner.v
 link_design ${design}_top
 
-# core_rst_n reaches the axi_clk synchronizer in the model as a path between
-# the two clocks, which have no common period; its figures are listed only
-suppress_msg 1010
-
 set failures {}
 
 # the model's pins against the abstract's
@@ -164,11 +155,12 @@ foreach line [split [string trim [read [open $folder/block_$corner.tsv]]] \n] {
 
 # The hand-off constraints give the port budgets. Counted from the block's
 # register clock pins there, they are moved here to the clock edge at the
-# cell by the reference pin's arrival in the routed block. The exceptions
-# name inner pins and stay out. The derates stay in, as the chip applies
-# them: the model's delay arcs are nominal and its checks already derated.
+# cell by the reference pin's arrival in the routed block. The derates stay
+# in, as the chip applies them: the model's delay arcs are nominal and its
+# checks already derated.
 set text [string map [list "\\\n" " "] [read [open $views/${design}_func.sdc]]]
 set left_out {}
+set pin_bounds {}
 foreach line [split $text \n] {
   set command [lindex [split $line] 0]
   switch -- $command {
@@ -195,6 +187,21 @@ foreach line [split $text \n] {
       }
       eval $line
     }
+    set_max_delay - set_false_path {
+      # An exception from a port to inner pins, such as a reset's bound to its
+      # synchronizers, is applied by the chip to the cell's pin of that port,
+      # as the integration notes give it. The view carries the inner part as
+      # the pin's setup value. Every other exception names inner pins only
+      # and stays out.
+      set pattern {^(\S+)(.*?) +-from \[get_ports \{([^\}]+)\}\] +-to \[.*\]( [0-9.]+)?$}
+      if {[regexp $pattern $line -> command options port value]} {
+        set bound [join [list $command {*}$options -to "\[get_pins u_block/$port\]" {*}$value]]
+        dict lappend pin_bounds $port $bound
+        eval $bound
+      } else {
+        dict incr left_out $command
+      }
+    }
     "" - current_design {
     }
     default {
@@ -206,6 +213,15 @@ foreach line [split $text \n] {
 }
 
 # every port against the block, within the tolerance
+dict for {port bounds} $pin_bounds {
+  set bounds [lsort -unique $bounds]
+  foreach bound $bounds {
+    puts "timing: chip's bound on the cell: $bound"
+  }
+  if {[llength [lsearch -all -glob $bounds "set_max_delay *"]] > 1} {
+    lappend failures "port $port has several delay bounds, which one pin of the cell cannot carry"
+  }
+}
 set model [port_figures]
 set out [open $folder/compare_$corner.tsv w]
 puts $out "port\tdirection\tsetup_block\tsetup_model\thold_block\thold_model"
@@ -217,9 +233,6 @@ foreach name [lsort -dictionary [lsort -unique [concat [dict keys $block] [dict 
   lassign [dict get $block $name] direction setup_block hold_block
   lassign [dict get $model $name] - setup_model hold_model
   puts $out [join [list $name $direction $setup_block $setup_model $hold_block $hold_model] \t]
-  if {$name in $asynchronous} {
-    continue
-  }
   foreach check {setup hold} {
     set a [set ${check}_block]
     set b [set ${check}_model]
@@ -284,4 +297,4 @@ if {[llength $failures]} {
   puts "timing: [llength $failures] mismatches at the $corner corner"
   exit 1
 }
-puts "timing: PASS at the $corner corner, every port but $asynchronous within [expr {$tolerance * 1000}] ps of the block"
+puts "timing: PASS at the $corner corner, every port within [expr {$tolerance * 1000}] ps of the block"

@@ -28,6 +28,54 @@ if {[info exists ::env(VIEW_CORNER)]} {
   read_sdc $folder/sdc_$corner/${design}_func.sdc
   read_spef $results/final/$design.spef
   write_timing_model -library_name ${design}_$corner $folder/${design}_$corner.lib
+
+  # The model leaves out each reset's bound to its synchronizers (one core
+  # period, clock latency ignored, no hold check) and gives the reset pins
+  # plain setup and hold arcs net of the clock insertion. Their arcs are taken
+  # instead from a second model with ideal clocks, as setup values alone, so
+  # that the chip can bound them as the block does.
+  set reset_ports {core_rst_n axi_rst_n}
+  set_false_path -hold -from [get_ports $reset_ports]
+  unset_propagated_clock [all_clocks]
+  file mkdir $results/views_$corner
+  set reset_model $results/views_$corner/resets.lib
+  write_timing_model -library_name ${design}_$corner $reset_model
+
+  set in [open $folder/${design}_$corner.lib]
+  set text [read $in]
+  close $in
+  set in [open $reset_model]
+  set reset_text [read $in]
+  close $in
+
+  # reset pins spliced in, with their table templates renamed
+  set templates {}
+  foreach port $reset_ports {
+    set blocks {}
+    foreach source [list $text $reset_text] {
+      set start [string first "\n    pin(\"$port\") \{\n" $source]
+      set end [string first "\n    \}\n" $source $start]
+      if {$start < 0 || $end < 0} {
+        error "views: no pin $port in a timing model"
+      }
+      lappend blocks $start [expr {$end + 6}]
+    }
+    lassign $blocks start end reset_start reset_end
+    set block [string range $reset_text $reset_start $reset_end]
+    foreach name [lsort -unique [regexp -all -inline {template_\d+} $block]] {
+      if {![regexp "\n  lu_table_template\\($name\\) \\{\n.*?\n  \\}\n" $reset_text definition]} {
+        error "views: no table template $name in $reset_model"
+      }
+      dict set templates $name [string map [list "($name)" "(reset_$name)"] [string trim $definition \n]]
+    }
+    set block [regsub -all {\m(template_\d+)} $block {reset_\1}]
+    set text [string replace $text $start $end $block]
+  }
+  set first [string first "\n  lu_table_template(" $text]
+  set text [string replace $text $first $first "\n[join [dict values $templates] \n]\n"]
+  set out [open $folder/${design}_$corner.lib w]
+  puts -nonewline $out $text
+  close $out
 } else {
   # abstract, netlist, parasitics and constraints
   read_corners {slow fast}
