@@ -40,7 +40,7 @@ sessions with one corner loaded.
      - ``make view-lib``, ``write_timing_model``
      - slow: 1.08 V, 125 C
      - func
-     - from the functional constraints without ``set_driving_cell``
+     - from the functional constraints without ``set_driving_cell``, the reset pins with ideal clocks (below)
    * - timing, fast
      - ``agrigento_chan_fast.lib``
      - ``make view-lib``, ``write_timing_model``
@@ -70,12 +70,12 @@ sessions with one corner loaded.
 mismatch: the abstract against the pin table below and the frozen outline,
 each timing view against the routed block at its corner, and the netlist with
 the parasitics and each mode's constraints. The first run is recorded in
-``runs/009_views_readback.rst``. Three points follow from it for the chip's
-timing. The clock-to-output arcs of the timing views are nominal, while their
-setup and hold values already hold the block's 5% derate, so the chip's
-derate applies to the cell as to any other. core_rst_n and axi_rst_n appear
-with plain setup and hold values, since the block's bounds on them end on
-inner pins, and must be timed as asynchronous. The port budgets count from
+``runs/009_views_readback.rst`` and the resets' in
+``runs/013_views_resets.rst``. Three points follow for the chip's timing. The
+clock-to-output arcs of the timing views are nominal, while their setup and
+hold values already hold the block's 5% derate, so the chip's derate applies
+to the cell as to any other. core_rst_n and axi_rst_n are timed under the
+chip's bound given with the resets below. The port budgets count from
 the clock arrival at one register of the block, which the timing views do not
 carry, and the record gives it for each clock and corner. The constraints name
 one such register for each clock, chosen to arrive near the mean at both
@@ -179,9 +179,44 @@ be released in either order. A transfer accepted while the core is in reset
 completes with SLVERR, and after axi_rst_n the bridge accepts a new transfer
 once the core's acknowledge is low. Both polarizations count samples from the
 release of their own core reset, so the two channelizers' core_rst_n should be
-one signal. The timing views give both resets plain setup and hold values,
-since the block bounds them only to its synchronizers' inner pins; the chip
-times them as asynchronous inputs.
+one signal.
+
+Inside the block each reset is bounded from its pin to its synchronizers by
+one core period (8.695 ns) with the clock latency ignored, and has no hold
+check. This covers core_rst_n into the bridge's axi_clk synchronizer as well.
+The timing views carry that part of the bound as the reset pin's setup value
+against core_clk or axi_clk, taken with ideal clocks so that it holds no clock
+insertion, and give the resets no hold value. The chip applies the same bound
+from the reset's source to the pin of each instance (here ``u_chan``):
+
+.. code-block:: tcl
+
+   set_max_delay 8.695 -ignore_clock_latency -to [get_pins {u_chan/core_rst_n u_chan/axi_rst_n}]
+   set_false_path -hold -to [get_pins {u_chan/core_rst_n u_chan/axi_rst_n}]
+
+The chip's wiring and the block's own delay then count together against the
+one core period to which the block's sign-off holds its own part, and no line
+depends on the corner. Plain setup and hold arcs against the clock pins would
+credit the clock insertion and time core_rst_n into the axi_clk synchronizer
+between two clocks with no common period, so the chip would read violations
+that the block does not have.
+
+The table gives the slack that the bound leaves when the views' reset pin is
+driven directly by the constraints' driving cell (sg13g2_buf_4), which is what
+remains for the chip's wiring (``make views-check`` on release 1.0's layout).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Slow corner (ns)
+     - Fast corner (ns)
+   * - core_rst_n
+     - 7.760
+     - 8.313
+   * - axi_rst_n
+     - 8.161
+     - 8.480
 
 Test
 ----

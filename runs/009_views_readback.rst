@@ -436,6 +436,7 @@ Left as they are
 * The timing views time both resets as synchronous inputs. Integration must
   treat core_rst_n and axi_rst_n as asynchronous at the top, as the
   integration notes describe them, or it will see the failures listed above.
+  :doc:`013_views_resets` resolves this item.
 * The axi_clk ports of the timing views are 13 to 24 ps off the block, from
   the lumped load of the axi_clk pin. The error is optimistic for input setup
   and output hold, where those ports have at least 6.9 ns and 0.18 ns of

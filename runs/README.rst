@@ -145,4 +145,6 @@ Records 006 to 009 are checks without a layout of their own: register pairing
 inside the FFT (:doc:`006_fft_pairing`), the crossing premises and the
 excepted endpoints (:doc:`007_crossing_premises`), the bench at TAPS = 4 and 6
 (:doc:`008_taps_range`), and the read-back of the hand-off views
-(:doc:`009_views_readback`).
+(:doc:`009_views_readback`). Record 013 is another such check, on the layout
+of runs 11 and 12: the reset pins of the timing views and their read-back
+(:doc:`013_views_resets`).
