@@ -91,7 +91,7 @@ horizontally across the block in a VDD and VSS pair every 200 um, VDD at
 y = 50 + 200 k um and VSS at y = 150 + 200 k um, and to feed the TopMetal1
 straps through vias where they cross. Sign-off takes exactly those crossings
 as the feed points of its static IR-drop check, listed in
-``signoff/agrigento_chan.toml`` by ``flow/power_sources.py``. The 3% limit is
+``signoff/agrigento_chan_common.toml`` by ``flow/power_sources.py``. The 3% limit is
 the block's own, and the chip's grid above TopMetal2 adds its drop on top.
 
 Pins and edges

@@ -86,12 +86,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock branch to the next"
 
-# The workload run gives the activity. The supplies are fed only where the
+# The workload run of each configuration gives the activity. The supplies are fed only where the
 # chip's TopMetal2 straps (a pair every 200 um, VDD at y = 50 + 200k, VSS at
 # y = 150 + 200k) cross the block's TopMetal1 straps; the points are listed by
 # flow/power_sources.py from the routed DEF.
 [power]
-workload = "test=workload"
 sources.VDD = [
   ["TopMetal1", 85.080, 50.0],
   ["TopMetal1", 85.080, 250.0],

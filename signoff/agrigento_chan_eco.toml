@@ -1,6 +1,9 @@
 include = ["signoff/agrigento_chan.limits.toml", "signoff/agrigento_chan_common.toml"]
 design = "build/agrigento_chan_eco/design.json"
 
+[power]
+workload = "test=workload,cases=cases"
+
 [files]
 synth = "build/agrigento_chan_eco/synth/synth.v"
 def = "build/agrigento_chan_eco/final/agrigento_chan.def"
