@@ -89,3 +89,42 @@ eco-checks: eco-gds eco-views
 	$(ECO_MAKE) views-check || status=1; \
 	$(MAKE) --no-print-directory eco-lef || status=1; \
 	exit $$status
+
+# Broken copies of the count: each patch in tests/clip_mutants goes into a copy
+# of the patched sources, and some bench run must fail on it. The runs go in
+# the order below and stop at the first failure. A patch named in
+# ECO_MUTANT_SURVIVORS is run through every run and reported, since no port
+# shows the difference it makes (tests/clip_mutants/README.rst).
+ECO_MUTANT_DIR = $(ECO)/mutants
+ECO_MUTANT_SURVIVORS = clear_drops_flags
+ECO_MUTANT_TIMEOUT_S = 600
+ECO_MUTANT_RUNS = $(shell python3 -c 'import json; runs = json.load(open("$(ECO)/design.json"))["bench"]["plusargs"]; \
+  print(" ".join(sorted((r.replace(" ", "@") for r in runs), key=lambda r: ("test=clip" not in r, "test=workload" not in r))))')
+
+.PHONY: eco-mutants
+eco-mutants: $(ECO)/design.json
+	@set -u; rm -rf $(ECO_MUTANT_DIR); mkdir -p $(ECO_MUTANT_DIR); failed=0; \
+	patches=$$(ls tests/clip_mutants/*.patch 2>/dev/null || true); \
+	if [ -z "$$patches" ] || [ -z "$(strip $(ECO_MUTANT_RUNS))" ]; then echo "eco-mutants: no patches or no runs"; exit 1; fi; \
+	for patch in $$patches; do \
+	  name=$$(basename $$patch .patch); copy=$(ECO_MUTANT_DIR)/$$name; \
+	  mkdir -p $$copy; cp -r $(ECO)/src/rtl $(ECO)/src/tb $$copy/; \
+	  if ! patch -p1 -s -d $$copy < $$patch; then echo "eco-mutants: $$name does not apply"; failed=1; continue; fi; \
+	  caught=; \
+	  for run in $(ECO_MUTANT_RUNS); do \
+	    arguments=$$(echo $$run | tr @ ' '); label=$$(echo $$run | sed 's/@.*//; s/^+//'); \
+	    { for file in $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO)/design.json"))["files"]))'); do \
+	        echo $$copy/rtl/$$(basename $$file); done; \
+	      echo $$copy/tb/agrigento_chan_tb.sv; \
+	      for file in $(PREMISES_SRAMS); do realpath $$file; done; \
+	      for file in $(PREMISES_CELLS); do echo "-v $$(realpath $$file)"; done; } > $$copy/files.f; \
+	    status=0; timeout $(ECO_MUTANT_TIMEOUT_S) $(PREMISES_SIM) +define+FUNCTIONAL -nospecify --timescale 1ns/1ps \
+	      -f $$copy/files.f --top agrigento_chan_tb --seed 1 $$arguments > $$copy/$$label.log 2>&1 || status=$$?; \
+	    if [ $$status -ne 0 ] || [ "$$(tail -1 $$copy/$$label.log)" != "BENCH PASS" ]; then \
+	      caught="$$label: $$(grep -m 1 'BENCH FAIL' $$copy/$$label.log | cut -c1-160)"; break; fi; \
+	  done; \
+	  if [ -n "$$caught" ]; then echo "eco-mutants: $$name caught by $$caught"; \
+	  elif echo " $(ECO_MUTANT_SURVIVORS) " | grep -q " $$name "; then echo "eco-mutants: $$name survives every run, as listed"; \
+	  else echo "eco-mutants: $$name NOT CAUGHT, logs in $$copy"; failed=1; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "ECO MUTANTS FAIL"; exit 1; fi; echo "ECO MUTANTS PASS"
