@@ -66,7 +66,10 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=reset_sweep",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=ratio +axi_period_ns=8.695",
+      "+test=ratio +axi_period_ns=12.437",
+      "+test=ratio +axi_period_ns=61.3"
     ],
     "timescale": "1ns/1ps"
   },

@@ -30,19 +30,12 @@ module agrigento_chan_tb;
   localparam logic [1:0] STATE_RUNNING = 2'd2;
 
   // clocks and resets
-  localparam real AXI_HIGH_NS = 8.695;
-  localparam real AXI_LOW_NS = 8.696;
-  localparam real AXI_PERIOD_NS = 17.391;
-  localparam real AXI_HALF_NS = 8.6955;
+  localparam real AXI_TIMED_NS = 17.391;
   localparam real AXI_FIRST_EDGE_NS = 3.7;
   localparam real SAMPLE_LEAD_NS = 0.1;
-  localparam real CORE_RESET_NS = 5.0 * AXI_PERIOD_NS;
-  localparam real AXI_RESET_NS = 3.0 * AXI_PERIOD_NS;
   localparam real RESET_SKEW_NS = 1.3;
 
-  // core reset of whole cycles for the release check, above the minimum, and
-  // released this long after an edge
-  localparam int RESET_EDGES = 11;
+  // the core reset of the release check is released this long after an edge
   localparam real RELEASE_NS = 4.0;
 
   // inputs change this long after the rising edge, clear of any race with a
@@ -74,6 +67,17 @@ module agrigento_chan_tb;
   real core_period_ns;
   int core_high_ps;
   int core_low_ps;
+
+  // +axi_period_ns=P runs axi_clk at another ratio to core_clk. The reset
+  // lengths are the specification's minima in axi_clk periods.
+  real axi_period_ns;
+  real axi_half_ns;
+  int axi_high_ps;
+  int axi_low_ps;
+  real core_reset_ns;
+  real axi_reset_ns;
+  int reset_edges;
+  bit clocks_set = 1'b0;
 
   logic core_clk = 1'b0;
   logic axi_clk = 1'b0;
@@ -246,6 +250,20 @@ module agrigento_chan_tb;
     void'($value$plusargs("period_ns=%f", core_period_ns));
     core_high_ps = int'(core_period_ns * 1000.0) / 2;
     core_low_ps = int'(core_period_ns * 1000.0) - core_high_ps;
+
+    axi_period_ns = AXI_TIMED_NS;
+    void'($value$plusargs("axi_period_ns=%f", axi_period_ns));
+    axi_half_ns = axi_period_ns / 2.0;
+    axi_high_ps = int'(axi_period_ns * 1000.0) / 2;
+    axi_low_ps = int'(axi_period_ns * 1000.0) - axi_high_ps;
+
+    // minimum reset lengths, and the release check's core reset in whole
+    // core cycles
+    core_reset_ns = 5.0 * axi_period_ns;
+    axi_reset_ns = 3.0 * axi_period_ns;
+    reset_edges = int'($ceil(core_reset_ns / core_period_ns));
+    clocks_set = 1'b1;
+
     forever begin
       #(real'(core_low_ps) / 1000.0 - SAMPLE_LEAD_NS);
       sample_core();
@@ -266,11 +284,11 @@ module agrigento_chan_tb;
       axi_rise_time = $realtime;
       axi_cycle = axi_cycle + 1;
       axi_clk = 1'b1;
-      #(AXI_HIGH_NS - SAMPLE_LEAD_NS);
+      #(real'(axi_high_ps) / 1000.0 - SAMPLE_LEAD_NS);
       check_ready_in_reset();
       #(SAMPLE_LEAD_NS);
       axi_clk = 1'b0;
-      #(AXI_LOW_NS - SAMPLE_LEAD_NS);
+      #(real'(axi_low_ps) / 1000.0 - SAMPLE_LEAD_NS);
     end
   end
 
@@ -993,7 +1011,7 @@ module agrigento_chan_tb;
     axi_rst_n = 1'b0;
     repeat (2) @(posedge axi_clk);
     axi_judge = 1'b1;
-    #(5.0 * AXI_PERIOD_NS);
+    #(core_reset_ns);
     core_rst_n = 1'b1;
     axi_rst_n = 1'b1;
     shadow_reset();
@@ -1121,6 +1139,7 @@ module agrigento_chan_tb;
       fail("no +test=NAME given");
     end
     shadow_reset();
+    wait (clocks_set);
     case (test_name)
       "workload", "segments", "hold": begin
         load_case(test_name);
@@ -1132,6 +1151,7 @@ module agrigento_chan_tb;
       "axi_reset": run_axi_reset();
       "reset_sweep": run_reset_sweep();
       "reset_both": run_reset_both();
+      "ratio": run_ratio();
       default: fail("unknown test");
     endcase
     repeat (4) @(posedge core_clk);
@@ -1147,7 +1167,12 @@ module agrigento_chan_tb;
       if (name == "workload") limit_us = 1200.0;
       if (name == "segments" || name == "reset_sweep") limit_us = 800.0;
       if (name == "hold" || name == "regs") limit_us = 400.0;
+      if (name == "ratio") limit_us = 1800.0;
     end
+
+    // a slower axi_clk stretches every register access
+    wait (clocks_set);
+    if (axi_period_ns > AXI_TIMED_NS) limit_us = limit_us * axi_period_ns / AXI_TIMED_NS;
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: no result after %0.0f us", limit_us));
   end
@@ -1437,9 +1462,9 @@ module agrigento_chan_tb;
     #(DRIVE_DELAY_NS);
     beats_before = beat_count;
     out_mode = OUT_SILENT;
-    #(reset_time + CORE_RESET_NS - 2.0 * core_period_ns - $realtime);
+    #(reset_time + core_reset_ns - 2.0 * core_period_ns - $realtime);
     case_abort = 1'b1;
-    #(reset_time + CORE_RESET_NS - $realtime);
+    #(reset_time + core_reset_ns - $realtime);
     core_rst_n = 1'b1;
     $display("core reset after %0d of %0d beats, stream index %0d", beats_before, expect_count,
              stim_index);
@@ -1469,10 +1494,10 @@ module agrigento_chan_tb;
       @(posedge core_clk);
       #(RESET_SKEW_NS);
       core_rst_n = 1'b0;
-      release_edge = core_cycle + 64'(RESET_EDGES);
+      release_edge = core_cycle + 64'(reset_edges);
       probe_cycle = release_edge + 64'(offset);
       stream_mode = STREAM_PROBE;
-      repeat (RESET_EDGES) @(posedge core_clk);
+      repeat (reset_edges) @(posedge core_clk);
       #(RELEASE_NS);
       core_rst_n = 1'b1;
       repeat (START_SETTLE) @(posedge core_clk);
@@ -1520,8 +1545,8 @@ module agrigento_chan_tb;
       axi_write(REG_SEG_PACCEL_LO, new_value, 4'hf, resp, responded);
       begin
         wait (write_handshakes != handshakes);
-        #(AXI_PERIOD_NS + RESET_SKEW_NS);
-        pulse_axi_reset(AXI_RESET_NS);
+        #(axi_period_ns + RESET_SKEW_NS);
+        pulse_axi_reset(axi_reset_ns);
       end
     join
     $display("AXI reset at beat %0d of %0d, stream index %0d", beat_count, expect_count,
@@ -1577,7 +1602,7 @@ module agrigento_chan_tb;
     starts = is_write ? write_starts : read_starts;
     fork
       begin
-        if (step < 0) #(real'(-step) * AXI_HALF_NS + RESET_SKEW_NS);
+        if (step < 0) #(real'(-step) * axi_half_ns + RESET_SKEW_NS);
         if (is_write) axi_write(target, new_value, 4'hf, resp, responded);
         else axi_read(target, value, resp, responded);
       end
@@ -1586,11 +1611,11 @@ module agrigento_chan_tb;
           #(RESET_SKEW_NS);
         end else begin
           wait ((is_write ? write_starts : read_starts) != starts);
-          #(real'(step) * AXI_HALF_NS + RESET_SKEW_NS);
+          #(real'(step) * axi_half_ns + RESET_SKEW_NS);
         end
         reset_cycle = axi_cycle;
-        if (core_side) pulse_core_reset(CORE_RESET_NS);
-        else pulse_axi_reset(AXI_RESET_NS);
+        if (core_side) pulse_core_reset(core_reset_ns);
+        else pulse_axi_reset(axi_reset_ns);
         release_cycle = axi_cycle;
       end
     join
@@ -1702,6 +1727,7 @@ module agrigento_chan_tb;
 
   task automatic run_reset_both();
     real start_ns;
+    realtime reset_time;
 
     load_case("short");
     bench_judging = 1'b0;
@@ -1714,19 +1740,21 @@ module agrigento_chan_tb;
       random_axi_traffic();
     join_none
 
+    // the random traffic lasts about 17 to 80 axi_clk cycles
     start_ns = real'($urandom_range(1400, 300)) + real'($urandom_range(999)) / 1000.0;
-    #(start_ns);
+    #(start_ns * axi_period_ns / AXI_TIMED_NS);
     core_rst_n = 1'b0;
     axi_rst_n = 1'b0;
+    reset_time = $realtime;
     random_axi_on = 1'b0;
     repeat (2) @(posedge axi_clk);
     axi_judge = 1'b1;
-    #(start_ns + CORE_RESET_NS - 2.0 * core_period_ns - $realtime);
+    #(reset_time + core_reset_ns - 2.0 * core_period_ns - $realtime);
     stream_mode = STREAM_IDLE;
-    #(start_ns + CORE_RESET_NS - $realtime);
+    #(reset_time + core_reset_ns - $realtime);
     core_rst_n = 1'b1;
     axi_rst_n = 1'b1;
-    $display("both resets at %0.3f ns", start_ns);
+    $display("both resets at %0.3f ns", reset_time);
     if (random_axi_running) fail("the random master did not stop at the reset");
     bench_judging = 1'b1;
     out_mode = OUT_SILENT;
@@ -1735,6 +1763,31 @@ module agrigento_chan_tb;
     read_id();
     check_registers(1'b1, 1'b1);
     play_case();
+  endtask
+
+  // Every register and reset test in one run, for the runs at other clock
+  // ratios. Both resets go first, while the start state is still unknown.
+  task automatic run_ratio();
+    $display("ratio: axi_clk %0.3f ns, core_clk %0.3f ns", axi_period_ns, core_period_ns);
+    run_reset_both();
+    next_part("regs");
+    run_regs();
+    next_part("core_reset");
+    run_core_reset();
+    next_part("axi_reset");
+    run_axi_reset();
+    next_part("reset_sweep");
+    run_reset_sweep();
+  endtask
+
+  // stream and output checks back to their start values
+  task automatic next_part(input string name);
+    $display("ratio: %s", name);
+    stream_mode = STREAM_IDLE;
+    out_mode = OUT_IGNORE;
+    random_valid_percent = 100;
+    random_pair_limit = 0;
+    pairs_presented = 0;
   endtask
 
 endmodule
