@@ -9,7 +9,9 @@ TAPS_SEED = 1
 TAPS_TIMEOUT_S = 600
 TAPS_SIM = poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 
-TAPS_RUNS = $(shell python3 -c 'import json; print(" ".join(arg.split("=", 1)[1] for arg in json.load(open("design.json"))["bench"]["plusargs"]))')
+# runs named as in tools/premises.mk, and empty on a plusarg that cannot pass
+TAPS_RUNS = $(shell python3 -c 'import json; runs = [entry.split() for entry in json.load(open("design.json"))["bench"]["plusargs"]]; \
+  ok = all(arg[0] == "+" and "," not in arg for run in runs for arg in run); print(" ".join(",".join(arg[1:] for arg in run) for run in runs) if ok else "")')
 TAPS_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 TAPS_MODELS = $(addprefix $(KIT_LIB)/sg13g2_sram/verilog/, \
@@ -24,7 +26,7 @@ TAPS_CELLS = $(addprefix $(KIT_LIB)/sg13g2_stdcell/verilog/, sg13g2_udp.v sg13g2
 taps-range:
 	@set -u; failed=0; began=$$(date +%s.%N); \
 	if [ -z "$(strip $(TAPS_RUNS))" ] || [ -z "$(strip $(TAPS_RTL))" ]; then \
-	  echo "taps: no runs or no design files in design.json"; exit 1; fi; \
+	  echo "taps: no runs or no design files in design.json, or a plusarg it cannot pass"; exit 1; fi; \
 	for file in tb/agrigento_chan_tb.sv $(TAPS_MODELS) $(TAPS_CELLS); do \
 	  if [ ! -f $$file ]; then echo "taps: missing $$file"; exit 1; fi; \
 	done; \
@@ -45,10 +47,11 @@ taps-range:
 	    for file in $(TAPS_MODELS); do realpath $$file; done; \
 	    for file in $(TAPS_CELLS); do echo "-v $$(realpath $$file)"; done; } > $$work/files.f; \
 	  for run in $(TAPS_RUNS); do \
+	    plusargs=$$(echo "$$run" | sed -e 's/^/+/' -e 's/,/ +/g'); \
 	    start=$$(date +%s.%N); status=0; \
 	    timeout $(TAPS_TIMEOUT_S) $(TAPS_SIM) +define+FUNCTIONAL -nospecify --timescale 1ns/1ps \
 	      -f $$work/files.f --top agrigento_chan_tb --seed $(TAPS_SEED) \
-	      +test=$$run +cases=$$work/cases +taps=$$taps > $$work/$$run.log 2>&1 || status=$$?; \
+	      $$plusargs +cases=$$work/cases +taps=$$taps > $$work/$$run.log 2>&1 || status=$$?; \
 	    end=$$(date +%s.%N); \
 	    seconds=$$(awk "BEGIN { printf \"%.1f\", $$end - $$start }"); \
 	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$work/$$run.log && ! grep -q 'BENCH FAIL' $$work/$$run.log; then \
