@@ -94,6 +94,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock branch to the next"
 
+# the bridge without its wait for the acknowledge to fall, which only the
+# bench's run at a 1:1 clock ratio can show
+[[fault]]
+patch = "tests/faults/bridge_no_ack_wait.patch"
+fails = "bench:run/test=ratio,axi_period_ns=8.695"
+
 # The workload run gives the activity. The supplies are fed only where the
 # chip's TopMetal2 straps (a pair every 200 um, VDD at y = 50 + 200k, VSS at
 # y = 150 + 200k) cross the block's TopMetal1 straps; the points are listed by
