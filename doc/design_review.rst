@@ -140,3 +140,26 @@ Review of the specification
      - minor
      - None: the state is visible in STATUS, and CONTROL.run = 0 returns to HELD at once.
      - ``test=regs``
+
+Review of the verification
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - axi_clk is asynchronous to core_clk, yet every bench run clocks it at 17.391 ns against 8.695 ns, drifting about 1 ps a cycle. At that ratio, in every run, the acknowledge has fallen through its synchronizer by the time the next transfer can be taken, so the bridge's wait for it is never exercised: with the wait removed, every run passes.
+     - serious
+     - The testbench takes the axi_clk period as a plusarg and its reset lengths from the minima in periods. Three runs at 8.695 ns (1:1), 12.437 ns and 61.3 ns (about 7:1) play every register and reset test.
+     - ``test=ratio,axi_period_ns=8.695``, which fails on the bridge without the wait (``tests/faults/bridge_no_ack_wait.patch``, sign-off's fault check); the three ratio runs also in ``make premises`` and ``make taps-range``
+   * - V2
+     - A 1:1 axi_clk breaks the AXI4-Lite budget and the bench's run limit. At 8.695 ns the 8.7 ns input delay alone exceeds the period, before 0.26 ns of uncertainty and any logic, and the output delay does too. One run per ratio for each of the five register and reset tests adds 15 runs to the eight, 23 against sign-off's limit of twelve, and even one ratio gives 13.
+     - serious
+     - The ratio runs check the handshake only, in simulation, and the budgets are timed at 17.391 ns alone, as the specification states. One run per ratio plays all five tests in turn, so the bench has eleven runs.
+     - sign-off's design check (11 runs of at most 12), its timing checks at 17.391 ns, and ``test=ratio`` at 8.695, 12.437 and 61.3 ns

@@ -142,10 +142,12 @@ Clocks and resets
 -----------------
 
 core_clk and axi_clk enter on the west edge and are asynchronous to each
-other. Each has its own tree inside the block. The port budgets count from
-the mean clock arrival at the block's registers. The timing views carry the
-trees' shortest and longest insertion, not the mean, so the chip balances its
-own tree to the figures below (run 11, ``make skew``).
+other. Each has its own tree inside the block. The register port works with
+axi_clk at any period from core_clk's up, but its budgets and the timing views
+hold only at 17.391 ns. The port budgets count from the mean clock arrival at
+the block's registers. The timing views carry the trees' shortest and longest
+insertion, not the mean, so the chip balances its own tree to the figures
+below (run 11, ``make skew``).
 
 .. list-table::
    :header-rows: 1
@@ -173,9 +175,9 @@ own tree to the figures below (run 11, ``make skew``).
 
 core_rst_n and axi_rst_n are asynchronous and active low, and each is
 synchronized inside the block, so the chip needs no reset synchronizer of its
-own for them. Their minimum lengths are five axi_clk periods (87 ns) for
-core_rst_n, three (52 ns) for axi_rst_n, and five for both together. They may
-be released in either order. A transfer accepted while the core is in reset
+own for them. Their minimum lengths are five axi_clk periods (87 ns at
+17.391 ns) for core_rst_n, three (52 ns) for axi_rst_n, and five for both
+together. They may be released in either order. A transfer accepted while the core is in reset
 completes with SLVERR, and after axi_rst_n the bridge accepts a new transfer
 once the core's acknowledge is low. Both polarizations count samples from the
 release of their own core reset, so the two channelizers' core_rst_n should be

@@ -421,6 +421,14 @@ address, data, strobes and direction are a qualified crossing of the
 synchronized request, and the read data and response a qualified crossing of
 the synchronized acknowledge. Both levels pass two-flop synchronizers.
 
+The handshake is correct at any axi_clk period from that of core_clk (1:1) to
+far longer than twice it. Each side waits for the other's level through its
+synchronizer, and the bridge takes a new transfer only once it sees the
+acknowledge of the last one low, so no step counts cycles of the other clock.
+The AXI4-Lite budgets of 8.7 ns hold only at the timed 17.391 ns. At 1:1
+(8.695 ns) the input delay alone exceeds the period, and so does the output
+delay. Other ratios are therefore checked in simulation only.
+
 Resets
 ~~~~~~
 
@@ -458,13 +466,18 @@ live request.
      - Minimum
      - Reason
    * - core_rst_n
-     - 5 axi_clk periods (87 ns)
-     - the AXI side sees it through two flops and drops its request before the core's synchronizer releases
+     - 5 axi_clk periods (87 ns at 17.391 ns)
+     - the AXI side sees it within three axi_clk periods and drops its request on the next edge, before the core's request synchronizer samples again on the third core_clk edge after the release
    * - axi_rst_n
-     - 3 axi_clk periods (52 ns)
+     - 3 axi_clk periods (52 ns at 17.391 ns)
      - the synchronized reset is active for at least one axi_clk edge
    * - both together
      - 5 axi_clk periods
+     - as core_rst_n
+
+No minimum in core_clk periods applies. core_rst_n clears the core side
+asynchronously, and its synchronizer holds the core in reset for two more
+core_clk edges after the release.
 
 In test_mode both reset synchronizers are bypassed, so scan controls the
 resets directly.
@@ -529,7 +542,7 @@ Verification
 The testbench (``tb/agrigento_chan_tb.sv``) is written from this
 specification and checks the channel stream, the model state and every
 register access against cases that the reference model
-(``model/agrigento_model.py``) generates. Its eight runs and the sign-off
+(``model/agrigento_model.py``) generates. Its eleven runs and the sign-off
 command's checks are listed in ``doc/verification.rst``. Two results go
 beyond what the sign-off command judges. Both come from run 11
 (``runs/011_clock_port.rst``); the release run 12 repeated them.

@@ -46,6 +46,13 @@ Bench runs
      - each reset alone at every half axi_clk cycle from the start of a write and of a read to its response, a core reset up to two cycles ahead of it, each swept transfer following one of the other direction
    * - test=reset_both
      - both resets together at their minimum length after random traffic from an unknown start
+   * - test=ratio, with axi_period_ns=8.695, 12.437 and 61.3
+     - three runs, at 1:1, at a ratio that is no simple fraction (1.43:1) and at about 7:1; each plays reset_both, regs, core_reset, axi_reset and reset_sweep in turn, and its sweep covers every half axi_clk cycle of a transfer at that ratio
+
+Every other run clocks axi_clk at the timed 17.391 ns, and ``+axi_period_ns``
+sets another period. The bench takes its reset lengths from the
+specification's minima in axi_clk periods, so they follow the ratio. At 1:1
+the two clocks keep one phase, with axi_clk rising 0.65 ns ahead of core_clk.
 
 In every run the bench checks that the frame bus delays its input by exactly
 two cycles, that every chan_* change falls on a rising core_clk edge, and that
@@ -55,6 +62,24 @@ chan_tuser[3] stays low.
 the bridge and the register file, which checks that the held request and
 response stay still while the other clock reads them (:doc:`implementation`),
 and shows each check failing on the broken copies of ``tests/premises``.
+
+Fault check
+-----------
+
+Sign-off's fault check applies each patch in ``tests/faults`` to a copy of the
+project, where the named run must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Weakness
+     - Failing case
+     - Run that fails
+   * - ``bridge_no_ack_wait.patch``
+     - the bridge takes the next transfer without waiting for the acknowledge of the last one to fall
+     - at 1:1, a read presented with a write is taken right after the write's response, meets the write's acknowledge still high and returns the old contents of the response registers (ffffffff, not the written 0badcafe)
+     - test=ratio,axi_period_ns=8.695; the runs at 17.391 ns, 12.437 ns and 61.3 ns all pass
 
 Own scripts
 -----------
@@ -83,8 +108,8 @@ Mutants
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic. The
 bench catches 28 of the 30 and 19 of the 20 (runs 10 and 11, as at
-commit 9b56fe4). The survivors are listed with the reason no test at the
-ports can show them:
+commit 9b56fe4). The three ratio runs catch no further mutant of that draw.
+The survivors are listed with the reason no test at the ports can show them:
 
 .. list-table::
    :header-rows: 1
