@@ -8,3 +8,9 @@ workload = "test=workload"
 synth = "build/agrigento_chan/synth/synth.v"
 def = "build/agrigento_chan/final/agrigento_chan.def"
 gds = "build/agrigento_chan/final/agrigento_chan.gds"
+
+# the bridge without its wait for the acknowledge to fall, which only the
+# bench's run at a 1:1 clock ratio can show
+[[fault]]
+patch = "tests/faults/bridge_no_ack_wait.patch"
+fails = "bench:run/test=ratio,axi_period_ns=8.695"
