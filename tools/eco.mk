@@ -87,7 +87,7 @@ eco-checks: eco-gds eco-views
 	$(ECO_MAKE) loop-check LOOP_MIN_SLACK=1.700 || status=1; \
 	$(ECO_MAKE) four-state-netlist NETLIST=$(ECO)/final/$(DESIGN).v FOUR_STATE_DIR=$(ECO)/four_state || status=1; \
 	$(ECO_MAKE) views-check || status=1; \
-	$(MAKE) --no-print-directory eco-lef || status=1; \
+	$(MAKE) --no-print-directory eco-lef eco-mutants || status=1; \
 	exit $$status
 
 # Broken copies of the count: each patch in tests/clip_mutants goes into a copy
