@@ -114,7 +114,7 @@ ci:
 	$(MAKE) equiv EQUIV_NETLIST=$(RESULTS)/stitch/$(DESIGN).v EQUIV_SCAN=1
 	$(MAKE) early
 	$(MAKE) check-floorplan
-	$(MAKE) eco-src
+	$(MAKE) eco-src eco-mutants
 	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(ECO)/ci
 
 # Hand-off views read back as chip integration reads them: the abstract into
