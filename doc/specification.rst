@@ -18,6 +18,15 @@ The RTL is frozen at commit e1ad202, with TAPS = 3. From then on, an RTL
 change needs a reason from a report, a review or a failing test, recorded in
 ``runs/``.
 
+Release 1.0 is the frozen design. A later functional change is made as an ECO
+on release 1.0's routed database. The frozen RTL, constraints and scripts stay
+as they are, so make still rebuilds release 1.0's database. The change to the
+RTL, the reference model and the tests is one patch in ``eco/``, which make
+applies to a copy of the sources. The ECO itself is a scripted stage on the
+routed database, and it is signed off by a configuration of its own with the
+same limits, a frozen-layout table and its own targets. Release 1.1 adds the
+full-scale count (CLIP_COUNT in :doc:`interface`) in this way.
+
 Data path
 ---------
 
@@ -316,6 +325,11 @@ its phase index ``k`` (10 bits):
 The phasor is ``exp(-j 2 pi k / 1024)`` scaled by 127, so the rotator removes
 the fringe phase. A sample comes out about 16 times larger, in 8-bit I and Q, and
 saturates where its magnitude exceeds 8 near the diagonals.
+
+Release 1.1 counts the rotated samples that reach full scale (+127 or -128)
+in CLIP_COUNT. The flags are taken from the rotator's registered outputs and
+registered once more before they are counted, so nothing is added to the
+rotator's own paths or to the model loop's fanout.
 
 Polyphase filterbank
 ~~~~~~~~~~~~~~~~~~~~
