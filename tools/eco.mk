@@ -10,6 +10,10 @@ ECO_COPY = rtl tb model tests constraints design.json
 ECO_COPY_FILES = $(shell find $(ECO_COPY) -type f | sort)
 ECO_LIB = $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
+# The rules stand only in the make that builds the ECO, not in the makes that
+# run release 1.0's checks on its files with RESULTS pointing at it.
+ifneq ($(RESULTS),$(ECO))
+
 # patched sources, their cases and the design file that sign-off reads
 $(ECO)/src/inputs.sha256: $(ECO_PATCH) eco/design.py $(ECO_COPY_FILES) FORCE
 	$(stamp)
@@ -128,3 +132,5 @@ eco-mutants: $(ECO)/design.json
 	  else echo "eco-mutants: $$name NOT CAUGHT, logs in $$copy"; failed=1; fi; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "ECO MUTANTS FAIL"; exit 1; fi; echo "ECO MUTANTS PASS"
+
+endif
