@@ -72,7 +72,7 @@ ECO_MADE = $(addprefix -o $(ECO)/, final/$(DESIGN).odb final/$(DESIGN).def final
   final/timing.rpt final/$(DESIGN).gds stitch/chains.txt)
 ECO_MAKE = $(MAKE) --no-print-directory RESULTS=$(ECO) $(ECO_MADE)
 
-.PHONY: eco-views eco-checks eco-lef
+.PHONY: eco-views eco-checks eco-lef eco-equiv
 eco-views: eco-gds
 	$(ECO_MAKE) views
 
@@ -84,6 +84,14 @@ eco-lef: views eco-views
 	  echo "eco-lef: the abstracts differ only in obstructions"; \
 	else echo "eco-lef: the abstracts differ outside obstructions, see $(ECO)/views/lef.diff"; exit 1; fi
 
+# The ECO's final netlist against the patched RTL, with release 1.0's hints,
+# since the ECO keeps release 1.0's gates. It stands in for sign-off's equiv,
+# which leaves the filterbank's untouched multiply-accumulate undecided against
+# the patched RTL's new synthesis (signoff/pending).
+eco-equiv: eco $(ECO)/design.json
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO)/final/$(DESIGN).v EQUIV_SCAN=1 EQUIV_STAGE=eco_final \
+	  RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO)/design.json"))["files"]))')"
+
 # every own script of release 1.0 that the ECO can change; the target fails if one failed
 eco-checks: eco-gds eco-views
 	status=0; \
@@ -91,7 +99,7 @@ eco-checks: eco-gds eco-views
 	$(ECO_MAKE) loop-check LOOP_MIN_SLACK=1.700 || status=1; \
 	$(ECO_MAKE) four-state-netlist NETLIST=$(ECO)/final/$(DESIGN).v FOUR_STATE_DIR=$(ECO)/four_state || status=1; \
 	$(ECO_MAKE) views-check || status=1; \
-	$(MAKE) --no-print-directory eco-lef eco-mutants || status=1; \
+	$(MAKE) --no-print-directory eco-lef eco-mutants eco-equiv || status=1; \
 	exit $$status
 
 # Broken copies of the count: each patch in tests/clip_mutants goes into a copy
