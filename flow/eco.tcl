@@ -105,9 +105,15 @@ proc new_net {name} {
   return $net
 }
 
+# Nets keep the patched netlist's names where those are free, such as the new
+# registers' outputs; synthesis's numbered nets get a prefix.
 set nets {}
 foreach name $eco_internal {
-  dict set nets $name [new_net "eco_net$name"]
+  if {[string index $name 0] eq "_" || [$block findNet [db_name $name]] ne "NULL"} {
+    dict set nets $name [new_net "eco_net$name"]
+  } else {
+    dict set nets $name [new_net $name]
+  }
 }
 
 # cone inputs: registers that the release has, and the new cells' trees
