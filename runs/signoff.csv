@@ -13,3 +13,17 @@ agrigento_chan,setup_slack_ns,1.46216
 agrigento_chan,synth_cells,29698
 agrigento_chan,timed_endpoints,27735
 agrigento_chan,wire_length_um,1.73701e+06
+agrigento_chan_eco,bench_samples_per_cycle,2
+agrigento_chan_eco,cell_area_um2,566889
+agrigento_chan_eco,core_area_um2,1.76847e+06
+agrigento_chan_eco,die_area_um2,1.82809e+06
+agrigento_chan_eco,excepted_endpoints,4028
+agrigento_chan_eco,exceptions,19
+agrigento_chan_eco,hold_slack_ns,0.108239
+agrigento_chan_eco,max_delays_ns,8.695
+agrigento_chan_eco,period_ns,8.695
+agrigento_chan_eco,power_mw,39.0167
+agrigento_chan_eco,setup_slack_ns,1.46216
+agrigento_chan_eco,synth_cells,29732
+agrigento_chan_eco,timed_endpoints,27864
+agrigento_chan_eco,wire_length_um,1.75577e+06
