@@ -127,3 +127,43 @@ The survivors are listed with the reason no test at the ports can show them:
 RTL with cases written for that length. There the hold run catches the
 ``u_rotator.r_run_start`` mutant, applied by hand, while sign-off's draw at
 TAPS = 3 still lists it as a survivor (run 8 in ``runs/``).
+
+Release 1.1
+-----------
+
+Release 1.1 is verified by the same bench, model and generator, changed by
+the patch in ``eco/`` and run from the patched copy that make builds
+(``make eco-src``). The model counts the full-scale rotated samples, and the
+generator writes each pair's count into the stimulus and refuses a case that
+reads or clears CLIP_COUNT less than 10 idle stream cycles after the last
+pair, since no port shows on which edge such an access is performed. The
+runs of release 1.0 are kept with ID's version 0x02 and 0x001C mapped, and
+the workload reads CLIP_COUNT at seven pauses against the model. One run is
+added, the twelfth and last that sign-off allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - test=clip
+     - pairs in HELD and WAIT_START, which are not counted; two turns of the phase with (-8, -8), (7, 7) and (6, 6) near k = 128, 384, 640 and 896, which saturate, (-8, 0) at k = 512, which reaches +127 without saturating, and samples one short of full scale near k = 0; a clear during traffic, checked against every core edge from the write's handshake to its response; a clear with no strobe; the count up to 0xFFFF and past it; a stop five pairs into a frame, read while draining and in HELD; a core reset in mid-count and a clear while draining
+
+``make eco-mutants`` runs the bench on nine copies of the patched sources,
+each with one deliberate bug in the count (``tests/clip_mutants``). The runs
+go clip first, then workload and the rest, and stop at the first failure.
+Eight copies fail, each in the clip run, and the workload run fails too on a
+wrong constant or a lost lane. The ninth, a clear that also drops the flags of
+its own edge, passes every run. It leaves exactly the count of a correct
+clear performed one core edge later, and the bench accepts any edge of the
+clear's window, so no test at the ports can show it. It is listed in
+``tests/clip_mutants/README.rst`` and stays a survivor.
+
+``make eco-checks`` runs release 1.0's own scripts on the ECO's files: the
+scan shift with the new chain lengths, the skew report, the model loop with
+a floor of +1.700 ns, the four-state check on the ECO's netlist, the
+read-back of the ECO's views, the comparison of the two abstracts, the count
+bugs above and the equivalence proof of the ECO's netlist against the patched
+RTL (``make eco-equiv``). That proof stands in for sign-off's own equivalence
+check of the ECO, which leaves 31 registers of the filterbank undecided
+(``signoff/pending``).
