@@ -249,3 +249,31 @@ the last axi_clk bit through the high phase. scan_in[7] is timed against axi_clk
 core_clk. A pattern is loaded in 539 shift cycles. Every chain ends on a
 register that reset defines, so scan_out is known after a functional reset;
 in functional mode it carries no information.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the full-scale count (CLIP_COUNT at 0x001C, see
+:doc:`interface`) as a functional ECO on release 1.0's routed database. For
+the chip it changes the following.
+
+* Ports, pin shapes, pin order, outline, the supply straps and the placement
+  of every cell of release 1.0 are unchanged, and so are the clock tree's
+  cells and places. Sign-off's frozen-layout check holds the ECO to this.
+* The abstract differs from release 1.0's only in its obstructions
+  (``make eco-lef``). A chip floorplan and power grid built for 1.0 fit 1.1.
+* The views are built by ``make eco-views`` into
+  ``build/agrigento_chan_eco/views/`` and read back as release 1.0's are. The
+  chip must take all of them from one release, since the netlist, parasitics
+  and timing views of 1.1 describe the new cells.
+* Two scan chains are longer. Chain 2 takes the two flag registers and has
+  541 registers, and chain 5 takes the 16 count registers and has 555. A
+  pattern is then loaded in 555 shift cycles. The tester's chain lengths must
+  follow the release.
+* ID's version field reads 0x02, and 0x001C answers OKAY in every state.
+
+The block carries no metal fill, and sign-off's DRC did not check density.
+The chip's fill and its density check must therefore cover the block's area
+as well as its own. The block also has no spare cells, so a later change to
+its logic needs new cells and new placement, as this one did, and cannot be
+made in metal alone.
