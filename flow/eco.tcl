@@ -287,8 +287,11 @@ foreach inst $added {
 }
 
 # Clock, reset and scan enable: each pin joins the nearest net of its tree
-# that has room under the fanout limit of eight. The flags and the count's
-# clock gate take ungated leaves of the core_clk tree.
+# that has room under the fanout limit of eight. The flags take an ungated
+# core_clk leaf that drives registers. The count's clock gate joins the net of
+# the response register's gate, whose branch has the same form (gate, root
+# buffer, leaf buffers) and which the tree drives early to make up for the
+# buffers, so the count arrives with the response register that reads it.
 set fanout_limit 8
 proc attach {pins candidates} {
   foreach iterm $pins {
@@ -316,10 +319,19 @@ proc attach {pins candidates} {
   }
 }
 
-proc free_leaves {} {
+proc register_leaves {} {
   set leaves {}
   foreach net [$::block getNets] {
-    if {[string match clknet_leaf_*_core_clk [$net getName]]} {
+    if {![string match clknet_leaf_*_core_clk [$net getName]]} {
+      continue
+    }
+    set gates 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq $::clock_gate} {
+        incr gates
+      }
+    }
+    if {$gates == 0} {
       lappend leaves $net
     }
   }
@@ -351,21 +363,21 @@ proc scan_enable_nets {} {
 }
 
 set gate_inst [dict get $sequential "u_regs.u_clip_gate.u_cell"]
-set gated_pins {}
-set free_clock {}
+set flag_clock {}
 foreach iterm [dict get $class_pins clock] {
   set inst [$iterm getInst]
   if {$inst eq $gate_inst} {
-    lappend free_clock $iterm
+    attach [list $iterm] [list [[[register u_regs.u_rsp_gate.u_cell] findITerm CLK] getNet]]
   } elseif {[string match u_rotator.* [$inst getName]]} {
-    lappend free_clock $iterm
+    lappend flag_clock $iterm
   } else {
     error "eco: clock of [$inst getName] is not planned"
   }
 }
-attach $free_clock [free_leaves]
+attach $flag_clock [register_leaves]
 
-# the count's registers on two leaf buffers below their clock gate
+# The count's registers hang on a root buffer and two leaf buffers below
+# their clock gate, as the tree builds the other gated branches.
 set gated_clock [[$gate_inst findITerm GCLK] getNet]
 set gated_registers {}
 foreach iterm [$gated_clock getITerms] {
@@ -376,13 +388,22 @@ foreach iterm [$gated_clock getITerms] {
 set gated_registers [lsort -command {apply {{a b} {
   expr {[lindex [center $a] 0] - [lindex [center $b] 0]}
 }}} $gated_registers]
+
+set root [new_cell sg13g2_buf_8 "clkbuf_eco_clip_root"]
+set root_net [new_net "clknet_eco_clip_root"]
+$root_net setSigType CLOCK
+connect $root A $gated_clock
+connect $root X $root_net
+$root setLocation {*}[center $gate_inst]
+$root setPlacementStatus PLACED
+
 set leaf_count [expr {([llength $gated_registers] + $fanout_limit - 1) / $fanout_limit}]
 for {set leaf 0} {$leaf < $leaf_count} {incr leaf} {
   set group [lrange $gated_registers [expr {$leaf * $fanout_limit}] [expr {($leaf + 1) * $fanout_limit - 1}]]
   set buffer [new_cell sg13g2_buf_4 "clkbuf_eco_clip_$leaf"]
   set net [new_net "clknet_eco_clip_$leaf"]
   $net setSigType CLOCK
-  connect $buffer A $gated_clock
+  connect $buffer A $root_net
   connect $buffer X $net
   set x 0
   set y 0
