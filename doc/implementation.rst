@@ -495,3 +495,77 @@ without a load are removed. scan_en gets a buffer tree of five levels.
 The chain wire is 7% longer than run 5's, because the groups of a branch are
 cut into bands of exact length; the estimate is the distance between the
 registers, not the routed length.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 is built by ``flow/eco.tcl`` on release 1.0's final database,
+after the patched RTL has been synthesized in a copy of the sources with
+release 1.0's synthesis script.
+
+Logic
+~~~~~
+
+``flow/eco_cone.py`` compares the two synthesized netlists. The registers and
+clock gates that only the patched one has are new: the two flag registers
+``u_rotator.r_full``, the 16 count registers ``u_regs.clip_count_q`` and the
+count's clock gate ``u_regs.u_clip_gate``. Their fan-in cones are traced back
+to registers that both netlists have, and those cells are copied into the
+database with the new registers' names. Register names match between the
+netlists, and gate and net names do not, so a cone input is found by the
+register that drives it. The cones take 109 cells: the comparators of the
+flags, the saturating adder, the clear's selection and the decode of a write
+to word 7.
+
+The read multiplexer is not copied, since its cone in the patched netlist
+reaches every register that the port can read. It is patched at the input of
+each response register instead. Bits 15:0 get an AND-OR with the decode of
+word 7 and the count bit, bit 8 is cleared and bit 9 set for ID, which makes
+the version 0x02, and the error register loses the SLVERR of word 7. These 28
+cells are written by hand in the script. The ECO's netlist is proved equal to
+the patched RTL (``make eco-equiv``).
+
+Clock, reset, scan enable and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flags join the nearest ungated core_clk leaf that drives registers and
+has room under the fanout limit of eight. The count's clock gate joins the net
+of the response register's gate, whose branch has the same form, and drives a
+root buffer (``sg13g2_buf_8``) and two leaf buffers (``sg13g2_buf_4``) of
+eight registers each. The tree drives such gates early to make up for their
+buffers, so the count arrives with the response register that reads it. The
+reset and scan enable pins join the nearest net of their trees with room. The
+16 count registers enter chain 5 and the flags chain 2, each group in
+nearest-neighbour order between the nearest register of its unit and that
+register's predecessor.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+Each new cell is first put at the mean of the cells it connects to, and
+registers at the mean of their inputs, so that the flags stay at the rotator.
+Then the fill and decap come out, every start cell is locked, and the
+legalizer moves only the new cells into free sites. Repair then sees only the
+new cells and the nets whose pins changed, so it buffers no net that the ECO
+does not touch, and it inserted 21 buffers and one hold buffer. The fill and
+decap that no new cell overlaps go back under their own names, and new fill
+cells (``ECO_FILL_*``) close the gaps. Every net whose pins changed loses its
+wires, and the global and detailed routers route those nets again.
+
+.. list-table:: The ECO, run 17
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - cells added (registers and gate, cone, read patch, clock buffers, repair)
+     - 181 (19, 109, 28, 3, 22)
+   * - start cells moved, resized or removed
+     - 0
+   * - fill and decap cells replaced, new fill cells
+     - 317, 176
+   * - nets whose wires were routed again (the script's count; sign-off counts its own)
+     - 265
+   * - router violations, antenna violations
+     - 0, 0
+   * - largest move of a new cell by the legalizer
+     - 81.5 um, since the register file's rows are full near the count's cone
