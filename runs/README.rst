@@ -140,6 +140,32 @@ the propagated clock tree. Cell counts leave out fill, decap and tap cells.
      - none
      - 0
      - :doc:`012_release`
+   * - 16
+     - 7b70d0f
+     - 3
+     - sign-off of release 1.0 (PASS)
+     - 34,516
+     - 564,088
+     - 57.9%
+     - +1.462
+     - 0
+     - +0.105
+     - none
+     - 0
+     - :doc:`016_record`
+   * - 16, ECO
+     - 7b70d0f
+     - 3
+     - sign-off of release 1.1 (OPEN: equiv)
+     - 34,697
+     - 566,889
+     - 58.1%
+     - +1.462
+     - 0
+     - +0.108
+     - none
+     - 0
+     - :doc:`016_record`
 
 Records 006 to 009 are checks without a layout of their own: register pairing
 inside the FFT (:doc:`006_fft_pairing`), the crossing premises and the
@@ -147,4 +173,7 @@ excepted endpoints (:doc:`007_crossing_premises`), the bench at TAPS = 4 and 6
 (:doc:`008_taps_range`), and the read-back of the hand-off views
 (:doc:`009_views_readback`). Record 013 is another such check, on the layout
 of runs 11 and 12: the reset pins of the timing views and their read-back
-(:doc:`013_views_resets`).
+(:doc:`013_views_resets`). Record 014 covers the bench
+at other axi_clk ratios (:doc:`014_clock_ratios`), and record 015 the first
+rounds of the ECO of release 1.1 on run 11's layout, before its first full
+sign-off (:doc:`015_eco_development`).
