@@ -166,6 +166,32 @@ the propagated clock tree. Cell counts leave out fill, decap and tap cells.
      - none
      - 0
      - :doc:`016_record`
+   * - 17
+     - 084f182
+     - 3
+     - release sign-off of release 1.0 (PASS)
+     - 34,516
+     - 564,088
+     - 57.9%
+     - +1.462
+     - 0
+     - +0.105
+     - none
+     - 0
+     - :doc:`017_release_1_1`
+   * - 17, ECO
+     - 084f182
+     - 3
+     - release sign-off of release 1.1 (FAIL: equiv, open)
+     - 34,697
+     - 566,904
+     - 58.1%
+     - +1.462
+     - 0
+     - +0.108
+     - none
+     - 0
+     - :doc:`017_release_1_1`
 
 Records 006 to 009 are checks without a layout of their own: register pairing
 inside the FFT (:doc:`006_fft_pairing`), the crossing premises and the
