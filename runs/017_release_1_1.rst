@@ -92,7 +92,7 @@ Release 1.1: scan shift (8,999 bits, chains 2 and 5 at 541 and 555), skew,
 model loop (+1.750 ns against its floor of +1.700 ns), four-state on the ECO's
 netlist, views' read-back (every port within 14 ps), the two abstracts equal
 apart from obstructions, the count bugs (eight caught, the listed survivor
-surviving) and and the equivalence proof (EQUIVALENT, exit 0, 23 minutes at eight threads).
+surviving) and the equivalence proof (EQUIVALENT, exit 0, 23 minutes at eight threads).
 
 Not run or not checked
 ----------------------
