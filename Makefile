@@ -1,8 +1,9 @@
 DESIGN ?= agrigento_chan
 RESULTS ?= build/$(DESIGN)
 NETLIST ?= $(SYNTH_NETLIST)
-FUNC_SDC ?= constraints/$(DESIGN)_func.sdc
-SDC_FILES = $(wildcard constraints/*.sdc)
+SDC_DIR ?= constraints
+FUNC_SDC ?= $(SDC_DIR)/$(DESIGN)_func.sdc
+SDC_FILES = $(wildcard $(SDC_DIR)/*.sdc)
 OPENROAD ?= openroad -no_splash -threads 1
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
@@ -21,10 +22,22 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-FLOW_COMMON = flow/settings.tcl flow/setup.tcl tools/layout.mk tools/layout_step.tcl Makefile
+# a speed grade's settings, which flow/settings.tcl reads last
+FLOW_GRADE ?=
+ifneq ($(FLOW_GRADE),)
+export FLOW_GRADE
+endif
+
+# an earlier layout whose pins the floorplan takes
+FLOW_PINS_DEF ?=
+ifneq ($(FLOW_PINS_DEF),)
+export FLOW_PINS_DEF
+endif
+
+FLOW_COMMON = flow/settings.tcl flow/setup.tcl tools/layout.mk tools/layout_step.tcl Makefile $(FLOW_GRADE)
 
 # floorplan: outline, macros, keep-outs and pins
-$(RESULTS)/floorplan/inputs.sha256: $(NETLIST) flow/floorplan.tcl $(FLOW_COMMON) FORCE
+$(RESULTS)/floorplan/inputs.sha256: $(NETLIST) flow/floorplan.tcl $(FLOW_PINS_DEF) $(FLOW_COMMON) FORCE
 	$(stamp)
 $(RESULTS)/floorplan/$(DESIGN).odb $(RESULTS)/floorplan/$(DESIGN).def &: $(RESULTS)/floorplan/inputs.sha256
 	$(call layout_step,floorplan,flow/floorplan.tcl,)

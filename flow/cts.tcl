@@ -90,10 +90,8 @@ proc prune {net} {
 # The clock port's own net is never tried, so that it stays a stub to the root
 # buffer. A buffer there hangs its wire on the block's clock pin, which the
 # timing views lump into one pin capacitance.
-set sram_early 0.6
 set early_buffer sg13g2_buf_4
 set mean_arrival [mean_clock_arrival core_clk slow]
-set target [expr {$mean_arrival - $sram_early}]
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -101,6 +99,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach inst $macros {
+  set target [expr {$mean_arrival - [dict get $sram_early [[$inst getMaster] getName]]}]
   set pins {}
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] in {A_CLK B_CLK} && [$iterm getNet] ne "NULL"} {

@@ -63,7 +63,7 @@ foreach command {set_max_delay set_false_path set_multicycle_path set_case_analy
 
 read_spef $::env(COVER_SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/${design}_$mode.sdc
+read_sdc $sdc_dir/${design}_$mode.sdc
 set_propagated_clock [all_clocks]
 
 proc option {arguments name} {

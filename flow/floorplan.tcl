@@ -226,4 +226,39 @@ set east_hi [expr {$east_mid + $east_pin_span / 2.0}]
 set_io_pin_constraint -pin_names [ports_matching $east_pins] -region right:$east_lo-$east_hi
 place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_top -min_distance 2
 
+# A grade that drops into an earlier release's place takes that layout's pins,
+# since the pin placer's choice follows the netlist.
+if {[info exists ::env(FLOW_PINS_DEF)]} {
+  set tech [ord::get_db_tech]
+  set stream [open $::env(FLOW_PINS_DEF)]
+  set text [read $stream]
+  close $stream
+  regexp {\nPINS [0-9]+ ;(.*?)\nEND PINS} $text -> section
+  set copied 0
+  foreach entry [regexp -all -inline {\n    - [^;]*;} $section] {
+    if {![regexp {^\s*- (\S+) .*\+ LAYER (\S+) \( (-?[0-9]+) (-?[0-9]+) \) \( (-?[0-9]+) (-?[0-9]+) \)\s+\+ (?:PLACED|FIXED) \( ([0-9]+) ([0-9]+) \) N ;$} \
+        $entry -> name layer x1 y1 x2 y2 x y]} {
+      if {[string match "*USE POWER*" $entry] || [string match "*USE GROUND*" $entry]} {
+        continue
+      }
+      error "floorplan: pin entry not understood: $entry"
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "floorplan: no port $name for the pin of $::env(FLOW_PINS_DEF)"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+    $bpin setPlacementStatus [expr {[string match "*FIXED*" $entry] ? "FIRM" : "PLACED"}]
+    incr copied
+  }
+  if {$copied != [llength [$block getBTerms]]} {
+    error "floorplan: $copied pins in $::env(FLOW_PINS_DEF) for [llength [$block getBTerms]] ports"
+  }
+  puts "floorplan: $copied pins as in $::env(FLOW_PINS_DEF)"
+}
+
 save_stage floorplan

@@ -54,7 +54,7 @@ if {$side eq "block"} {
   link_design $design
   read_spef $views/$design.spef
   set ::clock_tree_built 1
-  read_sdc constraints/${design}_func.sdc
+  read_sdc $sdc_dir/${design}_func.sdc
 
   # the budgets count from the clock arrival at this register pin, late for setup and early for hold
   set out [open $folder/block_$corner.tsv w]

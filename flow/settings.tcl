@@ -1,4 +1,5 @@
 set design agrigento_chan
+set sdc_dir constraints
 
 # outline: sized for 52% from the synthesis of the frozen RTL, then fixed
 set utilization 0.52
@@ -48,4 +49,12 @@ set scan_twins {
   sg13g2_dfrbp_2   sg13g2_sdfrbp_2
   sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+
+# SRAM clock advance by master, in ns
+set sram_early [dict create $sram_2p 0.6 $sram_1p 0.6]
+
+# a speed grade's own values
+if {[info exists ::env(FLOW_GRADE)]} {
+  source $::env(FLOW_GRADE)
 }

@@ -42,7 +42,7 @@ proc read_modes {} {
         define_scene ${mode}_$corner -mode $mode -liberty [corner_libs $corner]
       }
     }
-    read_sdc -mode $mode constraints/${::design}_$mode.sdc
+    read_sdc -mode $mode $::sdc_dir/${::design}_$mode.sdc
   }
   set_mode func
   set_wire_rc -signal -layers {Metal2 Metal3}

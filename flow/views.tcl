@@ -15,7 +15,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
   # timing model would otherwise count into every arc.
   file mkdir $folder/sdc_$corner
   foreach name [list ${design}_func.sdc ${design}_common.sdc] {
-    set in [open constraints/$name]
+    set in [open $sdc_dir/$name]
     set out [open $folder/sdc_$corner/$name w]
     foreach line [split [read $in] \n] {
       if {![string match "set_driving_cell *" [string trim $line]]} {

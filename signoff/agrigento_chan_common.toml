@@ -1,12 +1,3 @@
-# modes, functional first
-[[mode]]
-name = "func"
-sdc = ["constraints/agrigento_chan_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/agrigento_chan_shift.sdc"]
-
 # delay buffer banks and channel phase tables
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

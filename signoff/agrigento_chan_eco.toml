@@ -1,6 +1,15 @@
 include = ["signoff/agrigento_chan.limits.toml", "signoff/agrigento_chan_common.toml"]
 design = "build/agrigento_chan_eco/design.json"
 
+# modes, functional first
+[[mode]]
+name = "func"
+sdc = ["constraints/agrigento_chan_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/agrigento_chan_shift.sdc"]
+
 [power]
 workload = "test=workload,cases=cases"
 
