@@ -17,7 +17,7 @@ endef
 # the checks that end the flow through placement, on the stitched layout in each mode
 define flow_check
 	@mkdir -p $(RESULTS)/flow_check
-	$(LAYOUT_ENV) FLOW_SDC=constraints/$(DESIGN)_$(1).sdc FLOW_STAGE=stitch FLOW_SCRIPT=flow/flow_check.tcl \
+	$(LAYOUT_ENV) FLOW_SDC=$(SDC_DIR)/$(DESIGN)_$(1).sdc FLOW_STAGE=stitch FLOW_SCRIPT=flow/flow_check.tcl \
 	  FLOW_CHECKS='placement power_grid timed' $(LAYPNR) --no-guess --run-record $(RESULTS)/flow_check/$(1).json \
 	  -exit tools/layout_step.tcl > $(RESULTS)/flow_check/$(1).log 2>&1 || (tail -30 $(RESULTS)/flow_check/$(1).log; exit 1)
 endef

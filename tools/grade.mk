@@ -1,0 +1,57 @@
+# Release 1.2: release 1.1's logic at core_clk 7.143 ns, a new synthesis and
+# layout in the same outline. Its sources are the ECO's patched copy with the
+# patches in grade/ on top; its constraints and flow settings are in grade/.
+# The layout runs the flow of release 1.0 in a make of its own that points
+# RESULTS, the netlist, the constraints and the settings at the grade.
+
+GRADE = build/$(DESIGN)_140
+GRADE_PATCHES = $(sort $(wildcard grade/*.patch))
+GRADE_SDC = $(sort $(wildcard grade/*.sdc))
+GRADE_MAKE = $(MAKE) --no-print-directory RESULTS=$(GRADE) NETLIST=$(GRADE)/synth/synth.v SDC_DIR=grade \
+  FLOW_GRADE=grade/settings.tcl FLOW_PINS_DEF=$(GRADE_PINS_DEF)
+# release 1.0's floorplan, whose pins release 1.1 keeps
+GRADE_PINS_DEF = $(RESULTS)/floorplan/$(DESIGN).def
+GRADE_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE)/design.json"))["files"]))')
+
+ifeq ($(filter $(RESULTS),$(ECO) $(GRADE)),)
+
+# the ECO's patched copy, the grade's patches and constraints, its cases and design file
+$(GRADE)/src/inputs.sha256: $(ECO_PATCH) $(GRADE_PATCHES) $(GRADE_SDC) eco/design.py grade/design.py $(ECO_COPY_FILES) FORCE
+	$(stamp)
+$(GRADE)/design.json: $(GRADE)/src/inputs.sha256
+	rm -rf $(GRADE)/src/rtl $(GRADE)/src/tb $(GRADE)/src/model $(GRADE)/src/tests $(GRADE)/src/constraints
+	cp -r $(ECO_COPY) $(GRADE)/src/
+	patch -p1 -s -d $(GRADE)/src < $(ECO_PATCH)
+	for file in $(GRADE_PATCHES); do patch -p1 -s -d $(GRADE)/src < $$file || exit 1; done
+	cp $(GRADE_SDC) $(GRADE)/src/constraints/
+	cd $(GRADE)/src && python3 model/gen_cases.py > gen_cases.log
+	python3 eco/design.py $(GRADE)/src/design.json $(GRADE)/src | python3 grade/design.py > $@
+
+# synthesis inside the copy, against the grade's constraints
+$(GRADE)/synth/synth.v: $(GRADE)/design.json tools/synth.tcl
+	cd $(GRADE)/src && $(SYNTH) $(CURDIR)/tools/synth.tcl $(SYNTH_THREADS) > synth.log 2>&1 || (tail -20 synth.log; exit 1)
+	grep -E 'SEQ-011|FLOW-040' $(GRADE)/src/synth.log
+	rm -rf $(GRADE)/synth
+	cp -r $(GRADE)/src/build/agrigento_chan/synth $(GRADE)/synth
+
+.PHONY: grade-src grade-synth grade-place grade-stitch grade-cts grade-route grade grade-gds grade-views
+grade-src: $(GRADE)/design.json
+grade-synth: $(GRADE)/synth/synth.v $(GRADE_PINS_DEF)
+grade-place grade-stitch grade-cts grade-route grade-gds grade-views: grade-synth
+	$(GRADE_MAKE) $(patsubst grade-%,%,$@)
+grade: grade-synth
+	$(GRADE_MAKE) final
+
+# the early sign-off on the stitched layout
+.PHONY: grade-early
+grade-early: grade-stitch
+	$(SIGNOFF) run signoff/$(DESIGN)_140.toml -j $(SIGNOFF_CORES) --early $(GRADE)/stitch/$(DESIGN).def --out $(GRADE)/early
+
+# a layout netlist of the grade against the patched sources, with the grade's hints
+GRADE_EQUIV_STAGE ?= stitch
+.PHONY: grade-equiv
+grade-equiv: grade-src grade-stitch
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(GRADE)/$(GRADE_EQUIV_STAGE)/$(DESIGN).v EQUIV_SCAN=1 \
+	  EQUIV_STAGE=grade_$(GRADE_EQUIV_STAGE) SYNTH_DIR=$(GRADE)/synth RTL_FILES="$(GRADE_FILES)"
+
+endif
