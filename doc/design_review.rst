@@ -193,7 +193,7 @@ was written, by the same method.
      - Flags taken from the rotator's unregistered results would copy the lanes' multiply, round and saturate logic into the ECO. That logic is 1,100 cells in release 1.0's synthesized netlist, beyond the 400-cell budget, and proofs over copied multipliers end undecided.
      - serious
      - The flags compare the registered 8-bit lane outputs with +127 and -128 and are registered once more, so the ECO copies only comparators, the counter and the clear's decode.
-     - ECO run: 109 cone cells, 181 cells added in all; sign-off equivalence of the ECO netlist against the patched synthesis
+     - ECO run: 109 cone cells, 181 cells added in all; ``make eco-equiv``, in which the equivalence checker proves the ECO's final netlist equal to the patched RTL (run 17: EQUIVALENT, exit 0); sign-off's rtl check against the patched RTL (passed in run 17)
    * - E4
      - The frozen layout and the goals contradict the ECO's own steps. Keeping placement forbids the fill and decap that new cells must replace, legalization moves neighbours while cells_moved must be 0, repair resizes start cells, and new sinks change the clock tree that is kept.
      - serious
