@@ -569,3 +569,10 @@ wires, and the global and detailed routers route those nets again.
      - 0, 0
    * - largest move of a new cell by the legalizer
      - 81.5 um, since the register file's rows are full near the count's cone
+
+Setup slack in shift mode at the slow corner fell from +2.098 to +1.617 ns in
+run 17, on the held request's bound from ``u_bridge.req_addr[3]`` to
+``u_regs.rsp_rdata_q[0]``. The read patch puts a gate in series there, placed
+at the mean of the cells it connects to and 68 um south of the register,
+which lengthens the multiplexer's output wire, and the word-7 decode adds
+loads to the address bits.
