@@ -209,3 +209,40 @@ was written, by the same method.
      - minor
      - The register map gives CLIP_COUNT and the version field by release (0x01 for 1.0, 0x02 for 1.1).
      - ``test=regs`` in each release's bench: the version and the response at 0x001C
+
+Review of the 140 MHz grade
+---------------------------
+
+The plan of release 1.2, release 1.1's logic at core_clk 7.143 ns in the same
+outline, was reviewed against the requirements, the released design and the
+grade's limits before its layout was started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The 2P banks' clock to DOUT is 6.56 ns at the slow corner, 6.89 ns with the 5% derate, against a budget of 6.883 ns. With the released advance of about 0.4 ns and 0.33 ns of setup at the capturing scan flop, the read has about +0.06 ns before OCV on the two clock branches, so it fails.
+     - serious
+     - The banks are clocked about 0.8 ns early and the tables 0.6 ns, for the same read margin. The SRAM inputs, which then get a shorter cycle, are timed at sign-off with the rest.
+     - grade sign-off's setup check (run 18: the bank read is the worst path at +0.374 ns; SRAM inputs +3.1 ns or more with the flow's parasitics); ``make bank-read-check`` on the grade's routed database
+   * - G2
+     - Sign-off appends only core_clk's period to each bench run. If the bench derived axi_clk from it, axi_clk would run at 14.286 ns and no run would play the timed 17.391 ns.
+     - serious, not a fault
+     - Reading the released bench showed none: core_clk comes from ``+period_ns`` and axi_clk stays at 17.391 ns unless ``+axi_period_ns`` is given, so every run at the grade plays the timed ratio of 2.435:1. The plan states this.
+     - grade sign-off's design and bench checks, and its power check, which reports the workload run at 7.143 ns on core_clk and 17.391 ns on axi_clk (run 18)
+   * - G3
+     - Metal5 runs east to west and carries power straps, so the frame bus's north-to-south crossing cannot be repeated on it.
+     - minor
+     - The bus crosses on Metal4. No tracks are held for it, since the router took 89.4% of its wire to Metal4 unaided and the crossing has 4.93 ns to spare without repeaters.
+     - the grade's floorplan and route (run 18, doc/implementation.rst)
+   * - G4
+     - rtl/ and the 1.1 patch are frozen, so a change for the grade has no place, and a core_clk register on the decoded read address would add a core_clk edge to every register read.
+     - minor
+     - Changes of the grade go into patches in ``grade/``, applied after the 1.1 patch to the same copy. A decoded read address, if needed, is registered in axi_clk when the held address loads. The read multiplexer met the 7.143 ns bound (+1.250 ns), so neither was needed.
+     - the frozen bench on the grade, sign-off's equiv and rtl checks against the patched sources, and releases 1.0 and 1.1 rebuilt byte for byte (record 018)

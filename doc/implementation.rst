@@ -216,41 +216,69 @@ an enable, with scan_en as their test enable.
 Timing budgets
 --------------
 
-All figures are at the slow corner (1.08 V, 125 C) with 5% OCV.
+All figures are at the slow corner (1.08 V, 125 C) with 5% OCV. A budget is
+the period less the 0.26 ns setup uncertainty, 8.435 ns for releases 1.0 and
+1.1 and 6.883 ns for the 140 MHz grade (release 1.2). A path delay includes
+the capturing register's setup time. The grade's column gives the slack that
+release 1.0's routed paths would have at 7.143 ns, which is what the grade had
+to recover.
 
 .. list-table::
    :header-rows: 1
+   :widths: 20 25 30 25
 
    * - Path
-     - Budget
+     - Budget at 8.695 ns (1.0, 1.1)
+     - At 7.143 ns (1.2)
      - Plan
    * - model loop
-     - 8.695 - 0.26 = 8.435 ns
-     - carry-save step over the widened accumulators, swap decision precomputed
+     - 8.435 ns; 6.685 ns used in run 11 (+1.750)
+     - 6.883 - 6.685 = +0.198 ns on release 1.0's layout
+     - carry-save step over the widened accumulators, swap decision precomputed; synthesis at the new period
+   * - FFT twiddle and fraction-lane multipliers
+     - 8.435 ns; 6.973 ns used in run 11 (+1.462)
+     - 6.883 - 6.973 = -0.090 ns on release 1.0's layout
+     - synthesis at the new period first, then restructuring within the same stages if short
    * - loop outputs to the rotator lanes and table address generators
      - one cycle a stage
+     - one cycle a stage
      - registered outputs, registered again next to each consumer
-   * - delay-buffer read
-     - 8.435 - 6.89 (derated access) - setup, about 1.2 ns
-     - capture at the DOUT pins, bank multiplexer in the next cycle
-   * - table read
-     - 8.435 - 6.70 - setup, about 1.4 ns
+   * - delay-buffer read (2P)
+     - 8.435 - 6.89 (derated access) - 0.33 (setup), about 1.2 ns
+     - 6.883 + advance - 6.89 - 0.33, so +0.06 ns at the 0.4 ns advance and +0.46 ns at 0.8 ns, before OCV on the two clock branches
+     - capture at the DOUT pins, bank multiplexer in the next cycle; banks clocked early
+   * - table read (1P)
+     - 8.435 - 6.70 - 0.33, about 1.4 ns
+     - 6.883 + advance - 6.70 - 0.33, so +0.45 ns at a 0.6 ns advance
      - capture at the DOUT pins
+   * - SRAM address, data and enable inputs
+     - several nanoseconds
+     - 6.883 - advance - setup (at most 0.85 ns for the enables), about 5.2 ns at 0.8 ns
+     - no change
    * - stream input
      - 8.435 - 3.5 = 4.9 ns
+     - 6.883 - 3.5 = 3.38 ns
      - port registers at the west edge
    * - channel output
      - 8.435 - 3.9 = 4.5 ns
+     - 6.883 - 3.9 = 2.98 ns
      - port registers at the east edge
    * - frame bus ports
      - 8.435 - 4.3 = 4.1 ns each side
+     - 6.883 - 4.3 = 2.58 ns each side
      - stage registers within 60 um of their own edge
+   * - frame bus, stage 1 to stage 2
+     - 8.435 ns for about 1,100 um
+     - 6.883 ns for about 1,100 um
+     - north to south on Metal4, since Metal5 runs east to west and carries the straps
    * - AXI4-Lite ports
      - 17.391 - 0.26 - 8.7 = 8.4 ns
+     - unchanged
      - bridge registers near the west pins
    * - crossings
      - 8.695 ns, hold cut
-     - request, acknowledge, held data both ways, the core reset into axi_clk
+     - 7.143 ns, hold cut
+     - request, acknowledge, held data both ways, the core reset into axi_clk; if the register read multiplexer missed the shorter bound, the read address would be decoded in axi_clk as the held address loads, which adds no core_clk edge
 
 Register port crossing
 ----------------------
@@ -576,3 +604,100 @@ run 17, on the held request's bound from ``u_bridge.req_addr[3]`` to
 at the mean of the cells it connects to and 68 um south of the register,
 which lengthens the multiplexer's output wire, and the word-7 decode adds
 loads to the address bits.
+
+Release 1.2: 140 MHz grade
+--------------------------
+
+Release 1.2 is release 1.1's logic with core_clk at 7.143 ns, synthesized and
+laid out again in release 1.1's outline and with its pins. Its sources are
+``rtl/`` with ``eco/clip_count.patch`` applied to a copy. Patches of the grade
+would go in ``grade/`` and be applied after it, but none was needed. The copy
+takes the grade's constraints from ``grade/``, and synthesis runs in it with
+the released script. The layout runs release 1.0's flow with the grade's
+settings (``grade/settings.tcl``), which flow/settings.tcl reads last.
+Releases 1.0 and 1.1 rebuild byte for byte (record 018).
+
+Synthesis and floorplan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis at 7.143 ns gave 29,974 cells against 29,732 for release 1.1's
+synthesis (sign-off's count), 0.8% more, and 921,570 um2 against 920,174 um2.
+The 5 to 10% growth that was allowed for did not occur, so the outline holds
+52.1% at the floorplan and 58.2% after the tree and repair (35,231 placed
+cells, run 18).
+
+The outline, macro places and grid follow from the fixed die height, as in
+release 1.0. The pin placer's choice follows the netlist, so a first
+floorplan of the grade put the side pins elsewhere (axi_clk 37.8 um further
+north, for one). The grade therefore takes every pin from release 1.0's
+floorplan, which release 1.1 keeps. Sign-off's frozen check compares ports,
+pins, pin order and outline with release 1.1's final layout.
+
+SRAM clocks
+~~~~~~~~~~~
+
+The banks are aimed 0.8 ns ahead of the mean register arrival and the tables
+0.6 ns, which gives both reads about the same margin. The taps are chosen on
+the placed tree, and for all four macros the nearest to the aim is the root
+buffer's output, the earliest tap allowed. On the routed layout at the slow
+corner the four SRAM clocks arrive 0.817 to 0.832 ns ahead of the registers'
+mean insertion of 1.509 ns (``make skew``, run 19), so the tables run with
+more advance than they need. The worst bank read has +0.374 ns of slack at
+sign-off. It is the grade's worst setup path, and ``make bank-read-check``
+reports it from the routed database beside the model loop. The banks'
+address, data and enable inputs keep 3.5 ns or more with the flow's
+parasitics and the tables' 3.1 ns.
+
+Frame bus
+~~~~~~~~~
+
+The stage-1 and stage-2 regions of the frame bus and its pins are unchanged.
+The router takes 89.4% of the wire of the 144 nets from stage 1 to stage 2
+north to south on Metal4 (7.9% Metal2, 2.1% Metal3, 0.7% Metal5), with no
+track held for them. The path has +4.93 ns of slack, so neither a reservation
+nor repeaters on the way were needed.
+
+Results
+~~~~~~~
+
+.. list-table:: Worst paths of run 18 at the slow corner, func mode (flow parasitics; the bank read from sign-off)
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Slack
+   * - model loop
+     - 6.883 ns
+     - +0.963 ns
+   * - FFT twiddle multipliers
+     - 6.883 ns
+     - +0.272 ns
+   * - rotator lanes
+     - 6.883 ns
+     - +0.587 ns
+   * - bank read to capture
+     - 6.883 ns and the advance
+     - +0.374 ns
+   * - stream input
+     - 3.38 ns
+     - +2.175 ns
+   * - channel output
+     - 2.98 ns
+     - +2.205 ns
+   * - frame bus in, out
+     - 2.58 ns each
+     - +1.329 ns, +1.894 ns
+   * - frame bus, stage 1 to stage 2
+     - 6.883 ns
+     - +4.927 ns
+   * - held request into core_clk (the register read multiplexer)
+     - 7.143 ns bound
+     - +1.250 ns
+   * - AXI4-Lite ports
+     - 8.4 ns
+     - +7.425 ns
+
+The register read multiplexer meets the shorter crossing bound, so the read
+address is not decoded in axi_clk. The multipliers met the period after
+synthesis at 7.143 ns without restructuring. Power at the workload rises to
+47.0 mW at the typical corner and the worst static drop to 0.30% (VDD).

@@ -277,3 +277,36 @@ The chip's fill and its density check must therefore cover the block's area
 as well as its own. The block also has no spare cells, so a later change to
 its logic needs new cells and new placement, as this one did, and cannot be
 made in metal alone.
+
+Release 1.2
+-----------
+
+Release 1.2 is the 140 MHz grade of release 1.1: the same logic and register
+map, synthesized and laid out again for core_clk at 7.143 ns. It drops into
+release 1.1's place in the chip floorplan. For the chip it changes the
+following.
+
+* core_clk runs at up to 140 MHz (7.143 ns), 280 MS/s at the stream port.
+  axi_clk, the shift clock, the port delays and the uncertainties are those of
+  release 1.0. The bound on the two resets in the chip's constraints becomes
+  one core period, so the two lines above read ``set_max_delay 7.143`` for
+  this release.
+* Ports, pin shapes, pin order and outline are release 1.1's, which sign-off's
+  frozen check confirms, and the supply straps and their feed points are
+  unchanged. The placement inside is new. The abstract differs from release
+  1.1's only in its obstructions (``make grade-lef``).
+* The block draws 47.0 mW at the workload (typical corner) against 39.0 mW
+  for release 1.1, from the same TopMetal2 crossings. Its worst static drop
+  is 0.30% on VDD (run 18), so the chip's grid needs no change for it.
+* The views are built by ``make grade-views`` into
+  ``build/agrigento_chan_140/views/`` and read back as release 1.0's are. The
+  chip must take all of them from one release.
+* The scan chains are stitched anew: chain 0 has 542 registers and the others
+  541, chain 7 with its lockup latch, so a pattern is loaded in 542 shift
+  cycles. The tester's chain lengths must follow the release.
+* ID's version field reads 0x02, as in release 1.1, since the register map
+  is the same. Software that needs to know the grade reads it from the chip's
+  own identification.
+
+As in release 1.1, the block carries no metal fill, density was not checked
+and there are no spare cells.

@@ -28,7 +28,7 @@ registers.
      -
      - west
      -
-     - datapath clock, 115 MHz
+     - datapath clock, 115 MHz (140 MHz in release 1.2)
    * - axi_clk
      - in
      - 1
@@ -334,6 +334,13 @@ Software tells the releases apart by ID's version field.
    * - 1.1
      - 0x02
      - CLIP_COUNT, OKAY for reads and writes in every state
+   * - 1.2
+     - 0x02
+     - as release 1.1
+
+Release 1.2 is release 1.1's logic at core_clk 7.143 ns, so its registers and
+their timing in core_clk edges are those of release 1.1, and ID does not tell
+the two apart.
 
 Full-scale count
 ~~~~~~~~~~~~~~~~

@@ -167,3 +167,19 @@ bugs above and the equivalence proof of the ECO's netlist against the patched
 RTL (``make eco-equiv``). That proof stands in for sign-off's own equivalence
 check of the ECO, which leaves 31 registers of the filterbank undecided
 (``signoff/pending``).
+
+Release 1.2
+-----------
+
+The 140 MHz grade is verified by release 1.1's bench, model and cases,
+unchanged, from the patched copy that ``make grade-src`` builds. Sign-off
+gives each run ``+period_ns=7.143``, which sets core_clk, while axi_clk stays
+at the timed 17.391 ns unless a run gives ``+axi_period_ns``. Every run except
+the three ratio runs therefore plays the timed ratio of 2.435:1, and sign-off's
+power check reports the workload at both periods. The ratio runs keep their
+axi_clk periods of 8.695, 12.437 and 61.3 ns against the shorter core_clk.
+
+Sign-off's equivalence check compares the grade's layout with its own
+synthesis, and its rtl check that synthesis with the patched sources.
+``make grade-checks`` runs release 1.0's own scripts on the grade's files,
+with the crossing premises played at 7.143 ns on the patched sources.
