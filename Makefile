@@ -129,6 +129,9 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) eco-src eco-mutants
 	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(ECO)/ci
+	$(MAKE) grade-src
+	$(SIGNOFF) run signoff/$(DESIGN)_140.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(GRADE)/ci
+	$(MAKE) grade-early grade-equiv
 
 # Hand-off views read back as chip integration reads them: the abstract into
 # an empty design, each timing view as the one cell of a top under the port
