@@ -111,6 +111,13 @@ exception-cover: $(COVER_DEF) $(COVER_SPEF) flow/exception_cover.tcl $(SDC_FILES
 	done
 	@awk '/^total/ { sum += $$2 } END { print "all modes:", sum, "excepted endpoints" }' $(COVER_DIR)/func.txt $(COVER_DIR)/shift.txt
 
+# the bank read into its capture registers, from the routed database's report at the slow corner
+BANK_READ_REPORT ?= $(RESULTS)/final/timing.rpt
+
+.PHONY: bank-read-check
+bank-read-check: $(BANK_READ_REPORT)
+	python3 tests/loop/bank_read_check.py $(BANK_READ_REPORT)
+
 # worst shift-mode hold on the scan data pins at the fast corner
 .PHONY: scan-hold
 scan-hold: $(RESULTS)/final/$(DESIGN).v $(RESULTS)/final/$(DESIGN).spef flow/scan_hold.tcl
