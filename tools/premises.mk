@@ -7,12 +7,19 @@ PREMISES_SEED = 1
 PREMISES_TIMEOUT_S = 300
 PREMISES_SIM = $(SIM) --build-threads $(SIM_THREADS)
 
-PREMISES_DESIGN = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-PREMISES_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+# Another design file can name sources outside rtl/ (PREMISES_RTL_DIR holds
+# them), and PREMISES_PLUSARGS goes last on every run, as sign-off adds
+# +period_ns.
+PREMISES_DESIGN_JSON ?= design.json
+PREMISES_RTL_DIR ?= rtl
+PREMISES_PLUSARGS ?=
+
+PREMISES_DESIGN = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PREMISES_DESIGN_JSON)"))["files"]))')
+PREMISES_BENCH = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PREMISES_DESIGN_JSON)"))["bench"]["files"]))')
 # Each run is named as sign-off names it, its plusargs without the plus signs
 # and joined by commas (test=ratio,axi_period_ns=8.695). A plusarg with a comma
 # or without its plus sign leaves the list empty, and the target fails.
-PREMISES_RUNS = $(shell python3 -c 'import json; runs = [entry.split() for entry in json.load(open("design.json"))["bench"]["plusargs"]]; \
+PREMISES_RUNS = $(shell python3 -c 'import json; runs = [entry.split() for entry in json.load(open("$(PREMISES_DESIGN_JSON)"))["bench"]["plusargs"]]; \
   ok = all(arg[0] == "+" and "," not in arg for run in runs for arg in run); print(" ".join(",".join(arg[1:] for arg in run) for run in runs) if ok else "")')
 
 PREMISES_SRAMS = $(addprefix $(KIT_LIB)/sg13g2_sram/verilog/, \
@@ -20,16 +27,16 @@ PREMISES_SRAMS = $(addprefix $(KIT_LIB)/sg13g2_sram/verilog/, \
   RM_IHPSG13_1P_512x32_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 PREMISES_CELLS = $(addprefix $(KIT_LIB)/sg13g2_stdcell/verilog/, sg13g2_udp.v sg13g2_stdcell.v)
 
-# $(1): run folder, $(2): folder that holds rtl/, $(3): run name. Leaves the
-# exit status in the folder's status file and the log in sim.log.
+# $(1): run folder, $(2): folder that holds the design's sources, $(3): run
+# name. Leaves the exit status in the folder's status file and the log in sim.log.
 define premises_run
 	mkdir -p $(1); \
 	plusargs=$$(echo "$(3)" | sed -e 's/^/+/' -e 's/,/ +/g'); \
-	{ for file in $(PREMISES_DESIGN); do realpath $(2)/$$file; done; \
+	{ for file in $(PREMISES_DESIGN); do realpath $(2)/$${file#$(PREMISES_RTL_DIR)/}; done; \
 	  for file in $(PREMISES_BENCH) $(PREMISES_CHECKS) $(PREMISES_SRAMS); do realpath $$file; done; \
 	  for file in $(PREMISES_CELLS); do echo "-v $$(realpath $$file)"; done; } > $(1)/files.f; \
 	status=0; timeout $(PREMISES_TIMEOUT_S) $(PREMISES_SIM) +define+FUNCTIONAL -nospecify --timescale 1ns/1ps \
-	  -f $(1)/files.f --top agrigento_chan_tb --seed $(PREMISES_SEED) $$plusargs > $(1)/sim.log 2>&1 || status=$$?; \
+	  -f $(1)/files.f --top agrigento_chan_tb --seed $(PREMISES_SEED) $$plusargs $(PREMISES_PLUSARGS) > $(1)/sim.log 2>&1 || status=$$?; \
 	echo $$status > $(1)/status
 endef
 
@@ -48,8 +55,8 @@ premises:
 	if [ -z "$$patches" ]; then echo "premises: no patches in tests/premises"; exit 1; fi; \
 	failed=0; \
 	for bench_run in $(PREMISES_RUNS); do \
-	  run=$(PREMISES_DIR)/rtl/$$bench_run; \
-	  $(call premises_run,$$run,.,$$bench_run); \
+	  run=$(PREMISES_DIR)/rtl/$$(echo $$bench_run | tr / _); \
+	  $(call premises_run,$$run,$(PREMISES_RTL_DIR),$$bench_run); \
 	  if [ $$(cat $$run/status) -eq 0 ] && [ "$$(tail -1 $$run/sim.log)" = "BENCH PASS" ] && \
 	     ! grep -q "crossing premise" $$run/sim.log; then \
 	    echo "premises: rtl $$bench_run passes"; \
@@ -62,12 +69,12 @@ premises:
 	  name=$$(basename $$patch .patch); \
 	  check=u_$${name%%_*}_premise; \
 	  copy=$(PREMISES_DIR)/$$name; \
-	  mkdir -p $$copy; cp -r rtl $$copy/; \
+	  mkdir -p $$copy; cp -r $(PREMISES_RTL_DIR) $$copy/rtl; \
 	  if ! patch -p1 -s -d $$copy < $$patch; then echo "premises: $$name does not apply"; failed=1; continue; fi; \
 	  tripped=; first=; \
 	  for bench_run in $(PREMISES_RUNS); do \
-	    run=$$copy/runs/$$bench_run; \
-	    $(call premises_run,$$run,$$copy,$$bench_run); \
+	    run=$$copy/runs/$$(echo $$bench_run | tr / _); \
+	    $(call premises_run,$$run,$$copy/rtl,$$bench_run); \
 	    message=$$(grep -m 1 "crossing premise: .*\.$$check:" $$run/sim.log || true); \
 	    if [ $$(cat $$run/status) -ne 0 ] && [ -n "$$message" ]; then \
 	      tripped="$$tripped $$bench_run"; \
