@@ -54,4 +54,50 @@ grade-equiv: grade-src grade-stitch
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(GRADE)/$(GRADE_EQUIV_STAGE)/$(DESIGN).v EQUIV_SCAN=1 \
 	  EQUIV_STAGE=grade_$(GRADE_EQUIV_STAGE) SYNTH_DIR=$(GRADE)/synth RTL_FILES="$(GRADE_FILES)"
 
+# Release 1.0's own scripts on the grade's files, in a make that takes the
+# grade's floorplan, stitched and final layouts as made and never remakes them.
+GRADE_MADE = $(addprefix -o $(GRADE)/, floorplan/$(DESIGN).odb floorplan/$(DESIGN).def stitch/$(DESIGN).odb \
+  stitch/$(DESIGN).def stitch/$(DESIGN).v stitch/chains.txt final/$(DESIGN).odb final/$(DESIGN).def \
+  final/$(DESIGN).v final/$(DESIGN).spef final/timing.rpt final/$(DESIGN).gds)
+GRADE_CHECK_MAKE = $(GRADE_MAKE) $(GRADE_MADE)
+
+# the bench's core_clk period, as sign-off passes it
+GRADE_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(GRADE)/design.json"))["clocks"][0]["period_ns"])')
+
+# The abstract keeps release 1.1's outline and pins. Its pins' antenna figures
+# come from the new layout, so they are counted and not compared.
+.PHONY: grade-lef
+grade-lef: grade-views eco-views
+	@sed -e '/^ *OBS *$$/,/^ *END *$$/d' $(ECO)/views/$(DESIGN).lef > $(GRADE)/views/lef_eco.txt
+	@sed -e '/^ *OBS *$$/,/^ *END *$$/d' $(GRADE)/views/$(DESIGN).lef > $(GRADE)/views/lef_grade.txt
+	@for side in eco grade; do \
+	  awk '/^ *PIN / { pin = $$2 } /^ *ANTENNA/ { print pin ": " $$0 }' $(GRADE)/views/lef_$$side.txt > $(GRADE)/views/antenna_$$side.txt; \
+	  sed -i -e '/^ *ANTENNA/d' $(GRADE)/views/lef_$$side.txt; \
+	done
+	@pins=$$(diff $(GRADE)/views/antenna_eco.txt $(GRADE)/views/antenna_grade.txt | sed -n 's/^[<>] \([^:]*\):.*/\1/p' | sort -u | wc -l); \
+	echo "grade-lef: antenna figures differ on $$pins pins, see $(GRADE)/views/antenna_*.txt"
+	@if diff $(GRADE)/views/lef_eco.txt $(GRADE)/views/lef_grade.txt > $(GRADE)/views/lef.diff; then \
+	  echo "grade-lef: the abstracts differ only in obstructions and antenna figures"; \
+	else echo "grade-lef: the abstracts differ elsewhere, see $(GRADE)/views/lef.diff"; exit 1; fi
+
+# Every part runs, and the target fails if one failed. taps-range is left out,
+# since it runs release 1.0's RTL at other filter lengths.
+.PHONY: grade-checks
+grade-checks: grade-gds grade-views
+	@failed=; \
+	$(GRADE_CHECK_MAKE) scan-shift || failed="$$failed scan-shift"; \
+	$(GRADE_CHECK_MAKE) four-state-netlist NETLIST=$(GRADE)/final/$(DESIGN).v FOUR_STATE_DIR=$(GRADE)/four_state || \
+	  failed="$$failed four-state-netlist"; \
+	$(GRADE_CHECK_MAKE) skew || failed="$$failed skew"; \
+	$(GRADE_CHECK_MAKE) loop-check LOOP_MIN_SLACK=0 || failed="$$failed loop-check"; \
+	$(GRADE_CHECK_MAKE) bank-read-check || failed="$$failed bank-read-check"; \
+	$(GRADE_CHECK_MAKE) check-floorplan || failed="$$failed check-floorplan"; \
+	$(GRADE_CHECK_MAKE) premises PREMISES_DESIGN_JSON=$(GRADE)/design.json PREMISES_RTL_DIR=$(GRADE)/src/rtl \
+	  PREMISES_PLUSARGS=+period_ns=$(GRADE_PERIOD) || failed="$$failed premises"; \
+	$(GRADE_CHECK_MAKE) views-check || failed="$$failed views-check"; \
+	$(GRADE_CHECK_MAKE) exception-cover || failed="$$failed exception-cover"; \
+	$(MAKE) --no-print-directory grade-lef || failed="$$failed grade-lef"; \
+	if [ -n "$$failed" ]; then echo "grade-checks: failed:$$failed"; exit 1; fi; \
+	echo "grade-checks: every part passed"
+
 endif
