@@ -97,6 +97,7 @@ eco-checks: eco-gds eco-views
 	status=0; \
 	$(ECO_MAKE) scan-shift skew || status=1; \
 	$(ECO_MAKE) loop-check LOOP_MIN_SLACK=1.700 || status=1; \
+	$(ECO_MAKE) bank-read-check || status=1; \
 	$(ECO_MAKE) four-state-netlist NETLIST=$(ECO)/final/$(DESIGN).v FOUR_STATE_DIR=$(ECO)/four_state || status=1; \
 	$(ECO_MAKE) views-check || status=1; \
 	$(MAKE) --no-print-directory eco-lef eco-mutants eco-equiv || status=1; \

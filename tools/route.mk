@@ -120,18 +120,22 @@ images: $(RESULTS)/final/$(DESIGN).def $(RESULTS)/grt/$(DESIGN).def flow/images.
 # Sign-off: the whole flow again from an empty build folder to the GDS and the
 # views, one whole sign-off run, then the project's own scripts; then the ECO
 # of release 1.1 on that database, its own sign-off run and the same scripts
-# on its files. Every step runs, and the target fails if one failed.
+# on its files; then the 140 MHz grade (release 1.2) alike. Every step runs,
+# and the target fails if one failed.
 .PHONY: signoff
 signoff:
-	rm -rf $(RESULTS) $(ECO)
+	rm -rf $(RESULTS) $(ECO) $(GRADE)
 	$(MAKE) gds views
 	status=0; $(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) scan-shift skew loop-check four-state check-floorplan || status=1; \
+	$(MAKE) scan-shift skew loop-check bank-read-check four-state check-floorplan || status=1; \
 	$(MAKE) four-state-netlist NETLIST=$(RESULTS)/final/$(DESIGN).v || status=1; \
 	$(MAKE) premises taps-range views-check exception-cover || status=1; \
 	$(MAKE) eco-gds eco-views || status=1; \
 	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-checks || status=1; \
+	$(MAKE) grade-gds grade-views || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN)_140.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) grade-checks || status=1; \
 	exit $$status
 
 # the model loop's worst path on the routed database, with no exception on it
