@@ -137,7 +137,7 @@ ci:
 	$(MAKE) eco-src eco-mutants
 	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(ECO)/ci
 	$(MAKE) grade-src
-	$(SIGNOFF) run signoff/$(DESIGN)_140.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(GRADE)/ci
+	$(SIGNOFF) run signoff/$(DESIGN)_140.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(GRADE)/ci
 	$(MAKE) grade-early grade-equiv
 
 # Hand-off views read back as chip integration reads them: the abstract into
