@@ -652,10 +652,18 @@ Frame bus
 ~~~~~~~~~
 
 The stage-1 and stage-2 regions of the frame bus and its pins are unchanged.
+The routed layout below (``make grade-images``, run 18) shows the bus as the
+band of Metal4 between the banks and the tables.
 The router takes 89.4% of the wire of the 144 nets from stage 1 to stage 2
 north to south on Metal4 (7.9% Metal2, 2.1% Metal3, 0.7% Metal5), with no
 track held for them. The path has +4.93 ns of slack, so neither a reservation
 nor repeaters on the way were needed.
+
+.. image:: images/layout_140.png
+   :width: 600
+
+``doc/images/congestion_140.png`` gives the grade's global-route congestion,
+which ends without overflow.
 
 Results
 ~~~~~~~

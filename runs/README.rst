@@ -192,6 +192,35 @@ the propagated clock tree. Cell counts leave out fill, decap and tap cells.
      - none
      - 0
      - :doc:`017_release_1_1`
+   * - 18
+     - 545d4fe
+     - 3
+     - first sign-off of the 140 MHz grade (FAIL: record, no row yet)
+     - 35,231
+     - 569,140
+     - 58.2%
+     - +0.374
+     - 0
+     - +0.085
+     - none
+     - 0
+     - :doc:`018_grade_first`
+   * - 19
+     - a8dd5f1
+     - 3
+     - sign-off of the grade with ``--record`` (PASS), own scripts
+     - 35,231
+     - 569,140
+     - 58.2%
+     - +0.374
+     - 0
+     - +0.085
+     - none
+     - 0
+     - :doc:`019_grade_record`
+
+Runs 18 and 19 are the 140 MHz grade's (release 1.2), timed with core_clk at
+7.143 ns. The grade met every target at its first attempt (record 018).
 
 Records 006 to 009 are checks without a layout of their own: register pairing
 inside the FFT (:doc:`006_fft_pairing`), the crossing premises and the

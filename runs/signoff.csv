@@ -13,6 +13,20 @@ agrigento_chan,setup_slack_ns,1.46216
 agrigento_chan,synth_cells,29698
 agrigento_chan,timed_endpoints,27735
 agrigento_chan,wire_length_um,1.73701e+06
+agrigento_chan_140,bench_samples_per_cycle,2
+agrigento_chan_140,cell_area_um2,569145
+agrigento_chan_140,core_area_um2,1.76847e+06
+agrigento_chan_140,die_area_um2,1.82809e+06
+agrigento_chan_140,excepted_endpoints,4028
+agrigento_chan_140,exceptions,19
+agrigento_chan_140,hold_slack_ns,0.085321
+agrigento_chan_140,max_delays_ns,7.143
+agrigento_chan_140,period_ns,7.143
+agrigento_chan_140,power_mw,47.0114
+agrigento_chan_140,setup_slack_ns,0.374081
+agrigento_chan_140,synth_cells,29974
+agrigento_chan_140,timed_endpoints,27864
+agrigento_chan_140,wire_length_um,1.81014e+06
 agrigento_chan_eco,bench_samples_per_cycle,2
 agrigento_chan_eco,cell_area_um2,566889
 agrigento_chan_eco,core_area_um2,1.76847e+06
