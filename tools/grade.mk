@@ -100,4 +100,13 @@ grade-checks: grade-gds grade-views
 	if [ -n "$$failed" ]; then echo "grade-checks: failed:$$failed"; exit 1; fi; \
 	echo "grade-checks: every part passed"
 
+# the grade's routed layout and congestion beside release 1.0's pictures
+.PHONY: grade-images
+grade-images: grade
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen IMAGE_KIND=layout IMAGE_DEF=$(GRADE)/final/$(DESIGN).def IMAGE_PNG=doc/images/layout_140.png \
+	  $(OPENROAD) -exit flow/images.tcl > $(GRADE)/final/image_layout.log 2>&1 || (tail -20 $(GRADE)/final/image_layout.log; exit 1)
+	QT_QPA_PLATFORM=offscreen IMAGE_KIND=congestion IMAGE_DEF=$(GRADE)/grt/$(DESIGN).def IMAGE_PNG=doc/images/congestion_140.png \
+	  $(OPENROAD) -exit flow/images.tcl > $(GRADE)/final/image_congestion.log 2>&1 || (tail -20 $(GRADE)/final/image_congestion.log; exit 1)
+
 endif
