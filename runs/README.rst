@@ -218,8 +218,47 @@ the propagated clock tree. Cell counts leave out fill, decap and tap cells.
      - none
      - 0
      - :doc:`019_grade_record`
+   * - 20
+     - 97e562a
+     - 3
+     - release sign-off of release 1.0 (PASS)
+     - 34,516
+     - 564,088
+     - 57.9%
+     - +1.462
+     - 0
+     - +0.105
+     - none
+     - 0
+     - :doc:`020_release_1_2`
+   * - 20, ECO
+     - 97e562a
+     - 3
+     - release sign-off of release 1.1 (FAIL: equiv, open)
+     - 34,697
+     - 566,904
+     - 58.1%
+     - +1.462
+     - 0
+     - +0.108
+     - none
+     - 0
+     - :doc:`020_release_1_2`
+   * - 20, grade
+     - 97e562a
+     - 3
+     - release sign-off of release 1.2 (PASS)
+     - 35,231
+     - 569,140
+     - 58.2%
+     - +0.374
+     - 0
+     - +0.085
+     - none
+     - 0
+     - :doc:`020_release_1_2`
 
-Runs 18 and 19 are the 140 MHz grade's (release 1.2), timed with core_clk at
+Runs 18, 19 and 20 (grade) are the 140 MHz grade's (release 1.2), timed with core_clk at
 7.143 ns. The grade met every target at its first attempt (record 018).
 
 Records 006 to 009 are checks without a layout of their own: register pairing
