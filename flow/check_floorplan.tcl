@@ -304,9 +304,12 @@ if {$stage ne "floorplan"} {
 set twins [dict values $scan_twins]
 set flops {}
 set plain {}
+set spares {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getName] in $twins} {
+  if {[string match u_spare* [$inst getName]] && ([$master getName] in $twins || [$master getName] eq $clock_gate)} {
+    lappend spares $inst
+  } elseif {[$master getName] in $twins} {
     lappend flops $inst
   } elseif {[$master isSequential] && ![$master isBlock] && [$master getName] ni [list $clock_gate sg13g2_dllrq_1]} {
     lappend plain [$inst getName]
@@ -314,6 +317,40 @@ foreach inst [$block getInsts] {
 }
 if {$stage ne "floorplan"} {
   check {[llength $flops] > 0 && [llength $plain] == 0} "[llength $flops] scan flops, [llength $plain] other registers"
+}
+
+# Spare flip-flops and clock gates stay out of the chains until a metal change
+# uses them, so each must have its clock, data, scan and enable pins on a
+# tie-low cell and its reset on a tie-high cell.
+proc tie_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach other [$net getITerms] {
+    set master [[[$other getInst] getMaster] getName]
+    if {[$other isOutputSignal] && [string match sg13g2_tie* $master]} {
+      return $master
+    }
+  }
+  return ""
+}
+
+set untied {}
+foreach inst $spares {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set tie [expr {$pin eq "RESET_B" ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+    if {[tie_of $iterm] ne $tie} {
+      lappend untied [$inst getName]/$pin
+    }
+  }
+}
+if {[llength $spares] > 0} {
+  check {[llength $untied] == 0} "[llength $spares] spare flops and clock gates tied off and left out of the chains[expr {[llength $untied] ? ", not [lrange $untied 0 4]" : ""}]"
 }
 
 proc scan_loads {net} {

@@ -261,4 +261,130 @@ if {[info exists ::env(FLOW_PINS_DEF)]} {
   puts "floorplan: $copied pins as in $::env(FLOW_PINS_DEF)"
 }
 
+# Spare clusters, for metal-only changes: a grid over the core that keeps off
+# the macros' keep-outs, the frame bus regions and the delay channel, and a row
+# along the middle of the channel. Each cluster is two rows of fixed cells.
+if {[info exists spare_grid]} {
+  set spare_rows {
+    {u_ff_0 u_ff_1 u_tiehi u_nand_0 u_nand_1 u_nand_2}
+    {u_cg u_nor_0 u_nor_1 u_nor_2 u_inv_0 u_inv_1 u_mux u_xor u_aoi u_oai u_buf u_tielo_0 u_tielo_1 u_tielo_2 u_tielo_3}
+  }
+  set clusters [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_spare\\?\[([0-9]+)\\?\]\.(\w+)$} [$inst getName] -> index cell]} {
+      dict set clusters $index $cell $inst
+    }
+  }
+
+  set width 0.0
+  foreach row $spare_rows {
+    set row_width 0.0
+    foreach cell $row {
+      set row_width [expr {$row_width + [microns [[[dict get $clusters 0 $cell] getMaster] getWidth]]}]
+    }
+    set width [expr {max($width, $row_width)}]
+  }
+  set height [expr {[llength $spare_rows] * $row_height}]
+
+  set keep_outs {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend keep_outs [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}]
+  }
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      lappend keep_outs [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}]
+    }
+  }
+  lappend keep_outs [list $core_lx $channel_ly [expr {$channel_ux + $halo_side}] $channel_uy]
+
+  lassign $spare_grid columns grid_rows
+  set pitch_x [expr {($core_ux - $core_lx) / $columns}]
+  set pitch_y [expr {($core_uy - $core_ly) / $grid_rows}]
+  set centers {}
+  foreach x $spare_channel_x {
+    lappend centers [list $x [expr {($channel_ly + $channel_uy) / 2.0}]]
+  }
+  for {set column 0} {$column < $columns} {incr column} {
+    for {set grid_row 0} {$grid_row < $grid_rows} {incr grid_row} {
+      set x [expr {$core_lx + ($column + 0.5) * $pitch_x}]
+      set y [expr {$core_ly + ($grid_row + 0.5) * $pitch_y}]
+      set lx [expr {$x - $width / 2.0}]
+      set ly [expr {$y - $height / 2.0}]
+      set clear 1
+      foreach box $keep_outs {
+        lassign $box bx1 by1 bx2 by2
+        if {$lx < $bx2 && $lx + $width > $bx1 && $ly < $by2 && $ly + $height > $by1} {
+          set clear 0
+        }
+      }
+      if {$clear} {
+        lappend centers [list $x $y]
+      }
+    }
+  }
+  if {[llength $centers] != [dict size $clusters]} {
+    error "floorplan: [llength $centers] places for [dict size $clusters] spare clusters"
+  }
+
+  # rows by their lower edge, for the orientation of each cell
+  foreach row [$block getRows] {
+    set row_orient([expr {[[$row getBBox] yMin]}]) [$row getOrient]
+  }
+  set index 0
+  foreach center $centers {
+    lassign $center x y
+    set x0 [expr {round(($x - $width / 2.0 - $core_lx) / $site_width) * $site_width + $core_lx}]
+    set y0 [expr {round(($y - $height / 2.0 - $core_ly) / $row_height) * $row_height + $core_ly}]
+    set row_y $y0
+    foreach row $spare_rows {
+      set cell_x $x0
+      foreach cell $row {
+        set inst [dict get $clusters $index $cell]
+        set y_dbu [expr {round($row_y * $dbu)}]
+        if {![info exists row_orient($y_dbu)]} {
+          error "floorplan: no row at y $row_y for spare cluster $index"
+        }
+        $inst setOrient $row_orient($y_dbu)
+        $inst setLocation [expr {round($cell_x * $dbu)}] $y_dbu
+        $inst setPlacementStatus FIRM
+        set master [[$inst getMaster] getName]
+        if {![string match sg13g2_sdfrbpq* $master] && $master ne $clock_gate} {
+          $inst setDoNotTouch 1
+        }
+        set cell_x [expr {$cell_x + [microns [[$inst getMaster] getWidth]]}]
+      }
+      set row_y [expr {$row_y + $row_height}]
+    }
+    foreach cell {u_tiehi u_tielo_0 u_tielo_1 u_tielo_2 u_tielo_3} {
+      foreach iterm [[dict get $clusters $index $cell] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          [$iterm getNet] setDoNotTouch 1
+        }
+      }
+    }
+    puts [format "floorplan: spare cluster %d at %.2f %.2f" $index $x0 $y0]
+    incr index
+  }
+  puts [format "floorplan: %d spare clusters, %.2f x %.2f um each, grid %.1f x %.1f um" \
+    $index $width $height $pitch_x $pitch_y]
+
+  # revision cells and their nets stay as drawn; placement puts them at the ID read
+  set revision_cells 0
+  foreach inst [$block getInsts] {
+    if {[string match "$revision_prefix.*" [string map {\\ {}} [$inst getName]]]} {
+      $inst setDoNotTouch 1
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          [$iterm getNet] setDoNotTouch 1
+        }
+      }
+      incr revision_cells
+    }
+  }
+  if {$revision_cells != 16} {
+    error "floorplan: $revision_cells revision cells, not 16"
+  }
+}
+
 save_stage floorplan

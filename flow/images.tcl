@@ -32,6 +32,9 @@ proc draw {} {
     gui::set_heatmap Routing rebuild
     gui::set_display_controls "Heat Maps/Routing Congestion" visible true
   }
+  if {[info exists ::env(IMAGE_HIGHLIGHT)]} {
+    select -type Inst -name $::env(IMAGE_HIGHLIGHT) -highlight 0
+  }
   save_image -resolution $::resolution $::env(IMAGE_PNG)
 }
 

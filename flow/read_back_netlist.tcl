@@ -55,6 +55,10 @@ foreach pin $lef_pins {
 set unread_ports {s_axil_awaddr[0] s_axil_awaddr[1] s_axil_araddr[0] s_axil_araddr[1]}
 set unread_pins {u_delay.u_bank_even.u_macro/A_DOUT* u_delay.u_bank_odd.u_macro/A_DOUT*}
 
+# Spare cells leave their outputs open until a metal change uses them, and one
+# cell of each revision pair drives nothing. Only a design with spares has them.
+set spare_pins {u_spare* u_regs.u_revision.*}
+
 # every port reaches a cell
 set open_ports {}
 foreach port [get_ports *] {
@@ -102,6 +106,15 @@ foreach pattern $unread_pins {
   }
   lappend allowed {*}$matched
 }
+set spare_outputs 0
+foreach pattern $spare_pins {
+  set matched [lsearch -all -inline -glob $dangling $pattern]
+  incr spare_outputs [llength $matched]
+  lappend allowed {*}$matched
+}
+if {$spare_outputs} {
+  puts "netlist: $spare_outputs open outputs of spare and revision cells left out"
+}
 set driving_nothing {}
 foreach pin $dangling {
   if {$pin ni $allowed} {
@@ -137,7 +150,7 @@ if {$section eq ""} {
 }
 set loaded {}
 foreach pin $unannotated {
-  if {$pin ni $dangling} {
+  if {[string map {\\ {}} $pin] ni $dangling} {
     lappend loaded $pin
   }
 }

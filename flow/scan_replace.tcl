@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
 set gates 0
 set retied 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $clock_gate} {
+  if {[[$inst getMaster] getName] ne $clock_gate || [string match u_spare* [$inst getName]]} {
     continue
   }
   incr gates

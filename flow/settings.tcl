@@ -54,7 +54,9 @@ set scan_twins {
 # SRAM clock advance by master, in ns
 set sram_early [dict create $sram_2p 0.6 $sram_1p 0.6]
 
-# a speed grade's own values
+# a speed grade's or a release's own values, in order
 if {[info exists ::env(FLOW_GRADE)]} {
-  source $::env(FLOW_GRADE)
+  foreach file $::env(FLOW_GRADE) {
+    source $file
+  }
 }

@@ -58,8 +58,9 @@ proc clock_branch {inst} {
 
 # scan registers by clock, in units that stay together in a chain
 set registers {}
+# spare flip-flops stay tied off until a metal change uses them
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in [dict values $scan_twins]} {
+  if {[[$inst getMaster] getName] in [dict values $scan_twins] && ![string match u_spare* [$inst getName]]} {
     lappend registers $inst
   }
 }
@@ -488,7 +489,7 @@ set found 1
 while {$found} {
   set found 0
   foreach inst [$block getInsts] {
-    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]] || [string match u_spare* [$inst getName]]} {
       continue
     }
     set output [expr {[$inst findITerm X] ne "NULL" ? [$inst findITerm X] : [$inst findITerm Y]}]

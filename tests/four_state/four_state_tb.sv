@@ -9,6 +9,8 @@ module four_state_tb;
   localparam int SETTLE_CYCLES = 40;
   localparam int IDLE_CYCLES = 400;
   localparam int FRAME_BUS_CYCLES = 2;
+  localparam int READ_CYCLES = 32;
+  localparam logic [12:0] ID_ADDRESS = 13'h0000;
 
   // clocks
   logic core_clk = 1'b0;
@@ -151,6 +153,61 @@ module four_state_tb;
     frame_bus_checked = 1'b1;
   endtask
 
+  // ID register read through the AXI-Lite port. Inputs are driven and outputs
+  // sampled at the falling edge of axi_clk, so a transfer is taken at the
+  // rising edge after valid and ready were both seen high.
+  task automatic read_id();
+    int cycles;
+    logic [31:0] data;
+    logic [1:0] response;
+
+    @(negedge axi_clk);
+    s_axil_araddr = ID_ADDRESS;
+    s_axil_arvalid = 1'b1;
+    cycles = 0;
+    while (s_axil_arready !== 1'b1 && cycles < READ_CYCLES) begin
+      @(negedge axi_clk);
+      cycles++;
+    end
+    if (s_axil_arready !== 1'b1) begin
+      failures++;
+      $error("four-state: no arready within %0d axi_clk cycles of arvalid (arready %b, at %0.3f ns)",
+        READ_CYCLES, s_axil_arready, $realtime);
+      s_axil_arvalid = 1'b0;
+      return;
+    end
+
+    // address taken, then the response
+    @(negedge axi_clk);
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b1;
+    cycles = 0;
+    while (s_axil_rvalid !== 1'b1 && cycles < READ_CYCLES) begin
+      @(negedge axi_clk);
+      cycles++;
+    end
+    if (s_axil_rvalid !== 1'b1) begin
+      failures++;
+      $error("four-state: no rvalid within %0d axi_clk cycles of the address (rvalid %b, at %0.3f ns)",
+        READ_CYCLES, s_axil_rvalid, $realtime);
+      s_axil_rready = 1'b0;
+      return;
+    end
+    data = s_axil_rdata;
+    response = s_axil_rresp;
+    @(negedge axi_clk);
+    s_axil_rready = 1'b0;
+
+    $display("four-state: ID register reads %04h_%04h, rresp %b", data[31:16], data[15:0], response);
+    if ($isunknown(data) || $isunknown(response)) begin
+      failures++;
+      $error("four-state: the ID register read returned unknown bits, rdata %b rresp %b", data, response);
+    end else if (response != 2'b00) begin
+      failures++;
+      $error("four-state: the ID register read ended with rresp %b, not OKAY", response);
+    end
+  endtask
+
   function automatic string known(input logic [31:0] value);
     return $isunknown(value) ? "unknown" : "known";
   endfunction
@@ -193,6 +250,8 @@ module four_state_tb;
     watching = 1'b1;
     repeat (IDLE_CYCLES) @(posedge core_clk);
     watching = 1'b0;
+
+    read_id();
 
     // summary
     $display("four-state: %0d samples of the control outputs, %0d failures", samples, failures);
