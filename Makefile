@@ -139,6 +139,9 @@ ci:
 	$(MAKE) grade-src
 	$(SIGNOFF) run signoff/$(DESIGN)_140.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(GRADE)/ci
 	$(MAKE) grade-early grade-equiv
+	$(MAKE) spare-src
+	$(SIGNOFF) run signoff/$(DESIGN)_spare.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(SPARE)/ci
+	$(MAKE) spare-early spare-equiv
 
 # Hand-off views read back as chip integration reads them: the abstract into
 # an empty design, each timing view as the one cell of a top under the port
