@@ -246,3 +246,50 @@ grade's limits before its layout was started.
      - minor
      - Changes of the grade go into patches in ``grade/``, applied after the 1.1 patch to the same copy. A decoded read address, if needed, is registered in axi_clk when the held address loads. The read multiplexer met the 7.143 ns bound (+1.250 ns), so neither was needed.
      - the frozen bench on the grade, sign-off's equiv and rtl checks against the patched sources, and releases 1.0 and 1.1 rebuilt byte for byte (record 018)
+
+Review of release 1.3
+---------------------
+
+The plan of release 1.3, release 1.2's logic with spare clusters and a
+version field set in metal, was reviewed against the requirements, the
+released flow scripts and the grade's limits before its layout was started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The stitcher chains every instance of a scan master, so it would trace the spare flip-flops, whose clock pin sits on a tie cell, and stop with "cannot trace the clock". Skipping them silently would leave the chain check short by the spare count.
+     - serious
+     - Scan replacement, stitching and its sweep skip ``u_spare*`` by name. The scan check confirms that each spare flip-flop and clock gate has its clock, data, scan data, scan enable and gate enable on a tie-low cell and its reset on a tie-high cell, and leaves them out of the chain count with that reason.
+     - 1.3's stitch (8 chains through 4,329 registers, as in release 1.2), ``make check-floorplan`` (114 spare flip-flops and clock gates tied off, seen to fail on a layout with one spare data pin moved to scan_en), and the shift test through every chain (run 21)
+   * - S2
+     - The stitch stage's sweep removes every buffer and inverter without a load, which would delete the 114 spare buffers and inverters, and a dont_touch spare flip-flop stops the clock tree builder.
+     - serious
+     - dont_touch on the combinational spares, the tie cells and their nets only. The spare flip-flops and clock gates are fixed but not dont_touch, and the sweep skips ``u_spare*``.
+     - ``make spare-check`` on the routed database: 798 spare cells, the count by master as planned for 38 clusters (run 21)
+   * - S3
+     - The channel between the two 2P banks is closed to north-to-south wires, so a capture register at (20, 312) is about 1,600 um of wire from the nearest grid cluster, and u_delay and u_input could not be changed in metal.
+     - serious
+     - A row of three clusters along the middle of the channel, at x = 110, 310 and 510 um, off the DOUT-to-capture paths. The bank read is reported again on 1.3's routed database.
+     - ``make spare-check`` (no standard cell farther than 191.1 um from a cluster) and ``make bank-read-check`` (+0.353 ns, run 21)
+   * - S4
+     - Clock gating holds throughout, so a change that adds registers needs a clock gate. A MUX2 hold in its place would break the gating rule, one MUX2 per two flip-flops.
+     - serious
+     - One sg13g2_slgcp_1 per cluster, tied off. doc/integration.rst states the largest change that the spares near each unit can take.
+     - the count by master in ``make spare-check``, and doc/integration.rst
+   * - S5
+     - The 15 cells of a cluster take 246.8 um2, not 200, and 36 tied inputs need at least five tie cells at the kit's fanout of 8, or repair buffers the tie nets.
+     - minor
+     - Each cluster holds 16 logic cells and five tie cells (about 314 um2), at most 8 loads per tie cell. A regular grid at the planned pitch left cells 251 um from the nearest cluster above the odd bank, so the grid has six rows, and 38 clusters (798 cells, 11,928 um2) were built in place of about 33.
+     - 1.3's synthesis and floorplan figures (run 21): 52.82% at the floorplan and 58.9% final
+   * - S6
+     - The 1.1 patch removes the bench's and model's version 0x01 lines, so a main bench that learns every version breaks its hunks, and releases 1.1 and 1.2 no longer rebuild.
+     - minor
+     - 1.3's own patch moves its copy's bench and model from 0x02 to 0x03. The bench and model on main stay as released.
+     - releases 1.0 to 1.2 rebuilt byte for byte (record 021), and 1.3's bench reading 0x03 in sign-off's bench check

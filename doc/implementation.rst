@@ -709,3 +709,166 @@ The register read multiplexer meets the shorter crossing bound, so the read
 address is not decoded in axi_clk. The multipliers met the period after
 synthesis at 7.143 ns without restructuring. Power at the workload rises to
 47.0 mW at the typical corner and the worst static drop to 0.30% (VDD).
+
+Release 1.3: spare cells and metal revision
+-------------------------------------------
+
+Release 1.3 is release 1.2's logic with spare-cell clusters over the
+standard-cell area and an ID version field set by metal, synthesized and laid
+out again at 7.143 ns in release 1.2's outline and with its pins. Its sources
+are ``rtl/`` with ``eco/clip_count.patch`` and then
+``spare/spare_revision.patch`` applied to a copy. The patch adds
+``chan_spare_cluster`` and ``chan_revision``, instantiates 38 clusters at the
+top as ``u_spare[0:37]`` and the revision cells in the register file as
+``u_regs.u_revision``, and moves the copy's bench and model from version 0x02
+to 0x03. The layout runs the grade's flow with ``grade/settings.tcl`` and
+then ``spare/settings.tcl``. Releases 1.0 to 1.2 rebuild byte for byte
+(record 021).
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+.. list-table:: Contents of one cluster
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Inputs tied
+   * - sg13g2_sdfrbpq_1 (the design's scan flip-flop)
+     - 2
+     - CLK, D, SCD, SCE low, RESET_B high
+   * - sg13g2_slgcp_1 (the design's clock gate)
+     - 1
+     - CLK, GATE, SCE low
+   * - sg13g2_nand2_1, sg13g2_nor2_1
+     - 3 each
+     - NAND inputs high, NOR inputs low
+   * - sg13g2_inv_1
+     - 2
+     - low
+   * - sg13g2_mux2_1, sg13g2_xor2_1, sg13g2_a21oi_1, sg13g2_o21ai_1, sg13g2_buf_4
+     - 1 each
+     - low
+   * - sg13g2_tiehi, sg13g2_tielo
+     - 1 and 4
+     - 39 tied inputs, at most 8 on each tie cell
+
+A cluster is 83.04 um of cell width, 313.9 um2, placed as two abutting rows
+of 41.76 x 7.56 um. Every input is tied by the cluster's own tie cells, so
+every output is a known constant, and a metal change frees an input by
+cutting its tie connection. The outputs are left open. Tying the flip-flops'
+clock low and their reset high keeps them out of the clock tree and the
+chains until a change uses them.
+
+The grid divides the core into 8 columns and 6 rows (204.5 x 180.2 um) and
+puts a cluster at the centre of each cell of the grid whose cluster would not
+touch a macro's keep-out, a frame-bus region or the delay channel. That
+leaves 35. The channel between the 2P banks is closed to north-to-south
+wires, so three more clusters sit along its middle at x = 110, 310 and
+510 um, away from the bank read paths at its west end. With 5 rows, as the
+plan's pitch of about 200 um suggests, the strip above the odd bank kept
+cells 251 um from the nearest cluster, so the sixth row was added. The worst
+distance is then 191.1 um (Manhattan) against the plan's bound of 200 um.
+
+.. list-table:: Spare and revision cells
+   :header-rows: 1
+
+   * - Item
+     - Plan
+     - Release 1.3
+   * - clusters
+     - about 33
+     - 38 (35 on the grid, 3 in the channel)
+   * - spare cells
+     - about 690
+     - 798, of which 190 tie cells
+   * - spare area
+     - about 10,500 um2
+     - 11,928 um2, 1.2% of the placed cell area
+   * - revision cells
+     - 16
+     - 16, 116 um2
+   * - largest distance to a cluster
+     - about 200 um
+     - 191.1 um
+
+The floorplan script finds the core box, the macro keep-outs, the frame-bus
+regions and the channel by query, places every cluster before global
+placement and marks its cells FIRM. The combinational spares, the tie cells
+and the tie nets are dont_touch, so no repair resizes or buffers them. The
+spare flip-flops and clock gates are fixed but left free of dont_touch,
+because the clock tree builder stops on a dont_touch flip-flop. Scan
+replacement, stitching and the stitch stage's sweep of buffers and inverters
+without a load skip ``u_spare*`` by name. The scan check then confirms that
+each of the 114 spare flip-flops and clock gates is tied off.
+
+Revision field
+~~~~~~~~~~~~~~
+
+ID bits 15:8 come from eight tie-high and tie-low pairs in
+``u_regs.u_revision``. Each bit's net is joined to one cell of its pair, and
+the other cell drives nothing. The wires carry dont_touch in the RTL, so
+synthesis keeps each net up to one gate of the read multiplexer instead of
+folding the constant into it. After global placement the 16 cells are placed
+side by side in one row at the centre of their eight loads, at
+(450.72, 846.72) um, and fixed there. A change of version is then a change of
+one via or a short wire per bit.
+
+Synthesis and closure
+~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis at 7.143 ns gave 30,843 cells (sign-off's count) against 29,974
+for release 1.2: 798 spare cells, 16 revision cells and 55 more gates, which
+the read multiplexer needs now that the version bits are nets. Cell area is
+934,017 um2 against 921,570 um2. Utilization is 52.82% at the floorplan and
+58.9% final, with 34,161 cells after placement and 35,841 in the final
+layout. Outline, pins, macro places, grid and SRAM clock advance are release
+1.2's, and sign-off's frozen check shows no change of ports, pins, pin order
+or outline against release 1.2's final layout.
+
+.. list-table:: Release 1.3 against release 1.2 at the slow corner (run 21, sign-off's figures unless noted)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - setup, func
+     - +0.374 ns (bank read)
+     - +0.390 ns (bank read, u_bank_even to word_even[17])
+   * - setup, shift
+     - +1.230 ns
+     - +1.058 ns
+   * - hold, worst (fast corner)
+     - +0.085 ns
+     - +0.104 ns
+   * - bank read, flow parasitics
+     - +0.344 ns
+     - +0.353 ns
+   * - model loop, routed
+     - +0.963 ns
+     - +1.107 ns (u_model.p1[3] to u_model.p[79])
+   * - SRAM clocks ahead of the mean
+     - 0.82 to 0.83 ns
+     - 0.77 to 0.83 ns (own skew report)
+   * - power at the workload, typical
+     - 47.0 mW
+     - 47.3 mW
+
+The channel clusters left the bank read where it was: its slack moved from
++0.374 ns to +0.390 ns at sign-off. The flow's own worst path at the slow
+corner is the fraction lane's multiply into ``u_fraction.g_lane[1].upper_i``
+(+0.299 ns with the flow's parasitics), which sign-off reads above the bank
+read.
+
+Resynthesis with another version
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A later metal-only change will be checked against a resynthesis of its
+patched sources. ``make spare-resynth`` synthesizes 1.3's sources again with
+only the revision value changed (0x03 to 0x04) and compares the two netlists
+cone by cone, with generated names ignored. The second netlist has 31 more
+cells. The reset synchronizers, the frame bus and the spare clusters come out
+gate for gate the same. Every other unit has cones that differ in more than
+buffers, most in u_model, u_pfb, u_fft and u_regs (record 021). A change made
+in metal will therefore meet a resynthesis that has rebuilt most of the
+logic in another form, as release 1.1's equivalence check did.

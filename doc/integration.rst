@@ -274,9 +274,9 @@ the chip it changes the following.
 
 The block carries no metal fill, and sign-off's DRC did not check density.
 The chip's fill and its density check must therefore cover the block's area
-as well as its own. The block also has no spare cells, so a later change to
-its logic needs new cells and new placement, as this one did, and cannot be
-made in metal alone.
+as well as its own. Releases 1.0 to 1.2 have no spare cells, so a later
+change to their logic needs new cells and new placement, as this one did, and
+cannot be made in metal alone. Release 1.3 adds spares.
 
 Release 1.2
 -----------
@@ -310,3 +310,112 @@ following.
 
 As in release 1.1, the block carries no metal fill, density was not checked
 and there are no spare cells.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with spare-cell clusters and an ID version field
+set by metal, synthesized and laid out again at 7.143 ns. It drops into
+release 1.2's place in the chip floorplan, and later metal-only changes are
+made on it. For the chip it changes the following.
+
+* Ports, pin shapes, pin order and outline are release 1.2's, which sign-off's
+  frozen check confirms, and the supply straps and their feed points are
+  unchanged. The abstract differs from release 1.2's only in its
+  obstructions and in the pins' antenna figures (``make spare-lef``).
+* The block draws 47.3 mW at the workload (typical corner), and its worst
+  static drop is 0.25% on VDD (run 21).
+* The views are built by ``make spare-views`` into
+  ``build/agrigento_chan_spare/views/``, with ``spare_cells.tsv``, which lists
+  every spare and revision cell with its master, place and orientation. The
+  chip must take all of them from one release.
+* The scan chains hold the same 4,329 registers: chain 0 has 542 and the
+  others 541, chain 7 with its lockup latch. The spare flip-flops are on no
+  chain.
+* ID's version field reads 0x03.
+
+As before, the block carries no metal fill and density was not checked.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A later release changes release 1.3's function in metal alone and keeps
+every base layer: diffusion, poly, implants, contacts and every cell in its
+place. Its cells are the 38 spare clusters. Each cluster holds two scan
+flip-flops, one clock gate and 13 gates (3 NAND2, 3 NOR2, 2 inverters, a
+MUX2, an XOR2, an AOI21, an OAI21 and a buffer of drive 4), every input tied
+by the cluster's own tie cells and every output open. ``spare_cells.tsv``
+gives their places, and the grid puts one within 191 um (Manhattan) of every
+standard cell.
+
+A change uses a spare by cutting the tie connection of each input that it
+needs and wiring the input to its new net, and by wiring the output to its
+loads. A spare flip-flop takes its clock from a nearby leaf of the clock
+tree, or from the cluster's clock gate, whose own clock comes from such a
+leaf. Its reset pin goes to the reset net of the registers around it. Its
+scan pins stay tied, so a register added in metal is not on a chain, and the
+tester's patterns must leave it out. Every change must keep clock gating, so
+registers with an enable take the cluster's clock gate.
+
+The version field is changed in the same metal. Each of bits 15:8 is a net
+joined to the tie-high or the tie-low cell of its pair in
+``u_regs.u_revision``, which sit side by side at (450.72, 846.72) um. Moving
+the connection to the other cell of the pair, one via or a short wire, flips
+the bit, so each metal change reads a version of its own.
+
+The largest change that the spares near each unit can take is set by the
+clusters within 200 um of the unit's registers (``make spare-check``, run 21).
+Each cluster gives 2 flip-flops, 1 clock gate and 13 gates, but a change of
+several gates uses the clusters nearest to the logic it changes, and wires
+between clusters cost timing.
+
+.. list-table:: Spares within 200 um of each unit's registers (run 21)
+   :header-rows: 1
+
+   * - Unit
+     - Clusters
+     - Flip-flops, clock gates, gates
+   * - u_bridge
+     - 5
+     - 10, 5, 65
+   * - u_regs
+     - 14
+     - 28, 14, 182
+   * - u_input
+     - 3
+     - 6, 3, 39
+   * - u_model
+     - 16
+     - 32, 16, 208
+   * - u_delay
+     - 15
+     - 30, 15, 195
+   * - u_rotator
+     - 11
+     - 22, 11, 143
+   * - u_pfb
+     - 17
+     - 34, 17, 221
+   * - u_fft
+     - 15
+     - 30, 15, 195
+   * - u_fraction
+     - 16
+     - 32, 16, 208
+   * - u_output
+     - 4
+     - 8, 4, 52
+   * - u_frame_bus
+     - 6
+     - 12, 6, 78
+   * - reset synchronizers
+     - 2
+     - 4, 2, 26
+
+Release 1.1's count, 18 registers among 181 added cells, needs about 163
+gates as well, so a change of its size fits in metal only near a unit with
+13 clusters or more in reach (u_regs, u_model, u_delay, u_pfb, u_fft and
+u_fraction). Near the rotator, where that count sits, 11 clusters give 143
+gates, and near the input or the bridge a change is limited to 6 or 10
+flip-flops. The spares' cells and the ties' nets are dont_touch in the
+database, so a change must clear that attribute on each cell that it uses.

@@ -232,7 +232,7 @@ Bits not named read as zero and ignore writes.
    * - 0x0000
      - ID
      - RO
-     - 31:16 0x4348, 15:8 version (0x01 in release 1.0, 0x02 in release 1.1), 3:0 TAPS
+     - 31:16 0x4348, 15:8 version (see Releases), 3:0 TAPS
    * - 0x0004
      - CONTROL
      - RW
@@ -337,10 +337,16 @@ Software tells the releases apart by ID's version field.
    * - 1.2
      - 0x02
      - as release 1.1
+   * - 1.3
+     - 0x03
+     - as release 1.1
 
 Release 1.2 is release 1.1's logic at core_clk 7.143 ns, so its registers and
 their timing in core_clk edges are those of release 1.1, and ID does not tell
-the two apart.
+the two apart. Release 1.3 is release 1.2's logic with spare cells and a
+version field set in metal. From release 1.3 on, a later metal-only change
+sets a new version by rewiring the revision cells, so every such change
+reads a version of its own.
 
 Full-scale count
 ~~~~~~~~~~~~~~~~

@@ -10,7 +10,8 @@ crosses the block from north to south through two register stages.
 
 The block is hardened flat as one level, ``agrigento_chan``, in IHP SG13G2 at
 115 MHz, and at 140 MHz (280 MS/s) in release 1.2, which has release 1.1's
-logic and outline. The crossing bound of one core_clk period follows the
+logic and outline, and in release 1.3, which adds spare cells and an ID
+version set in metal. The crossing bound of one core_clk period follows the
 release's period. It contains about 32,000 placed cells and four SRAM macros. Ports and
 registers are specified in :doc:`interface`, and the floorplan, power grid and
 budgets in :doc:`implementation`. This document gives the function, the number
@@ -424,7 +425,7 @@ Clocks, resets and modes
      - Value
      - Use
    * - core_clk
-     - 8.695 ns (115 MHz); 7.143 ns (140 MHz) in release 1.2
+     - 8.695 ns (115 MHz); 7.143 ns (140 MHz) in releases 1.2 and 1.3
      - datapath, register file, frame bus, all four SRAMs
    * - axi_clk
      - 17.391 ns (57.5 MHz), asynchronous to core_clk
@@ -508,7 +509,7 @@ Modes
      - Clocks
      - Straps
    * - func
-     - core_clk 8.695 ns (7.143 ns in release 1.2), axi_clk 17.391 ns
+     - core_clk 8.695 ns (7.143 ns in releases 1.2 and 1.3), axi_clk 17.391 ns
      - test_mode = 0, scan_en = 0
    * - shift
      - both at 40 ns

@@ -183,3 +183,26 @@ Sign-off's equivalence check compares the grade's layout with its own
 synthesis, and its rtl check that synthesis with the patched sources.
 ``make grade-checks`` runs release 1.0's own scripts on the grade's files,
 with the crossing premises played at 7.143 ns on the patched sources.
+
+Release 1.3
+-----------
+
+Release 1.3 is verified by the same bench, model and cases from the copy
+that ``make spare-src`` builds, whose patch moves the bench's and model's ID
+version from 0x02 to 0x03 and changes nothing else of either. Sign-off runs
+the bench at 7.143 ns, as for release 1.2, and its equivalence and rtl checks
+take 1.3's own synthesis and patched sources, spare and revision cells
+included.
+
+``make spare-checks`` runs release 1.0's own scripts on 1.3's files and adds
+two of its own. ``make spare-check`` reads the routed database's DEF and
+fails when a cluster is missing, a master count differs from the plan, a
+spare or revision cell is not fixed, a spare input is not on its cluster's
+tie cells (or a tie cell has more than 8 loads), a spare output has a load,
+the revision pairs are not side by side or read another version than 0x03,
+or a standard cell lies more than 200 um (Manhattan) from the nearest
+cluster. ``make spare-bad-inputs`` runs it on broken copies of the DEF, each
+of which must fail. The four-state bench reads the ID register through the
+AXI4-Lite port at its end on every release, and fails on an unknown bit. The
+floorplan and scan check confirms that every spare flip-flop and clock gate
+is tied off.
