@@ -818,8 +818,9 @@ Synthesis and closure
 ~~~~~~~~~~~~~~~~~~~~~
 
 Synthesis at 7.143 ns gave 30,843 cells (sign-off's count) against 29,974
-for release 1.2: 798 spare cells, 16 revision cells and 55 more gates, which
-the read multiplexer needs now that the version bits are nets. Cell area is
+for release 1.2: 798 spare cells, 16 revision cells and 55 more gates. The
+version bits are nets now and take read multiplexer gates, and synthesis
+builds other logic in another form as well. Cell area is
 934,017 um2 against 921,570 um2. Utilization is 52.82% at the floorplan and
 58.9% final, with 34,161 cells after placement and 35,841 in the final
 layout. Outline, pins, macro places, grid and SRAM clock advance are release

@@ -257,9 +257,38 @@ the propagated clock tree. Cell counts leave out fill, decap and tap cells.
      - none
      - 0
      - :doc:`020_release_1_2`
+   * - 21
+     - dd044df
+     - 3
+     - first layout and sign-off of release 1.3 (FAIL: no record row), own scripts
+     - 35,841
+     - 580,880
+     - 58.9%
+     - +0.390
+     - 0
+     - +0.104
+     - none
+     - 0
+     - :doc:`021_spare_first`
+   * - 22
+     - ae8bdc7
+     - 3
+     - sign-off of release 1.3 with ``--record`` (PASS)
+     - 35,841
+     - 580,880
+     - 58.9%
+     - +0.390
+     - 0
+     - +0.104
+     - none
+     - 0
+     - :doc:`022_spare_record`
 
 Runs 18, 19 and 20 (grade) are the 140 MHz grade's (release 1.2), timed with core_clk at
 7.143 ns. The grade met every target at its first attempt (record 018).
+Runs 21 and 22 are release 1.3's, at the same period, and its layout also met
+every target at the first attempt (record 021). Cells include the 814 spare
+and revision cells.
 
 Records 006 to 009 are checks without a layout of their own: register pairing
 inside the FFT (:doc:`006_fft_pairing`), the crossing premises and the

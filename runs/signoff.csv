@@ -41,3 +41,17 @@ agrigento_chan_eco,setup_slack_ns,1.46216
 agrigento_chan_eco,synth_cells,29732
 agrigento_chan_eco,timed_endpoints,27864
 agrigento_chan_eco,wire_length_um,1.75577e+06
+agrigento_chan_spare,bench_samples_per_cycle,2
+agrigento_chan_spare,cell_area_um2,580882
+agrigento_chan_spare,core_area_um2,1.76847e+06
+agrigento_chan_spare,die_area_um2,1.82809e+06
+agrigento_chan_spare,excepted_endpoints,4028
+agrigento_chan_spare,exceptions,19
+agrigento_chan_spare,hold_slack_ns,0.104225
+agrigento_chan_spare,max_delays_ns,7.143
+agrigento_chan_spare,period_ns,7.143
+agrigento_chan_spare,power_mw,47.3137
+agrigento_chan_spare,setup_slack_ns,0.389621
+agrigento_chan_spare,synth_cells,30843
+agrigento_chan_spare,timed_endpoints,27864
+agrigento_chan_spare,wire_length_um,1.84022e+06
