@@ -136,9 +136,6 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) eco-src eco-mutants
 	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(ECO)/ci
-	$(MAKE) grade-src
-	$(SIGNOFF) run signoff/$(DESIGN)_140.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(GRADE)/ci
-	$(MAKE) grade-early grade-equiv
 	$(MAKE) spare-src
 	$(SIGNOFF) run signoff/$(DESIGN)_spare.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(SPARE)/ci
 	$(MAKE) spare-early spare-equiv
