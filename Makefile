@@ -78,9 +78,11 @@ picture: $(PICTURE)
 
 # floorplan and scan targets held against the floorplan and the stitched layout
 .PHONY: check-floorplan
+CHECK_LIMITS ?= signoff/$(DESIGN).limits.toml
+CHECK_STITCH_DEF ?= $(RESULTS)/stitch/$(DESIGN).def
 check-floorplan: $(RESULTS)/floorplan/$(DESIGN).odb $(RESULTS)/stitch/$(DESIGN).odb flow/check_floorplan.tcl
-	CHECK_STAGE=floorplan CHECK_DEF=$(RESULTS)/floorplan/$(DESIGN).def $(OPENROAD) -exit flow/check_floorplan.tcl
-	CHECK_STAGE=stitch CHECK_DEF=$(RESULTS)/stitch/$(DESIGN).def $(OPENROAD) -exit flow/check_floorplan.tcl
+	CHECK_LIMITS=$(CHECK_LIMITS) CHECK_STAGE=floorplan CHECK_DEF=$(RESULTS)/floorplan/$(DESIGN).def $(OPENROAD) -exit flow/check_floorplan.tcl
+	CHECK_LIMITS=$(CHECK_LIMITS) CHECK_STAGE=stitch CHECK_DEF=$(CHECK_STITCH_DEF) $(OPENROAD) -exit flow/check_floorplan.tcl
 
 # the flow through placement and stitching fails on an unconstrained endpoint,
 # a constraint that matches nothing, an illegal cell or macro, or an open supply

@@ -260,7 +260,8 @@ if {$stage ne "floorplan"} {
 
 # layers: signals on Metal2 to Metal5, the grid on Metal1, Metal4 (SRAM pins), Metal5 and TopMetal1
 lassign $signal_layers low high
-set limits [open [file join [file dirname [info script]] .. signoff $design.limits.toml]]
+# each release's own limits, which the make include names
+set limits [open $::env(CHECK_LIMITS)]
 set top_limit ""
 foreach line [split [read $limits] \n] {
   regexp {^top_layer\s*=\s*"([^"]+)"} $line -> top_limit
@@ -271,6 +272,7 @@ set low_level [[$tech findLayer $low] getRoutingLevel]
 set high_level [[$tech findLayer $high] getRoutingLevel]
 set outside {}
 set supply_layers {}
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     foreach swire [$net getSWires] {
@@ -286,8 +288,27 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    set level [[$shape getTechLayer] getRoutingLevel]
+  # Decoded path by path: a point after a point, a junction or a via ends a
+  # segment on the current layer, and a patch counts on its own layer. A via
+  # lands on Metal1 pins without a Metal1 segment.
+  $decoder begin $wire
+  set points 0
+  set used {}
+  while {[set op [$decoder next]] != 12} {
+    switch -- $op {
+      0 - 2 - 3 { set points 0 }
+      1 - 6 - 7 { set points 1 }
+      4 - 5 {
+        if {$points > 0} {
+          lappend used [$decoder getLayer]
+        }
+        incr points
+      }
+      8 { lappend used [$decoder getLayer] }
+    }
+  }
+  foreach layer [lsort -unique $used] {
+    set level [$layer getRoutingLevel]
     if {$level > 0 && ($level < $low_level || $level > $high_level)} {
       lappend outside [$net getName]
       break
@@ -302,12 +323,31 @@ if {$stage ne "floorplan"} {
 
 # scan: every register a scan flop, and once stitched, eight chains through all of them
 set twins [dict values $scan_twins]
+
+# spares that a metal change put to use, from its report, count as logic
+set used_spares {}
+if {[info exists ::env(CHECK_USED_SPARES)]} {
+  set file [open $::env(CHECK_USED_SPARES)]
+  foreach line [lrange [split [read $file] \n] 1 end] {
+    if {$line ne ""} {
+      lappend used_spares [lindex [split $line \t] 0]
+    }
+  }
+  close $file
+  if {[llength $used_spares] == 0} {
+    error "check_floorplan: no used spares in $::env(CHECK_USED_SPARES)"
+  }
+}
 set flops {}
 set plain {}
 set spares {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match u_spare* [$inst getName]] && ([$master getName] in $twins || [$master getName] eq $clock_gate)} {
+  if {[$inst getName] in $used_spares} {
+    if {[$master getName] in $twins} {
+      lappend flops $inst
+    }
+  } elseif {[string match u_spare* [$inst getName]] && ([$master getName] in $twins || [$master getName] eq $clock_gate)} {
     lappend spares $inst
   } elseif {[$master getName] in $twins} {
     lappend flops $inst
@@ -364,7 +404,7 @@ proc scan_loads {net} {
     set master [[$inst getMaster] getName]
     if {$pin eq "SCD" || ($master eq "sg13g2_dllrq_1" && $pin eq "D")} {
       lappend found $iterm
-    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master] || [string match sg13g2_inv_* $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend found {*}[scan_loads [$output getNet]]

@@ -11,6 +11,7 @@ module four_state_tb;
   localparam int FRAME_BUS_CYCLES = 2;
   localparam int READ_CYCLES = 32;
   localparam logic [12:0] ID_ADDRESS = 13'h0000;
+  localparam logic [12:0] CONTROL_ADDRESS = 13'h0004;
 
   // clocks
   logic core_clk = 1'b0;
@@ -153,16 +154,16 @@ module four_state_tb;
     frame_bus_checked = 1'b1;
   endtask
 
-  // ID register read through the AXI-Lite port. Inputs are driven and outputs
+  // Register read through the AXI-Lite port. Inputs are driven and outputs
   // sampled at the falling edge of axi_clk, so a transfer is taken at the
   // rising edge after valid and ready were both seen high.
-  task automatic read_id();
+  task automatic read_register(input logic [12:0] address, input string name);
     int cycles;
     logic [31:0] data;
     logic [1:0] response;
 
     @(negedge axi_clk);
-    s_axil_araddr = ID_ADDRESS;
+    s_axil_araddr = address;
     s_axil_arvalid = 1'b1;
     cycles = 0;
     while (s_axil_arready !== 1'b1 && cycles < READ_CYCLES) begin
@@ -198,13 +199,13 @@ module four_state_tb;
     @(negedge axi_clk);
     s_axil_rready = 1'b0;
 
-    $display("four-state: ID register reads %04h_%04h, rresp %b", data[31:16], data[15:0], response);
+    $display("four-state: %s register reads %04h_%04h, rresp %b", name, data[31:16], data[15:0], response);
     if ($isunknown(data) || $isunknown(response)) begin
       failures++;
-      $error("four-state: the ID register read returned unknown bits, rdata %b rresp %b", data, response);
+      $error("four-state: the %s register read returned unknown bits, rdata %b rresp %b", name, data, response);
     end else if (response != 2'b00) begin
       failures++;
-      $error("four-state: the ID register read ended with rresp %b, not OKAY", response);
+      $error("four-state: the %s register read ended with rresp %b, not OKAY", name, response);
     end
   endtask
 
@@ -251,7 +252,8 @@ module four_state_tb;
     repeat (IDLE_CYCLES) @(posedge core_clk);
     watching = 1'b0;
 
-    read_id();
+    read_register(ID_ADDRESS, "ID");
+    read_register(CONTROL_ADDRESS, "CONTROL");
 
     // summary
     $display("four-state: %0d samples of the control outputs, %0d failures", samples, failures);

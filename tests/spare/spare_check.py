@@ -203,6 +203,7 @@ def main():
     parser.add_argument("--placed-only-spares", action="store_true",
                         help="for a DEF whose standard cells are not placed yet: skip the distance check, "
                         "and let the revision cells wait for placement")
+    parser.add_argument("--used", help="cells that a metal change took, with their function (cell, tab, function)")
     args = parser.parse_args()
 
     problems = []
@@ -264,6 +265,26 @@ def main():
         print(f"spare-check: FAIL ({len(problems)} problems)")
         return 1
 
+    # spares that a metal change put to use
+    used = {}
+    if args.used:
+        try:
+            with open(args.used) as listing:
+                rows = [line.rstrip("\n").split("\t") for line in listing][1:]
+        except OSError as error:
+            print(f"spare-check: {error}")
+            print("spare-check: FAIL (1 problems)")
+            return 1
+        for row in rows:
+            if len(row) != 2 or not row[1]:
+                problem(f"used-cell line {row} has no function")
+                continue
+            used[unescape(row[0])] = row[1]
+        if not used:
+            problem(f"{args.used} names no cell")
+        for name in sorted(set(used) - set(spares)):
+            problem(f"used cell {name} is not a spare cell")
+
     # report
     def report_key(name):
         if name in spares:
@@ -272,7 +293,7 @@ def main():
 
     try:
         with open(args.report, "w") as report:
-            report.write("instance\tmaster\tx_um\ty_um\torientation\tstatus\n")
+            report.write("instance\tmaster\tx_um\ty_um\torientation\tstatus\tfunction\n")
             for name in sorted(list(spares) + list(revision), key=report_key):
                 component = components[name]
                 if component["x"] is None:
@@ -281,7 +302,9 @@ def main():
                     x = f"{component['x']:.3f}"
                     y = f"{component['y']:.3f}"
                     orient = component["orient"]
-                report.write(f"{name}\t{component['master']}\t{x}\t{y}\t{orient}\t{component['status']}\n")
+                function = used.get(name, "tie" if components[name]["master"] in TIE_PINS else
+                                    "spare, tied" if name in spares else "revision")
+                report.write(f"{name}\t{component['master']}\t{x}\t{y}\t{orient}\t{component['status']}\t{function}\n")
     except OSError as error:
         problem(f"report {args.report} not written: {error}")
 
@@ -356,10 +379,34 @@ def main():
             found.extend(pair for pair in nets[net] if pair != (instance, pin))
         return found
 
+    # A used cell has every input driven by logic, not by a tie cell, and a
+    # load on every output.
+    for name in sorted(used):
+        if name not in spares or components[name]["master"] not in macros:
+            continue
+        master = components[name]["master"]
+        for pin, entry in sorted(macros[master]["pins"].items()):
+            if entry["use"] in ("POWER", "GROUND"):
+                continue
+            net_names = pin_nets.get((name, pin), [])
+            if entry["direction"] == "OUTPUT":
+                if not loads(name, pin):
+                    problem(f"used cell {name} {pin} has no load")
+                continue
+            if not net_names:
+                problem(f"used cell {name} {pin} is not connected")
+                continue
+            drivers = [pair for pair in nets[net_names[0]]
+                       if pair != (name, pin) and direction(*pair) in ("OUTPUT", "INOUT", "PORT")]
+            if len(drivers) != 1:
+                problem(f"used cell {name} {pin} is on net {net_names[0]} with {len(drivers)} drivers")
+            elif drivers[0][0] in components and components[drivers[0][0]]["master"] in TIE_PINS:
+                problem(f"used cell {name} {pin} is still tied by {drivers[0][0]}")
+
     tie_nets = {}
     for name, (index, cell) in sorted(spares.items(), key=lambda item: item[1]):
         master = components[name]["master"]
-        if master not in macros:
+        if master not in macros or name in used:
             continue
         for pin, entry in sorted(macros[master]["pins"].items()):
             if entry["use"] in ("POWER", "GROUND"):
@@ -392,7 +439,9 @@ def main():
         if len(connected) > args.tie_loads:
             problem(f"tie net {net} of {tie} has {len(connected)} loads, more than {args.tie_loads}")
         for instance, pin in connected:
-            if spares.get(instance, (None,))[0] != index:
+            if instance in used:
+                problem(f"tie net {net} of {tie} still loads used cell {instance} {pin}")
+            elif spares.get(instance, (None,))[0] != index:
                 problem(f"tie net {net} of {tie} loads {instance} {pin}, outside cluster {index}")
 
     # revision field
@@ -513,6 +562,11 @@ def main():
     if len(problems) > PRINT_LIMIT:
         print(f"spare-check: {len(problems) - PRINT_LIMIT} more problems not printed")
     print(f"clusters: {len(clusters)} found, {args.clusters} expected, {len(spares)} spare cells")
+    for name in sorted(used):
+        print(f"used: {name}, {used[name]}")
+    if args.used:
+        tied = len([name for name in spares if name not in used and components[name]["master"] not in TIE_PINS])
+        print(f"used: {len(used)} cells, {tied} other spare cells checked as tied")
     print("cells by master: " + ", ".join(f"{master} {count}" for master, count in sorted(found_masters.items())))
     if centres:
         print(f"largest cluster footprint: {max(centre[3] for centre in centres):.2f} x "
