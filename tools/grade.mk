@@ -91,7 +91,7 @@ grade-checks: grade-gds grade-views
 	$(GRADE_CHECK_MAKE) skew || failed="$$failed skew"; \
 	$(GRADE_CHECK_MAKE) loop-check LOOP_MIN_SLACK=0 || failed="$$failed loop-check"; \
 	$(GRADE_CHECK_MAKE) bank-read-check || failed="$$failed bank-read-check"; \
-	$(GRADE_CHECK_MAKE) check-floorplan || failed="$$failed check-floorplan"; \
+	$(GRADE_CHECK_MAKE) check-floorplan CHECK_LIMITS=signoff/agrigento_chan_140.limits.toml || failed="$$failed check-floorplan"; \
 	$(GRADE_CHECK_MAKE) premises PREMISES_DESIGN_JSON=$(GRADE)/design.json PREMISES_RTL_DIR=$(GRADE)/src/rtl \
 	  PREMISES_PLUSARGS=+period_ns=$(GRADE_PERIOD) || failed="$$failed premises"; \
 	$(GRADE_CHECK_MAKE) views-check || failed="$$failed views-check"; \

@@ -117,7 +117,7 @@ spare-checks: spare-gds spare-views
 	$(SPARE_CHECK_MAKE) skew || failed="$$failed skew"; \
 	$(SPARE_CHECK_MAKE) loop-check LOOP_MIN_SLACK=0 || failed="$$failed loop-check"; \
 	$(SPARE_CHECK_MAKE) bank-read-check || failed="$$failed bank-read-check"; \
-	$(SPARE_CHECK_MAKE) check-floorplan || failed="$$failed check-floorplan"; \
+	$(SPARE_CHECK_MAKE) check-floorplan CHECK_LIMITS=signoff/agrigento_chan_spare.limits.toml || failed="$$failed check-floorplan"; \
 	$(SPARE_CHECK_MAKE) premises PREMISES_DESIGN_JSON=$(SPARE)/design.json PREMISES_RTL_DIR=$(SPARE)/src/rtl \
 	  PREMISES_PLUSARGS=+period_ns=$(SPARE_PERIOD) || failed="$$failed premises"; \
 	$(SPARE_CHECK_MAKE) views-check || failed="$$failed views-check"; \
