@@ -186,10 +186,10 @@ input. Samples presented during a core reset, or in any state other than
 RUNNING, are not processed. They are still counted outside a core reset.
 
 The channel stream gives one beat per accepted input cycle on average: each
-complete frame of 8 input pairs gives 8 output beats. The latency from an
-input pair to the beats of its frame is fixed, and the gaps of the input
-stream appear in the output stream, moved by the FFT's reordering within a
-frame.
+complete frame of 8 input pairs gives 8 output beats, unless CONTROL.mute
+(release 1.4) withholds it. The latency from an input pair to the beats of
+its frame is fixed, and the gaps of the input stream appear in the output
+stream, moved by the FFT's reordering within a frame.
 
 Register port
 -------------
@@ -236,7 +236,7 @@ Bits not named read as zero and ignore writes.
    * - 0x0004
      - CONTROL
      - RW
-     - 0 run
+     - 0 run, 1 mute (release 1.4)
    * - 0x0008
      - STATUS
      - RO
@@ -328,25 +328,36 @@ Software tells the releases apart by ID's version field.
    * - Release
      - ID version
      - 0x001C
+     - CONTROL bit 1
    * - 1.0
      - 0x01
      - not mapped, SLVERR
+     - reads as zero
    * - 1.1
      - 0x02
      - CLIP_COUNT, OKAY for reads and writes in every state
+     - reads as zero
    * - 1.2
      - 0x02
      - as release 1.1
+     - reads as zero
    * - 1.3
      - 0x03
      - as release 1.1
+     - reads as zero
+   * - 1.4
+     - 0x04
+     - as release 1.1
+     - mute
 
 Release 1.2 is release 1.1's logic at core_clk 7.143 ns, so its registers and
 their timing in core_clk edges are those of release 1.1, and ID does not tell
 the two apart. Release 1.3 is release 1.2's logic with spare cells and a
 version field set in metal. From release 1.3 on, a later metal-only change
 sets a new version by rewiring the revision cells, so every such change
-reads a version of its own.
+reads a version of its own. Release 1.4 is release 1.3 changed in metal alone.
+It adds CONTROL.mute, which withholds the channel stream a frame at a time
+(Output mute in :doc:`specification`).
 
 Full-scale count
 ~~~~~~~~~~~~~~~~
@@ -412,6 +423,8 @@ Requests that meet
      - the clear removes the old count and the samples of that edge are kept, so CLIP_COUNT then holds 0, 1 or 2
    * - a CLIP_COUNT read or clear during traffic (release 1.1)
      - it covers the pairs taken up to 10 core edges before it is performed; which pairs that is depends on the edge, which no port shows
+   * - a CONTROL.mute write and a frame-start beat on the same core edge (release 1.4)
+     - the frame takes mute as it was before that edge, so the write applies from the next frame start on
    * - CONTROL.run = 0 against a valid input pair
      - the last pair accepted is one of those presented up to three core cycles after the write is performed; which one is free, and SNAP_COUNT tells it once HELD is reached
    * - a 48-bit SNAP or SEG value read in two halves

@@ -10,9 +10,10 @@ crosses the block from north to south through two register stages.
 
 The block is hardened flat as one level, ``agrigento_chan``, in IHP SG13G2 at
 115 MHz, and at 140 MHz (280 MS/s) in release 1.2, which has release 1.1's
-logic and outline, and in release 1.3, which adds spare cells and an ID
-version set in metal. The crossing bound of one core_clk period follows the
-release's period. It contains about 32,000 placed cells and four SRAM macros. Ports and
+logic and outline, in release 1.3, which adds spare cells and an ID version
+set in metal, and in release 1.4, which adds an output mute in metal. The
+crossing bound of one core_clk period follows the release's period.
+It contains about 32,000 placed cells and four SRAM macros. Ports and
 registers are specified in :doc:`interface`, and the floorplan, power grid and
 budgets in :doc:`implementation`. This document gives the function, the number
 formats, the clocks and resets, and the macros.
@@ -29,6 +30,14 @@ applies to a copy of the sources. The ECO itself is a scripted stage on the
 routed database, and it is signed off by a configuration of its own with the
 same limits, a frozen-layout table and its own targets. Release 1.1 adds the
 full-scale count (CLIP_COUNT in :doc:`interface`) in this way.
+
+Release 1.4 adds the output mute (below) to release 1.3's routed layout with
+spare cells and metal alone. Its two registers are spare flip-flops of
+release 1.3 and keep their spare names. ``u_spare[16].u_ff_0`` holds
+CONTROL.mute, and ``u_spare[36].u_ff_0``, clocked through
+``u_spare[36].u_cg``, holds the frame decision. The release's RTL patch
+instantiates them by these names, so the patched RTL, its synthesis and the
+changed layout contain the same registers.
 
 Data path
 ---------
@@ -408,6 +417,38 @@ chan_tuser[3:0] gives the lane-0 channel, so chan_tuser[3] is always low; it
 is kept because the formatter's channel field is four bits wide. Output frames leave in input order,
 with gaps that follow the input's. A frame discarded by a hold gives no beat.
 
+Output mute (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While CONTROL.mute is set, the channel stream presents no beats, a whole frame
+at a time. Everything else runs on, so the formatter can drop this
+polarization's channels and take them back at a frame boundary without a run
+stop.
+
+Each frame is presented or withheld as a whole. The decision is taken on the
+rising core_clk edge at which the frame's first beat (chan_tuser[4] set) enters
+the output register. The frame is withheld if mute was 1 before that edge and
+presented if it was 0, and the decision holds for every beat up to the next
+frame start. A CONTROL write performed on edge ``E`` therefore applies to the
+frame starts captured after ``E``, and a frame that has started is never cut.
+
+A withheld beat leaves chan_tvalid low. chan_tdata and chan_tuser change on
+that edge as they would without the mute, and the formatter ignores them as
+on any other cycle with chan_tvalid low.
+
+The mute acts on the channel output alone. The sample count, the model,
+segment swaps, the datapath, CLIP_COUNT, SWAP_COUNT, FLAGS, the snapshots and
+the frame bus behave as if no frame were withheld, and with mute at 0 the block
+is bit exact to release 1.3.
+
+mute is independent of run. A CONTROL write sets both bits, so software that
+changes one writes the other with its present value. A run stop, the drain and
+a restart leave mute as it is, and the first frame of a new run takes mute as
+it stands when its first beat is captured.
+
+A core reset clears mute and the frame decision, so the frames after it are
+presented until mute is set again.
+
 Frame bus
 ~~~~~~~~~
 
@@ -425,7 +466,7 @@ Clocks, resets and modes
      - Value
      - Use
    * - core_clk
-     - 8.695 ns (115 MHz); 7.143 ns (140 MHz) in releases 1.2 and 1.3
+     - 8.695 ns (115 MHz); 7.143 ns (140 MHz) in releases 1.2 to 1.4
      - datapath, register file, frame bus, all four SRAMs
    * - axi_clk
      - 17.391 ns (57.5 MHz), asynchronous to core_clk
@@ -509,7 +550,7 @@ Modes
      - Clocks
      - Straps
    * - func
-     - core_clk 8.695 ns (7.143 ns in releases 1.2 and 1.3), axi_clk 17.391 ns
+     - core_clk 8.695 ns (7.143 ns in releases 1.2 to 1.4), axi_clk 17.391 ns
      - test_mode = 0, scan_en = 0
    * - shift
      - both at 40 ns

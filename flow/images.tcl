@@ -33,7 +33,18 @@ proc draw {} {
     gui::set_display_controls "Heat Maps/Routing Congestion" visible true
   }
   if {[info exists ::env(IMAGE_HIGHLIGHT)]} {
-    select -type Inst -name $::env(IMAGE_HIGHLIGHT) -highlight 0
+    foreach pattern $::env(IMAGE_HIGHLIGHT) {
+      select -type Inst -name $pattern -highlight 0
+    }
+  }
+  # Nets to show stand alone: the other wires and the grid are hidden.
+  if {[info exists ::env(IMAGE_HIGHLIGHT_NETS)]} {
+    foreach kind {Signal Clock Power Ground Reset Tie Scan Analog} {
+      catch {gui::set_display_controls "Nets/$kind" visible false}
+    }
+    foreach name $::env(IMAGE_HIGHLIGHT_NETS) {
+      select -type Net -name $name -highlight 1
+    }
   }
   save_image -resolution $::resolution $::env(IMAGE_PNG)
 }

@@ -228,6 +228,10 @@ foreach cluster [concat $a $mute_repeaters] {
   incr step
 }
 set mute_far $driver_net
+set mute_nets [list [$mute getName]]
+foreach cluster [concat $a $mute_repeaters] {
+  lappend mute_nets [[[[cell "u_spare\[$cluster\].u_buf"] findITerm X] getNet] getName]
+}
 
 # frame decision and valid gating
 set b $frame_cluster
@@ -488,6 +492,9 @@ puts $report "cell\tfunction"
 foreach entry [lsort -index 0 $used] {
   puts $report [join $entry \t]
 }
+close $report
+set report [open $metal_dir/mute_nets.txt w]
+puts $report [join $mute_nets \n]
 close $report
 set report [open $metal_dir/touched_nets.txt w]
 puts $report [join [lsort $touched] \n]
