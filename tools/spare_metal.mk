@@ -71,6 +71,12 @@ $(METAL)/final/$(DESIGN).odb $(METAL)/final/$(DESIGN).def $(METAL)/final/$(DESIG
 	$(METAL_ENV) FLOW_SCRIPT=flow/finish.tcl FLOW_CHECKS='placement routed antennas' $(LAYPNR) --no-guess \
 	  --run-record $(METAL)/final/run.json -exit tools/route_step.tcl > $(METAL)/final/final.log 2>&1 || (tail -30 $(METAL)/final/final.log; exit 1)
 
+# the new paths, from the routed database with its parasitics
+$(METAL)/final/new_paths.tsv: $(METAL)/final/$(DESIGN).odb $(METAL)/final/$(DESIGN).spef flow/metal_paths.tcl
+	$(METAL_ENV) FLOW_SCRIPT=flow/metal_paths.tcl FLOW_CHECKS='' $(LAYPNR) --no-guess \
+	  --run-record $(METAL)/final/paths_run.json -exit tools/route_step.tcl > $(METAL)/final/paths.log 2>&1 || (tail -30 $(METAL)/final/paths.log; exit 1)
+	grep -E '^metal_paths: ' $(METAL)/final/paths.log
+
 $(METAL)/final/$(DESIGN).gds: $(METAL)/final/$(DESIGN).def flow/gds.py flow/settings.tcl
 	$(PYTHON_EXE) flow/gds.py $< $@ > $(METAL)/final/gds.log 2>&1 || (tail -20 $(METAL)/final/gds.log; exit 1)
 
@@ -87,6 +93,9 @@ metal: spare
 	$(MAKE) --no-print-directory $(METAL)/final/$(DESIGN).odb
 metal-gds: spare
 	$(MAKE) --no-print-directory $(METAL)/final/$(DESIGN).gds
+.PHONY: metal-paths
+metal-paths: metal
+	$(MAKE) --no-print-directory $(METAL)/final/new_paths.tsv
 
 # The checks of release 1.3 on the files of release 1.4, in a make of their
 # own that takes the final database as made.
@@ -176,16 +185,20 @@ metal-mutants: $(METAL)/design.json
 	  caught=; \
 	  for run in $(METAL_MUTANT_RUNS); do \
 	    arguments=$$(echo $$run | tr @ ' '); label=$$(echo $$run | sed 's/@.*//; s/^+//'); \
-	    { for file in $(METAL_FILES); do echo $$copy/rtl/$$(basename $$file); done; \
-	      echo $$copy/tb/agrigento_chan_tb.sv; \
+	    { for file in $(METAL_FILES); do echo $(CURDIR)/$$copy/rtl/$$(basename $$file); done; \
+	      echo $(CURDIR)/$$copy/tb/agrigento_chan_tb.sv; \
 	      for file in $(PREMISES_SRAMS); do realpath $$file; done; \
 	      for file in $(PREMISES_CELLS); do echo "-v $$(realpath $$file)"; done; } > $$copy/files.f; \
-	    status=0; (cd $(METAL)/src && timeout $(METAL_MUTANT_TIMEOUT_S) $(PREMISES_SIM) +define+FUNCTIONAL -nospecify \
-	      --timescale 1ns/1ps -f $(CURDIR)/$$copy/files.f --top agrigento_chan_tb --seed 1 $$arguments) \
+	    status=0; timeout $(METAL_MUTANT_TIMEOUT_S) $(PREMISES_SIM) +define+FUNCTIONAL -nospecify \
+	      --timescale 1ns/1ps -f $$copy/files.f --top agrigento_chan_tb --seed 1 $$arguments +cases=$(METAL)/src/tests/cases \
 	      > $$copy/$$label.log 2>&1 || status=$$?; \
 	    if [ $$status -ne 0 ] || [ "$$(tail -1 $$copy/$$label.log)" != "BENCH PASS" ]; then \
-	      caught="$$label: $$(grep -m 1 'BENCH FAIL' $$copy/$$label.log | cut -c1-160)"; break; fi; \
+	      if grep -q 'BENCH FAIL' $$copy/$$label.log; then \
+	        caught="$$label: $$(grep -m 1 'BENCH FAIL' $$copy/$$label.log | cut -c1-160)"; \
+	      else caught=broken; echo "metal-mutants: $$name does not run in $$label, see $$copy/$$label.log"; fi; \
+	      break; fi; \
 	  done; \
+	  if [ "$$caught" = broken ]; then failed=1; continue; fi; \
 	  if [ -n "$$caught" ]; then echo "metal-mutants: $$name caught by $$caught"; \
 	  else echo "metal-mutants: $$name NOT CAUGHT, logs in $$copy"; failed=1; fi; \
 	done; \
@@ -206,6 +219,7 @@ metal-checks: metal-gds metal-views
 	  PREMISES_PLUSARGS=+period_ns=$(METAL_PERIOD) || failed="$$failed premises"; \
 	$(METAL_MAKE) views-check || failed="$$failed views-check"; \
 	$(METAL_MAKE) exception-cover || failed="$$failed exception-cover"; \
+	$(MAKE) --no-print-directory metal-paths || failed="$$failed metal-paths"; \
 	$(MAKE) --no-print-directory metal-check || failed="$$failed metal-check"; \
 	$(MAKE) --no-print-directory metal-bad-inputs || failed="$$failed metal-bad-inputs"; \
 	$(MAKE) --no-print-directory metal-lef || failed="$$failed metal-lef"; \
@@ -218,8 +232,9 @@ metal-checks: metal-gds metal-views
 .PHONY: metal-images
 metal-images: metal
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen IMAGE_KIND=layout IMAGE_HIGHLIGHT="$$(awk -F'\t' 'NR > 1 { gsub(/\\/, "", $$1); printf "%s ", $$1 }' $(METAL_USED))" \
-	  IMAGE_HIGHLIGHT_NETS="metal_mute*" IMAGE_DEF=$(METAL)/final/$(DESIGN).def IMAGE_PNG=doc/images/layout_metal.png \
+	QT_QPA_PLATFORM=offscreen IMAGE_KIND=layout \
+	  IMAGE_HIGHLIGHT="$$(awk -F'\t' 'NR > 1 { gsub(/\\/, "", $$1); gsub(/[][]/, "?", $$1); printf "%s ", $$1 }' $(METAL_USED))" \
+	  IMAGE_HIGHLIGHT_NETS="$$(tr '\n' ' ' < $(METAL)/metal/mute_nets.txt)" IMAGE_DEF=$(METAL)/final/$(DESIGN).def IMAGE_PNG=doc/images/layout_metal.png \
 	  $(OPENROAD) -exit flow/images.tcl > $(METAL)/final/image_layout.log 2>&1 || (tail -20 $(METAL)/final/image_layout.log; exit 1)
 
 endif
