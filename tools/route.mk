@@ -124,7 +124,7 @@ images: $(RESULTS)/final/$(DESIGN).def $(RESULTS)/grt/$(DESIGN).def flow/images.
 # and the target fails if one failed.
 .PHONY: signoff
 signoff:
-	rm -rf $(RESULTS) $(ECO) $(GRADE) $(SPARE)
+	rm -rf $(RESULTS) $(ECO) $(GRADE) $(SPARE) $(METAL)
 	$(MAKE) gds views
 	status=0; $(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) scan-shift skew loop-check bank-read-check four-state check-floorplan || status=1; \
@@ -139,6 +139,9 @@ signoff:
 	$(MAKE) spare-gds spare-views || status=1; \
 	$(SIGNOFF) run signoff/$(DESIGN)_spare.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) spare-checks || status=1; \
+	$(MAKE) metal-gds metal-views || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN)_metal.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) metal-checks || status=1; \
 	exit $$status
 
 # the model loop's worst path on the routed database, with no exception on it

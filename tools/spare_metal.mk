@@ -143,20 +143,12 @@ metal-floorplan: metal spare-stitch
 	CHECK_LIMITS=signoff/$(DESIGN)_metal.limits.toml CHECK_USED_SPARES=$(METAL_USED) CHECK_STAGE=stitch \
 	  CHECK_DEF=$(METAL)/final/$(DESIGN).def $(OPENROAD) -exit flow/check_floorplan.tcl
 
-# The abstract keeps release 1.3's outline and pins; antenna figures are counted.
+# The abstract keeps release 1.3's outline and pins; antenna figures are
+# counted. The DEF that the route reads back orders the supply pins another
+# way, so the pins are compared by name.
 .PHONY: metal-lef
 metal-lef: metal-views spare-views
-	@sed -e '/^ *OBS *$$/,/^ *END *$$/d' $(SPARE)/views/$(DESIGN).lef > $(METAL)/views/lef_spare.txt
-	@sed -e '/^ *OBS *$$/,/^ *END *$$/d' $(METAL)/views/$(DESIGN).lef > $(METAL)/views/lef_metal.txt
-	@for side in spare metal; do \
-	  awk '/^ *PIN / { pin = $$2 } /^ *ANTENNA/ { print pin ": " $$0 }' $(METAL)/views/lef_$$side.txt > $(METAL)/views/antenna_$$side.txt; \
-	  sed -i -e '/^ *ANTENNA/d' $(METAL)/views/lef_$$side.txt; \
-	done
-	@pins=$$(diff $(METAL)/views/antenna_spare.txt $(METAL)/views/antenna_metal.txt | sed -n 's/^[<>] \([^:]*\):.*/\1/p' | sort -u | wc -l); \
-	echo "metal-lef: antenna figures differ on $$pins pins, see $(METAL)/views/antenna_*.txt"
-	@if diff $(METAL)/views/lef_spare.txt $(METAL)/views/lef_metal.txt > $(METAL)/views/lef.diff; then \
-	  echo "metal-lef: the abstracts differ only in obstructions and antenna figures"; \
-	else echo "metal-lef: the abstracts differ elsewhere, see $(METAL)/views/lef.diff"; exit 1; fi
+	python3 tests/metal/lef_compare.py $(SPARE)/views/$(DESIGN).lef $(METAL)/views/$(DESIGN).lef
 
 # The final netlist against the patched RTL, with release 1.3's hints, since
 # the change keeps release 1.3's gates.
