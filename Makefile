@@ -141,6 +141,8 @@ ci:
 	$(MAKE) spare-src
 	$(SIGNOFF) run signoff/$(DESIGN)_spare.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(SPARE)/ci
 	$(MAKE) spare-early spare-equiv
+	$(MAKE) metal-src metal-mutants
+	$(SIGNOFF) run signoff/$(DESIGN)_metal.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(METAL)/ci
 
 # Hand-off views read back as chip integration reads them: the abstract into
 # an empty design, each timing view as the one cell of a top under the port
