@@ -293,3 +293,35 @@ released flow scripts and the grade's limits before its layout was started.
      - minor
      - 1.3's own patch moves its copy's bench and model from 0x02 to 0x03. The bench and model on main stay as released.
      - releases 1.0 to 1.2 rebuilt byte for byte (record 021), and 1.3's bench reading 0x03 in sign-off's bench check
+
+Review of release 1.4
+---------------------
+
+The plan of release 1.4, the output mute made in metal on release 1.3's
+routed layout, was reviewed against the requirements, release 1.3's layout
+and netlist, and the flow scripts before its patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A patch with behavioral ``mute_q`` and ``mute_frame_q`` resynthesizes to 76 tied spare flip-flops and two new registers, while the final netlist holds 74 tied spares and two live ones under their spare names. Paired by name, their clock and next state differ, which is a failure, and renaming them in the database counts as removed and added cells. Separately, 1.3's resynthesis at another version rebuilt much of u_model, u_pfb and u_regs, so undecided registers may remain, as in release 1.1.
+     - serious
+     - The patch connects ``u_spare[16].u_ff_0`` as mute and ``u_spare[36].u_ff_0`` behind ``u_spare[36].u_cg`` as the frame decision, through ``chan_spare_cluster_open``, an instance array of the cluster with those pins brought out and a per-cluster select that leaves every other cluster tied as in release 1.3. The patched RTL, its synthesis and the final netlist hold the same 798 spare cells under the same names. Undecided registers stand in ``signoff/pending`` as a ``tool:`` row with the flow's equivalence proof in their place, and a differing register would be a fault of the change.
+     - sign-off's rtl check (pass) and equiv check (26 of 4,405 registers undecided in u_pfb.acc, none differing), and ``make metal-equiv``
+   * - M2
+     - The bench's throughput figure counts presented beats, so one withheld frame of 8 beats in the 2,000-cycle gap-free window gives 1.992 against the locked 2.0.
+     - minor
+     - The workload run keeps mute at 0 over its gap-free window and fails if a frame inside it is withheld. It toggles mute only outside the window, and the mute run toggles it with gaps and counts withheld frames.
+     - sign-off's bench figure on 1.4 (2.0 samples per cycle) and test=mute
+   * - M3
+     - chan_tvalid's D is f_valid behind a synchronous reset, and frame start reaches only chan_tuser[4]'s D, so a query for the frame-start net at chan_tvalid's D finds nothing. The output registers reset synchronously, so a spare flip-flop on "the reset of the registers around it" would never be reset.
+     - minor
+     - The metal stage finds f_frame_start in chan_tuser[4]'s D cone and f_valid in chan_tvalid's, both checked by function. The frame decision's enable is f_frame_start alone, and its reset pin takes the core reset net of a fraction register nearby, the same reset as in the patch. The bench fails on a frame start with chan_tvalid low unless the frame was predicted withheld.
+     - the bench's reset and frame-start checks, the four-state run on 1.4's final netlist, and the resets item of equiv and rtl

@@ -873,3 +873,165 @@ gate for gate the same. Every other unit has cones that differ in more than
 buffers, most in u_model, u_pfb, u_fft and u_regs (record 021). A change made
 in metal will therefore meet a resynthesis that has rebuilt most of the
 logic in another form, as release 1.1's equivalence check did.
+
+Release 1.4: output mute in metal
+---------------------------------
+
+Release 1.4 adds CONTROL.mute (:doc:`specification`) to release 1.3's routed
+layout in metal alone. Every cell of release 1.3, fill, decap and ties
+included, keeps its master and place, and only signal wires and vias on
+Metal1 to Metal5 change. The change is one scripted stage on release 1.3's
+final database (``flow/metal.tcl``), a route of the nets it touches
+(``flow/metal_route.tcl``), and release 1.3's finish step, GDS and views in
+``build/agrigento_chan_metal``. Its sources, which sign-off compares with the
+layout, are release 1.3's with ``eco/output_mute.patch`` applied to a copy
+(``make metal-src``). Releases 1.0 to 1.3 rebuild byte for byte (record 024).
+
+Objects and spares
+~~~~~~~~~~~~~~~~~~
+
+``flow/metal_query.py`` reads release 1.3's final netlist and finds each net
+that the change joins by its function, evaluating the cone of a register's D
+pin gate by gate from the kit's Liberty functions. It stops with an error
+when an object is missing or has another function.
+
+.. list-table:: Objects found in release 1.3's final netlist (record 024)
+   :header-rows: 1
+
+   * - Object
+     - Found as
+     - Net
+   * - CONTROL write enable
+     - the net E in run_q's D cone for which D equals E ? wdata[0] : run_q
+     - ``_17218_`` (a NOR3)
+   * - write data bit 1
+     - Q of ``u_bridge.req_wdata[1]``
+     - ``u_bridge.req_wdata[1]``
+   * - CONTROL read decode
+     - a pair of nets, one a product term and one the complement of one, whose product is offset 1 in the control space outside a table read
+     - ``_08879_`` and ``_15162_``
+   * - read data bit 1
+     - D of ``u_regs.rsp_rdata_q[1]``
+     - ``net2747``
+   * - f_valid and frame start
+     - Q of ``u_fraction.f_valid`` and ``u_fraction.f_frame_start``, checked to reach chan_tvalid's and chan_tuser[4]'s D behind the synchronous reset alone
+     - ``_17384_`` at chan_tvalid's D
+
+Synthesis built run_q's enable as a hold (a DFFE with its mux), not behind a
+clock gate, so mute takes the cluster's MUX2 as its hold in the same form.
+The metal stage takes these spares, each checked to be still tied before it
+is used:
+
+.. list-table:: Spare cells used (``build/agrigento_chan_metal/metal/spares_used.tsv``)
+   :header-rows: 1
+
+   * - Cluster
+     - Cells
+     - Function
+   * - 16, at (705, 820) um, 167 um from run_q
+     - u_ff_0, u_mux
+     - mute, with its hold on the CONTROL write
+   * - 16
+     - u_nand_0, u_nor_0, u_nor_1, u_inv_0
+     - read-back of mute into bit 1 of the response register's D
+   * - 16, 22, 28, 33 and 37
+     - u_buf
+     - mute to the output stage, one buffer of drive 4 about every 204 um
+   * - 36, at (1523, 639) um, 63 um from chan_tvalid's register
+     - u_cg, u_ff_0
+     - the frame decision behind its clock gate, enabled by f_frame_start
+   * - 36
+     - u_mux, u_inv_0, u_nor_0
+     - chan_tvalid's D becomes f_valid's term AND NOT (f_frame_start ? mute : mute_frame)
+
+Clocks, resets and scan enables go to the nearest net of their tree with
+room under the fanout limit of 8. Mute takes run_q's leaf
+(``clknet_leaf_75_core_clk``, 6 loads with it), and the frame decision's
+clock gate an ungated leaf 16 um away (``clknet_leaf_362_core_clk``, 6
+loads). run_q's reset net already drives 8 loads, so mute takes another net
+of the register file's reset tree 10 um away, and the frame decision the
+reset net of the fraction registers beside it. Both flip-flops and the clock
+gate take scan_en leaves with room.
+
+Each new flip-flop joins the chain of a register pair on its own clock leaf,
+the pair nearest to it, so that neither link sees clock skew. Mute goes into
+chain 5 between ``u_regs.armed_q`` and ``u_model.swap`` (346 um of added
+scan wire). The frame decision's gated clock has no other sink, so it goes
+into chain 4 between ``u_fraction.f_data[31]`` and ``u_fraction.f_data[23]``
+on a leaf nearby. Chains 4 and 5 then hold 542 registers each, and 4,331
+registers are on the chains.
+
+ID bits 8 and 9 move from their tie-high cells to the tie-low cells of their
+pairs, and bit 10 the other way, which gives version 0x04. The freed tie
+cells stay in place with no load.
+
+Route
+~~~~~
+
+The router, given a routed database, also reroutes neighbouring nets and the
+clock trunks, whatever their wire type. The metal stage therefore removes
+the wires of the 51 nets whose pins changed, and the route step runs in a
+scratch session from the DEF in which every other routed net is held as
+special wiring, so that the router sees its shapes as fixed. The pins of the
+spare and revision cells were open in release 1.3, and its router ran other
+nets over 33 of them, so those 33 nets, two clock nets among them
+(``clknet_6_48__f_core_clk`` and ``clknet_leaf_26_core_clk``), are routed
+again too. The routed nets' wiring is spliced into the stage's DEF, which is
+read back and finished as release 1.3's layout was. The 84 nets take
+9,166 um of wire and 860 vias, none on Metal1, and every other net keeps
+release 1.3's geometry.
+
+A layer-by-layer XOR of release 1.3's and release 1.4's GDS
+(``make metal-xor``, ``build/agrigento_chan_metal/views/mask_layers.tsv``)
+shows 8 changed mask layers: Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4
+and Metal5. Every base layer and Metal1 is unchanged.
+
+Closure
+~~~~~~~
+
+The finish step gave no DRC violation and no antenna, and timing closed at
+both corners and in both modes on the first route, so no repair was needed.
+
+.. list-table:: Release 1.4 against release 1.3 (runs 22 and 24, sign-off's figures unless noted)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - setup, func, slow corner
+     - +0.390 ns (bank read)
+     - +0.391 ns (bank read)
+   * - setup, shift, slow corner
+     - +1.058 ns
+     - +0.605 ns (read-back into ``u_regs.rsp_rdata_q[1]``)
+   * - hold, worst (fast corner)
+     - +0.104 ns
+     - +0.102 ns
+   * - worst path through a touched net, flow parasitics
+     - not applicable
+     - setup +0.735 ns, hold +0.096 ns (``make metal-paths``)
+   * - model loop, routed
+     - +1.107 ns
+     - +1.089 ns
+   * - clock skew, port skew in shift mode
+     - 125 ps, 81 ps
+     - 222 ps, 176 ps
+   * - power at the workload, typical
+     - 47.3 mW
+     - 47.2 mW
+
+Two figures moved, both inside their limits. The frame decision's
+flip-flop hangs on its clock gate, and the gate on a leaf, so its clock
+arrives 0.18 ns after the tree's mean, which sets the skew and the shift
+mode's port skew (bound 1.2 ns). Its data paths, from mute and into the
+valid gating, keep several nanoseconds. The read-back's inverter of drive 1
+in cluster 16 drives the 435 um to the response register (119 fF, 0.75 ns
+slew at the slow corner), and that crossing path became the shift mode's
+worst at +0.605 ns against the 7.143 ns bound. Gates in cluster 7, 84 um
+from the register, would shorten it. It was left as it is because it closes.
+
+.. image:: images/layout_metal.png
+   :width: 480
+
+The picture shows release 1.4's routed layout with the mute route (yellow)
+from cluster 16 through the repeaters to cluster 36 (``make metal-images``).

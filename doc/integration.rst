@@ -352,10 +352,13 @@ A change uses a spare by cutting the tie connection of each input that it
 needs and wiring the input to its new net, and by wiring the output to its
 loads. A spare flip-flop takes its clock from a nearby leaf of the clock
 tree, or from the cluster's clock gate, whose own clock comes from such a
-leaf. Its reset pin goes to the reset net of the registers around it. Its
-scan pins stay tied, so a register added in metal is not on a chain, and the
-tester's patterns must leave it out. Every change must keep clock gating, so
-registers with an enable take the cluster's clock gate.
+leaf. Its reset pin goes to an asynchronous reset net of the registers
+around it. Its scan pins join a chain in the same metal, between two
+neighbouring registers, so the chain grows by one, and its scan enable takes
+a nearby scan_en net. Every change must keep clock gating where synthesis
+gated the logic, so registers with an enable take the cluster's clock gate,
+and a register beside one that synthesis built with a hold takes the
+cluster's MUX2 as its hold (release 1.4's mute beside run_q).
 
 The version field is changed in the same metal. Each of bits 15:8 is a net
 joined to the tie-high or the tie-low cell of its pair in
@@ -419,3 +422,79 @@ u_fraction). Near the rotator, where that count sits, 11 clusters give 143
 gates, and near the input or the bridge a change is limited to 6 or 10
 flip-flops. The spares' cells and the ties' nets are dont_touch in the
 database, so a change must clear that attribute on each cell that it uses.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with CONTROL.mute (:doc:`interface`) made in metal
+alone. It drops into release 1.3's place in the chip, and for the chip it
+changes the following.
+
+* Only signal wires and vias change. Of the GDS's mask layers, Via1, Metal2,
+  Via2, Metal3, Via3, Metal4, Via4 and Metal5 differ from release 1.3's, and
+  every other layer, Metal1 and the base layers included, is unchanged
+  (``make metal-xor``, whose ``mask_layers.tsv`` is handed over with the
+  views). A chip already made with release 1.3 takes release 1.4 by new
+  masks of those eight layers.
+* Ports, pin shapes, pin order and outline are release 1.3's, which
+  sign-off's frozen check confirms, and no cell is added, moved or resized.
+  The abstract differs from release 1.3's only in its obstructions and in the
+  pins' antenna figures (``make metal-lef``).
+* ID's version field reads 0x04.
+* The views are built by ``make metal-views`` into
+  ``build/agrigento_chan_metal/views/``. ``spare_cells.tsv`` there gives each
+  spare cell's function, tied for the ones left.
+* The scan chains hold 4,331 registers. The two spare flip-flops that the
+  change uses are on chains 4 and 5, which hold 542 registers each. The
+  other chains are as in release 1.3.
+* With mute at 0 the channel stream is release 1.3's beat for beat.
+
+Later metal changes start from release 1.4's final layout. Its spares are
+release 1.3's less the 16 cells that release 1.4 took: clusters 16 and 36
+lost one flip-flop each and six and three gates, cluster 36 its clock gate,
+and clusters 22, 28, 33 and 37 their buffers. Only the buffer of drive 4 is
+gone from those four, so a change that needs a strong driver near the
+output stage takes it from cluster 32, 35 or further.
+
+.. list-table:: Spares left within 200 um of each unit's registers after release 1.4
+   :header-rows: 1
+
+   * - Unit
+     - Clusters (of them partly used)
+     - Flip-flops, clock gates, gates
+   * - u_bridge
+     - 5
+     - 10, 5, 65
+   * - u_regs
+     - 14 (16, 22)
+     - 27, 14, 175
+   * - u_input
+     - 3
+     - 6, 3, 39
+   * - u_model
+     - 16 (16, 22, 28)
+     - 31, 16, 200
+   * - u_delay
+     - 15 (16, 22)
+     - 29, 15, 188
+   * - u_rotator
+     - 11 (22)
+     - 22, 11, 142
+   * - u_pfb
+     - 17 (16, 22, 28)
+     - 33, 17, 213
+   * - u_fft
+     - 15 (28, 36)
+     - 29, 14, 191
+   * - u_fraction
+     - 16 (22, 28, 33, 36, 37)
+     - 31, 15, 201
+   * - u_output
+     - 4 (36, 37)
+     - 7, 3, 48
+   * - u_frame_bus
+     - 6
+     - 12, 6, 78
+   * - reset synchronizers
+     - 2
+     - 4, 2, 26

@@ -206,3 +206,60 @@ of which must fail. The four-state bench reads the ID register through the
 AXI4-Lite port at its end on every release, and fails on an unknown bit. The
 floorplan and scan check confirms that every spare flip-flop and clock gate
 is tied off.
+
+Release 1.4
+-----------
+
+Release 1.4 is verified from the copy that ``make metal-src`` builds, with
+release 1.3's sources and ``eco/output_mute.patch``. The patch teaches the
+model CONTROL bit 1 and version 0x04 and adds the mute to the bench. With
+mute at 0 every case of release 1.3 plays unchanged. Sign-off allows twelve
+runs, so the new run takes the place of ``test=reset_both``, whose reset of
+both domains together each ratio run still plays first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - test=mute
+     - the hold case (stops, DRAINING, restarts) and then the segments case (swaps), with about 280 CONTROL writes that set and clear mute at every beat position of a frame and with input-valid gaps, about 95 of them with a frame start inside the write's window (a write on the edge of a frame-start beat and one edge either side), writes without byte strobe 0 mixed in; each case ends with mute set, and the reset that follows must clear it
+   * - test=workload
+     - as before, with mute toggled about 17 times outside the gap-free window; the figure counts presented beats only, and a withheld frame inside the window fails the run
+   * - test=regs
+     - as before, with CONTROL read back under all 16 strobe combinations and run kept running while mute changes
+   * - test=core_reset
+     - as before, with mute set, a core reset inside a withheld frame, CONTROL read as 0 in the first access after it, and the case replayed with every frame presented
+
+The bench cannot see on which core edge the register file performs a CONTROL
+write, only the window from the write's handshake to one edge past its
+response. It predicts each frame start inside that window as presented or
+withheld, and the frame starts seen at the ports narrow the window, so an
+inconsistent decision fails. Every presented beat is checked against the
+expected stream. Of a withheld frame, the first beat is checked exactly and
+the others must appear in order on chan_tdata and chan_tuser, with
+chan_tvalid low, before the next frame start. A frame that ends short fails,
+and withheld frames are counted. A frame start with chan_tvalid low fails
+unless its frame was predicted withheld, which checks at the ports that the
+fraction unit raises frame start only with valid, also on netlists.
+
+``make metal-mutants`` runs the bench on six copies of the patched sources,
+each with one deliberate bug in the mute (``tests/mute_mutants``): applied
+mid-frame, one beat late, not cleared by reset, written under the wrong
+strobe, written from the wrong bit and read back at the wrong bit. The mute
+run goes first, and every copy fails in it. Two changes cannot be shown at
+the ports and are listed in ``tests/mute_mutants/README.rst``: a decision
+taken one edge later for every beat of a frame, which equals a write
+performed one edge later, and the frame decision's own reset, since the
+first beat after a core reset is a frame start, which takes mute itself.
+
+Sign-off's equivalence check compares the final netlist of the metal change
+with a new synthesis of the patched sources, and its rtl check compares it
+with the patched sources. ``make metal-equiv`` proves the final netlist equal
+to the patched sources with the flow's equivalence checker, using release
+1.3's synthesis hints, since the change keeps release 1.3's gates.
+``make metal-checks`` runs release 1.3's own scripts on 1.4's files. The
+four-state bench reads ID and CONTROL at its end on every release. The spare
+report (``make metal-check``) names each used spare with its function and
+checks that every other spare is still tied, and ``make metal-bad-inputs``
+shows it failing on five wrong lists of used cells.

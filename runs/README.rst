@@ -335,12 +335,27 @@ the propagated clock tree. Cell counts leave out fill, decap and tap cells.
      - none
      - 0
      - :doc:`023_release_1_3`
+   * - 24
+     - 53066b8
+     - 3
+     - sign-off of release 1.4 (FAIL: equiv, open; record)
+     - 35,841
+     - 580,882
+     - 58.9%
+     - +0.391
+     - 0
+     - +0.102
+     - none
+     - 0
+     - :doc:`024_metal_first`
 
 Runs 18, 19 and 20 (grade) are the 140 MHz grade's (release 1.2), timed with core_clk at
 7.143 ns. The grade met every target at its first attempt (record 018).
 Runs 21 and 22 are release 1.3's, at the same period, and its layout also met
 every target at the first attempt (record 021). Cells include the 814 spare
-and revision cells.
+and revision cells. Run 24 is release 1.4's, release 1.3's layout changed in
+metal, with the same cells, and its first route closed every target (record
+024).
 
 Records 006 to 009 are checks without a layout of their own: register pairing
 inside the FFT (:doc:`006_fft_pairing`), the crossing premises and the
