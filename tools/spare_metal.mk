@@ -32,9 +32,15 @@ $(METAL)/synth/synth.v: $(METAL)/design.json tools/synth.tcl
 	rm -rf $(METAL)/synth
 	cp -r $(METAL)/src/build/agrigento_chan/synth $(METAL)/synth
 
-# the nets of release 1.3 that the change joins, found by their function
-$(METAL)/metal/objects.tcl: $(SPARE)/final/$(DESIGN).v flow/metal_query.py
+# the nets of release 1.3 that the change joins, found by their function;
+# the clusters of the plan must be those that the patch names
+$(METAL)/metal/objects.tcl: $(SPARE)/final/$(DESIGN).v flow/metal_query.py metal/settings.tcl $(METAL_PATCH)
 	@mkdir -p $(@D)
+	@for pair in mute_cluster:MUTE_CLUSTER frame_cluster:FRAME_CLUSTER; do \
+	  value=$$(awk -v key=$${pair%%:*} '$$1 == "set" && $$2 == key { print $$3 }' metal/settings.tcl); \
+	  grep -q "^+  localparam int $${pair##*:} = $$value;" $(METAL_PATCH) || \
+	    { echo "metal: $${pair%%:*} $$value of metal/settings.tcl is not the patch's $${pair##*:}"; exit 1; }; \
+	done
 	python3 flow/metal_query.py --liberty $(METAL_LIB) $< $@ > $(METAL)/metal/query.log || (cat $(METAL)/metal/query.log; exit 1)
 
 METAL_ENV = FLOW_RESULTS=$(METAL) FLOW_THREADS=$(LAYOUT_THREADS) FLOW_SDC=grade/$(DESIGN)_func.sdc FLOW_ESTIMATES=tools/estimates.tcl \
