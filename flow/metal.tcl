@@ -154,21 +154,12 @@ set frame_start [net [dict get $metal_objects frame_start_source]]
 set fanout_limit 8
 puts "metal: clusters $mute_cluster (mute) and $frame_cluster (frame decision)"
 
-# mute register, its hold and its read-back
+# mute register and its hold
 set a $mute_cluster
 role $a u_ff_0 "mute register"
 role $a u_mux "mute hold on CONTROL write"
-role $a u_nand_0 "read-back: mute and decode"
-role $a u_nor_0 "read-back: CONTROL offset"
-role $a u_nor_1 "read-back: join bit 1"
-role $a u_inv_0 "read-back: bit 1 to the response register"
-role $a u_buf "mute repeater"
 set mute_register [spare $a u_ff_0]
 set mute_hold [spare $a u_mux]
-set read_and [spare $a u_nand_0]
-set read_offset [spare $a u_nor_0]
-set read_join [spare $a u_nor_1]
-set read_out [spare $a u_inv_0]
 
 set mute [output $mute_register Q metal_mute]
 set mute_next [output $mute_hold X metal_mute_next]
@@ -177,19 +168,50 @@ connect $mute_hold A1 [net [dict get $metal_objects write_data_1]]
 connect $mute_hold S [net [dict get $metal_objects control_write]]
 connect $mute_register D $mute_next
 
+# The read-back takes the cluster nearest the two decode nets' drivers,
+# since a long branch on the decode would slow bit 0's read, and its buffer
+# drives the wire to the response register.
+set select [net [dict get $metal_objects read_select]]
+set select_n [net [dict get $metal_objects read_select_n]]
+set decode_place [lmap p [center [driver $select]] q [center [driver $select_n]] { expr {($p + $q) / 2} }]
+set r {}
+foreach inst [$block getInsts] {
+  if {![regexp {^u_spare\\\[(\d+)\\\]\.u_nor_0$} [$inst getName] -> cluster] || $cluster == $frame_cluster} {
+    continue
+  }
+  set d [distance $decode_place [center $inst]]
+  if {$r eq {} || $d < $r_distance} {
+    set r $cluster
+    set r_distance $d
+  }
+}
+puts [format "metal: read-back in cluster %s, %.0f um from the decode" $r [expr {$r_distance / 1000.0}]]
+role $r u_nand_0 "read-back: mute and decode"
+role $r u_nor_0 "read-back: CONTROL offset"
+role $r u_nor_1 "read-back: join bit 1"
+role $r u_inv_0 "read-back: bit 1"
+role $r u_buf "read-back: drive to the response register"
+set read_and [spare $r u_nand_0]
+set read_offset [spare $r u_nor_0]
+set read_join [spare $r u_nor_1]
+set read_out [spare $r u_inv_0]
+set read_drive [spare $r u_buf]
+
 set read_term_n [output $read_and Y metal_read_mute_n]
 connect $read_and A $mute
-connect $read_and B [net [dict get $metal_objects read_select]]
+connect $read_and B $select
 set read_term [output $read_offset Y metal_read_mute]
 connect $read_offset A $read_term_n
-connect $read_offset B [net [dict get $metal_objects read_select_n]]
+connect $read_offset B $select_n
 set read_data [net [dict get $metal_objects read_data]]
 set read_join_n [output $read_join Y metal_read_bit_n]
 connect $read_join A $read_data
 connect $read_join B $read_term
 set read_bit [output $read_out Y metal_read_bit]
 connect $read_out A $read_join_n
-connect $read_register D $read_bit
+set read_far [output $read_drive X metal_read_bit_far]
+connect $read_drive A $read_bit
+connect $read_register D $read_far
 
 # Mute to the output stage: from cluster a, each hop takes the farthest
 # cluster within the repeater reach that is nearer to cluster b.
@@ -201,7 +223,7 @@ while {[distance $here $b_place] > $repeater_reach} {
   set best {}
   set best_step 0
   foreach inst [$block getInsts] {
-    if {![regexp {^u_spare\\\[(\d+)\\\]\.u_buf$} [$inst getName] -> cluster] || $cluster in [list $mute_cluster $frame_cluster]} {
+    if {![regexp {^u_spare\\\[(\d+)\\\]\.u_buf$} [$inst getName] -> cluster] || $cluster in [list $mute_cluster $frame_cluster $r]} {
       continue
     }
     set place [center $inst]
@@ -218,9 +240,10 @@ while {[distance $here $b_place] > $repeater_reach} {
   set here [center [cell "u_spare\[$best\].u_buf"]]
 }
 puts "metal: mute repeaters in clusters $mute_repeaters"
+set mute_chain [concat [lsearch -all -inline -not [list $a] $r] $mute_repeaters]
 set driver_net $mute
 set step 0
-foreach cluster [concat $a $mute_repeaters] {
+foreach cluster $mute_chain {
   role $cluster u_buf "mute repeater"
   set repeater [spare $cluster u_buf]
   connect $repeater A $driver_net
@@ -229,7 +252,7 @@ foreach cluster [concat $a $mute_repeaters] {
 }
 set mute_far $driver_net
 set mute_nets [list [$mute getName]]
-foreach cluster [concat $a $mute_repeaters] {
+foreach cluster $mute_chain {
   lappend mute_nets [[[[cell "u_spare\[$cluster\].u_buf"] findITerm X] getNet] getName]
 }
 
