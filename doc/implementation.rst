@@ -885,7 +885,9 @@ final database (``flow/metal.tcl``), a route of the nets it touches
 (``flow/metal_route.tcl``), and release 1.3's finish step, GDS and views in
 ``build/agrigento_chan_metal``. Its sources, which sign-off compares with the
 layout, are release 1.3's with ``eco/output_mute.patch`` applied to a copy
-(``make metal-src``). Releases 1.0 to 1.3 rebuild byte for byte (record 024).
+(``make metal-src``). Releases 1.0 to 1.3 rebuild byte for byte (record 024). The first layout
+(run 24) put the read-back in another cluster, and run 25 gives the layout
+described here.
 
 Objects and spares
 ~~~~~~~~~~~~~~~~~~
@@ -931,9 +933,9 @@ is used:
    * - 16, at (705, 820) um, 167 um from run_q
      - u_ff_0, u_mux
      - mute, with its hold on the CONTROL write
-   * - 16
-     - u_nand_0, u_nor_0, u_nor_1, u_inv_0
-     - read-back of mute into bit 1 of the response register's D
+   * - 15, at (705, 639) um, 49 um from the decode's drivers
+     - u_nand_0, u_nor_0, u_nor_1, u_inv_0, u_buf
+     - read-back of mute into bit 1 of the response register's D, the buffer driving the 520 um to that register
    * - 16, 22, 28, 33 and 37
      - u_buf
      - mute to the output stage, one buffer of drive 4 about every 204 um
@@ -943,6 +945,14 @@ is used:
    * - 36
      - u_mux, u_inv_0, u_nor_0
      - chan_tvalid's D becomes f_valid's term AND NOT (f_frame_start ? mute : mute_frame)
+
+The read-back sits in the cluster nearest the drivers of the two decode
+nets. The first layout took cluster 16 for it, which put a 250 um branch on
+the decode net ``_15162_``, a NAND2B of drive 1 that also serves bit 0's
+read, and left the read-back's inverter to drive the 435 um to the response
+register. Bit 0's crossing path lost 0.42 ns and the shift mode's worst
+slack fell from +1.058 ns to +0.605 ns (record 024). Cluster 15 keeps the
+decode's branches short, and its buffer drives the long wire.
 
 Clocks, resets and scan enables go to the nearest net of their tree with
 room under the fanout limit of 8. Mute takes run_q's leaf
@@ -970,15 +980,16 @@ Route
 
 The router, given a routed database, also reroutes neighbouring nets and the
 clock trunks, whatever their wire type. The metal stage therefore removes
-the wires of the 51 nets whose pins changed, and the route step runs in a
+the wires of the 55 nets whose pins changed, and the route step runs in a
 scratch session from the DEF in which every other routed net is held as
 special wiring, so that the router sees its shapes as fixed. The pins of the
 spare and revision cells were open in release 1.3, and its router ran other
-nets over 33 of them, so those 33 nets, two clock nets among them
-(``clknet_6_48__f_core_clk`` and ``clknet_leaf_26_core_clk``), are routed
+nets over them, so the 40 nets with wire or via on Metal1 or Metal2 over a
+touched pin, three clock nets among them (``clknet_6_48__f_core_clk``,
+``clknet_leaf_26_core_clk`` and ``clknet_leaf_13__00197_``), are routed
 again too. The routed nets' wiring is spliced into the stage's DEF, which is
-read back and finished as release 1.3's layout was. The 84 nets take
-9,166 um of wire and 860 vias, none on Metal1, and every other net keeps
+read back and finished as release 1.3's layout was. The 95 nets take
+11,438 um of wire and 1,030 vias, none on Metal1, and every other net keeps
 release 1.3's geometry.
 
 A layer-by-layer XOR of release 1.3's and release 1.4's GDS
@@ -992,7 +1003,7 @@ Closure
 The finish step gave no DRC violation and no antenna, and timing closed at
 both corners and in both modes on the first route, so no repair was needed.
 
-.. list-table:: Release 1.4 against release 1.3 (runs 22 and 24, sign-off's figures unless noted)
+.. list-table:: Release 1.4 against release 1.3 (runs 22 and 25, sign-off's figures unless noted)
    :header-rows: 1
 
    * - Figure
@@ -1000,35 +1011,34 @@ both corners and in both modes on the first route, so no repair was needed.
      - Release 1.4
    * - setup, func, slow corner
      - +0.390 ns (bank read)
-     - +0.391 ns (bank read)
+     - +0.390 ns (bank read)
    * - setup, shift, slow corner
      - +1.058 ns
-     - +0.605 ns (read-back into ``u_regs.rsp_rdata_q[1]``)
+     - +1.054 ns
    * - hold, worst (fast corner)
      - +0.104 ns
      - +0.102 ns
    * - worst path through a touched net, flow parasitics
      - not applicable
-     - setup +0.735 ns, hold +0.096 ns (``make metal-paths``)
+     - setup +1.088 ns, hold +0.095 ns (``make metal-paths``)
    * - model loop, routed
      - +1.107 ns
-     - +1.089 ns
+     - +1.091 ns
    * - clock skew, port skew in shift mode
      - 125 ps, 81 ps
-     - 222 ps, 176 ps
+     - 222 ps, 177 ps
    * - power at the workload, typical
      - 47.3 mW
      - 47.2 mW
+   * - nets rerouted (sign-off's frozen check)
+     - not applicable
+     - 89
 
-Two figures moved, both inside their limits. The frame decision's
-flip-flop hangs on its clock gate, and the gate on a leaf, so its clock
-arrives 0.18 ns after the tree's mean, which sets the skew and the shift
-mode's port skew (bound 1.2 ns). Its data paths, from mute and into the
-valid gating, keep several nanoseconds. The read-back's inverter of drive 1
-in cluster 16 drives the 435 um to the response register (119 fF, 0.75 ns
-slew at the slow corner), and that crossing path became the shift mode's
-worst at +0.605 ns against the 7.143 ns bound. Gates in cluster 7, 84 um
-from the register, would shorten it. It was left as it is because it closes.
+One figure moved, inside its limit. The frame decision's flip-flop hangs on
+its clock gate, and the gate on a leaf without the tree's balancing, so its
+clock arrives 0.18 ns after the tree's mean. That sets the skew and the
+shift mode's port skew (bound 1.2 ns). Its data paths, from mute and into
+the valid gating, keep several nanoseconds.
 
 .. image:: images/layout_metal.png
    :width: 480

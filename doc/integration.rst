@@ -450,11 +450,12 @@ changes the following.
 * With mute at 0 the channel stream is release 1.3's beat for beat.
 
 Later metal changes start from release 1.4's final layout. Its spares are
-release 1.3's less the 16 cells that release 1.4 took: clusters 16 and 36
-lost one flip-flop each and six and three gates, cluster 36 its clock gate,
-and clusters 22, 28, 33 and 37 their buffers. Only the buffer of drive 4 is
-gone from those four, so a change that needs a strong driver near the
-output stage takes it from cluster 32, 35 or further.
+release 1.3's less the 17 cells that release 1.4 took: clusters 16 and 36
+lost one flip-flop each, cluster 36 its clock gate, cluster 15 five gates,
+cluster 36 three and cluster 16 two, and clusters 22, 28, 33 and 37 their
+buffers. Only the buffer of drive 4 is gone from those four, so a change
+that needs a strong driver near the output stage takes it from cluster 32,
+35 or further.
 
 .. list-table:: Spares left within 200 um of each unit's registers after release 1.4
    :header-rows: 1
@@ -466,23 +467,23 @@ output stage takes it from cluster 32, 35 or further.
      - 5
      - 10, 5, 65
    * - u_regs
-     - 14 (16, 22)
-     - 27, 14, 175
+     - 14 (15, 16, 22)
+     - 27, 14, 174
    * - u_input
      - 3
      - 6, 3, 39
    * - u_model
-     - 16 (16, 22, 28)
-     - 31, 16, 200
+     - 16 (15, 16, 22, 28)
+     - 31, 16, 199
    * - u_delay
-     - 15 (16, 22)
-     - 29, 15, 188
+     - 15 (15, 16, 22)
+     - 29, 15, 187
    * - u_rotator
-     - 11 (22)
-     - 22, 11, 142
+     - 11 (15, 22)
+     - 22, 11, 137
    * - u_pfb
-     - 17 (16, 22, 28)
-     - 33, 17, 213
+     - 17 (15, 16, 22, 28)
+     - 33, 17, 212
    * - u_fft
      - 15 (28, 36)
      - 29, 14, 191

@@ -110,7 +110,8 @@ A run of the equiv check alone with ``patience = 4`` left the same 26. No
 register differs, so the item is a fault of the command and stands in
 ``signoff/pending``. ``make metal-equiv`` proved the final netlist equal to
 the patched sources (``EQUIVALENT (exit 0)``, 39 minutes at eight threads),
-and sign-off's rtl check passed against them. Run 25 added the record's rows.
+and sign-off's rtl check passed against them. Run 25 added the record's rows
+for the next layout.
 
 .. list-table:: Release 1.4 against release 1.3 (sign-off's figures unless noted)
    :header-rows: 1
@@ -157,8 +158,8 @@ into the valid gating, have slack to spare. The read-back's inverter
 (``u_spare[16].u_inv_0``, drive 1) drives the 435 um from cluster 16 to the
 response register, 119 fF with a slew of 0.75 ns at the slow corner, within
 the limits. That path became the shift mode's worst, +0.605 ns against the
-crossing bound. A cluster nearer to the register would shorten it, and it was
-left as it is since it closes.
+crossing bound, and the branch to cluster 16 on the decode net slowed bit 0's
+read to +0.638 ns. Run 25 moved the read-back and won the slack back.
 
 Own scripts
 -----------

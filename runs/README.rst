@@ -348,14 +348,28 @@ the propagated clock tree. Cell counts leave out fill, decap and tap cells.
      - none
      - 0
      - :doc:`024_metal_first`
+   * - 25
+     - 27fb1d9
+     - 3
+     - sign-off of release 1.4 with ``--record`` (OPEN: equiv)
+     - 35,841
+     - 580,882
+     - 58.9%
+     - +0.390
+     - 0
+     - +0.102
+     - none
+     - 0
+     - :doc:`025_metal_record`
 
 Runs 18, 19 and 20 (grade) are the 140 MHz grade's (release 1.2), timed with core_clk at
 7.143 ns. The grade met every target at its first attempt (record 018).
 Runs 21 and 22 are release 1.3's, at the same period, and its layout also met
 every target at the first attempt (record 021). Cells include the 814 spare
 and revision cells. Run 24 is release 1.4's, release 1.3's layout changed in
-metal, with the same cells, and its first route closed every target (record
-024).
+metal, with the same cells. Its first route closed every target (record
+024), and run 25 moved the read-back to win back the shift mode's slack
+(record 025).
 
 Records 006 to 009 are checks without a layout of their own: register pairing
 inside the FFT (:doc:`006_fft_pairing`), the crossing premises and the

@@ -41,6 +41,20 @@ agrigento_chan_eco,setup_slack_ns,1.46216
 agrigento_chan_eco,synth_cells,29732
 agrigento_chan_eco,timed_endpoints,27864
 agrigento_chan_eco,wire_length_um,1.75577e+06
+agrigento_chan_metal,bench_samples_per_cycle,2
+agrigento_chan_metal,cell_area_um2,580882
+agrigento_chan_metal,core_area_um2,1.76847e+06
+agrigento_chan_metal,die_area_um2,1.82809e+06
+agrigento_chan_metal,excepted_endpoints,4032
+agrigento_chan_metal,exceptions,19
+agrigento_chan_metal,hold_slack_ns,0.102179
+agrigento_chan_metal,max_delays_ns,7.143
+agrigento_chan_metal,period_ns,7.143
+agrigento_chan_metal,power_mw,47.2442
+agrigento_chan_metal,setup_slack_ns,0.390395
+agrigento_chan_metal,synth_cells,30869
+agrigento_chan_metal,timed_endpoints,27881
+agrigento_chan_metal,wire_length_um,1.84276e+06
 agrigento_chan_spare,bench_samples_per_cycle,2
 agrigento_chan_spare,cell_area_um2,580882
 agrigento_chan_spare,core_area_um2,1.76847e+06
