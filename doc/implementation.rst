@@ -885,9 +885,9 @@ final database (``flow/metal.tcl``), a route of the nets it touches
 (``flow/metal_route.tcl``), and release 1.3's finish step, GDS and views in
 ``build/agrigento_chan_metal``. Its sources, which sign-off compares with the
 layout, are release 1.3's with ``eco/output_mute.patch`` applied to a copy
-(``make metal-src``). Releases 1.0 to 1.3 rebuild byte for byte (record 024). The first layout
-(run 24) put the read-back in another cluster, and run 25 gives the layout
-described here.
+(``make metal-src``). Releases 1.0 to 1.3 rebuild byte for byte (record
+024). The first layout (run 24) put the read-back in another cluster, and
+run 25 gives the layout described here.
 
 Objects and spares
 ~~~~~~~~~~~~~~~~~~

@@ -76,3 +76,8 @@ crossing premises at 7.143 ns, the views' read-back (every port within
 16.5 ps), 4,032 excepted endpoints, the spare report (17 used cells named,
 591 other spare cells tied), its five bad inputs, the abstract against
 1.3's, the six deliberate mute bugs and the mask XOR (the same 8 layers).
+
+``make metal-equiv`` proved run 25's final netlist equal to the patched
+sources (``EQUIVALENT (exit 0)``). ``.ci/run`` on a clean clone of 878812c,
+with release 1.4's lock, design and bench checks and its deliberate bugs,
+passed with an empty HOME in 885 s (14.8 minutes).
