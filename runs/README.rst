@@ -361,6 +361,71 @@ the propagated clock tree. Cell counts leave out fill, decap and tap cells.
      - none
      - 0
      - :doc:`025_metal_record`
+   * - 26
+     - e89026b
+     - 3
+     - release sign-off of release 1.0 (PASS)
+     - 34,516
+     - 564,088
+     - 57.9%
+     - +1.462
+     - 0
+     - +0.105
+     - none
+     - 0
+     - :doc:`026_release_1_4`
+   * - 26, ECO
+     - e89026b
+     - 3
+     - release sign-off of release 1.1 (FAIL: equiv, open)
+     - 34,697
+     - 566,904
+     - 58.1%
+     - +1.462
+     - 0
+     - +0.108
+     - none
+     - 0
+     - :doc:`026_release_1_4`
+   * - 26, grade
+     - e89026b
+     - 3
+     - release sign-off of release 1.2 (PASS)
+     - 35,231
+     - 569,140
+     - 58.2%
+     - +0.374
+     - 0
+     - +0.085
+     - none
+     - 0
+     - :doc:`026_release_1_4`
+   * - 26, spare
+     - e89026b
+     - 3
+     - release sign-off of release 1.3 (PASS)
+     - 35,841
+     - 580,880
+     - 58.9%
+     - +0.390
+     - 0
+     - +0.104
+     - none
+     - 0
+     - :doc:`026_release_1_4`
+   * - 26, metal
+     - e89026b
+     - 3
+     - release sign-off of release 1.4 (FAIL: equiv, open)
+     - 35,841
+     - 580,882
+     - 58.9%
+     - +0.390
+     - 0
+     - +0.102
+     - none
+     - 0
+     - :doc:`026_release_1_4`
 
 Runs 18, 19 and 20 (grade) are the 140 MHz grade's (release 1.2), timed with core_clk at
 7.143 ns. The grade met every target at its first attempt (record 018).
