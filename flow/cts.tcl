@@ -13,7 +13,14 @@ set dbu [$block getDbUnitsPerMicron]
 # all four edges stay near the mean arrival.
 set clock_fanout 8
 set clock_skew 0.15
-clock_tree_synthesis -sink_clustering_size $clock_fanout -max_skew $clock_skew -apply_ndr none
+if {![info exists clock_tree_options]} {
+  set clock_tree_options {}
+}
+clock_tree_synthesis -sink_clustering_size $clock_fanout -max_skew $clock_skew -apply_ndr none {*}$clock_tree_options
+# a clock whose tree is built again on its own, with the builder's defaults
+if {[info exists clock_tree_again]} {
+  clock_tree_synthesis -sink_clustering_size $clock_fanout -max_skew $clock_skew -apply_ndr none -clk_nets $clock_tree_again
+}
 
 set ::clock_tree_built 1
 read_modes

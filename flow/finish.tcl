@@ -1,7 +1,12 @@
 source [file join [file dirname [info script]] timing.tcl]
 
 read_corners {slow fast}
-read_db $results/route/$design.odb
+# a release with a stage behind the route names it
+set start route
+if {[info exists ::env(FLOW_FINISH_FROM)]} {
+  set start $::env(FLOW_FINISH_FROM)
+}
+read_db $results/$start/$design.odb
 set ::clock_tree_built 1
 read_modes
 
