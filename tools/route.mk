@@ -117,32 +117,66 @@ images: $(RESULTS)/final/$(DESIGN).def $(RESULTS)/grt/$(DESIGN).def flow/images.
 	QT_QPA_PLATFORM=offscreen IMAGE_KIND=congestion IMAGE_DEF=$(RESULTS)/grt/$(DESIGN).def IMAGE_PNG=doc/images/congestion.png \
 	  $(OPENROAD) -exit flow/images.tcl > $(RESULTS)/final/image_congestion.log 2>&1 || (tail -20 $(RESULTS)/final/image_congestion.log; exit 1)
 
-# Sign-off: the whole flow again from an empty build folder to the GDS and the
-# views, one whole sign-off run, then the project's own scripts; then the ECO
-# of release 1.1 on that database, its own sign-off run and the same scripts
-# on its files; then the 140 MHz grade (release 1.2) alike. Every step runs,
-# and the target fails if one failed.
-.PHONY: signoff
+# Sign-off: every release built again from an empty build folder to its GDS
+# and views, then three lanes side by side, each with one sign-off run at a
+# time and the release's own scripts behind it: releases 1.0 and 1.1 (the ECO
+# on release 1.0's database), releases 1.2 and 1.3, and releases 1.4 (the metal
+# change on release 1.3's database) and 1.5. Each lane's runs are pinned at
+# SIGNOFF_LANE_CORES and LANE_THREADS. Every step runs, and the target fails
+# if one failed.
+SIGNOFF_LANE_CORES ?= 5
+LANE_THREADS ?= 4
+LANE_MAKE = $(MAKE) --no-print-directory LAYOUT_THREADS=$(LANE_THREADS) SIGNOFF_CORES=$(SIGNOFF_LANE_CORES)
+LANE_SIGNOFF = $(SIGNOFF) run -j $(SIGNOFF_LANE_CORES) $(SIGNOFF_FLAGS)
+SIGNOFF_LOGS = build/signoff_lanes
+
+.PHONY: signoff signoff-build signoff-lane-1 signoff-lane-2 signoff-lane-3
 signoff:
-	rm -rf $(RESULTS) $(ECO) $(GRADE) $(SPARE) $(METAL)
+	rm -rf $(RESULTS) $(ECO) $(GRADE) $(SPARE) $(METAL) $(POWER) $(SIGNOFF_LOGS)
+	$(MAKE) signoff-build
+	@mkdir -p $(SIGNOFF_LOGS)
+	@status=0; \
+	for lane in 1 2 3; do \
+	  ( $(MAKE) --no-print-directory signoff-lane-$$lane > $(SIGNOFF_LOGS)/lane_$$lane.log 2>&1; \
+	    echo $$? > $(SIGNOFF_LOGS)/lane_$$lane.status ) & \
+	done; wait; \
+	for lane in 1 2 3; do \
+	  grep -E '^(SIGNOFF |power-checks:|spare-checks:|metal-checks:|grade-checks:|eco-checks:|POWER MUTANTS|lane )' \
+	    $(SIGNOFF_LOGS)/lane_$$lane.log | sed "s/^/lane $$lane: /"; \
+	  [ "$$(cat $(SIGNOFF_LOGS)/lane_$$lane.status)" = 0 ] || status=1; \
+	done; exit $$status
+
+# every layout, GDS and view first, so that the lanes share no step
+signoff-build:
 	$(MAKE) gds views
-	status=0; $(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) scan-shift skew loop-check bank-read-check four-state check-floorplan || status=1; \
-	$(MAKE) four-state-netlist NETLIST=$(RESULTS)/final/$(DESIGN).v || status=1; \
-	$(MAKE) premises taps-range views-check exception-cover || status=1; \
-	$(MAKE) eco-gds eco-views || status=1; \
-	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) eco-checks || status=1; \
-	$(MAKE) grade-gds grade-views || status=1; \
-	$(SIGNOFF) run signoff/$(DESIGN)_140.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) grade-checks || status=1; \
-	$(MAKE) spare-gds spare-views || status=1; \
-	$(SIGNOFF) run signoff/$(DESIGN)_spare.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) spare-checks || status=1; \
-	$(MAKE) metal-gds metal-views || status=1; \
-	$(SIGNOFF) run signoff/$(DESIGN)_metal.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) metal-checks || status=1; \
-	exit $$status
+	$(MAKE) eco-gds eco-views
+	$(MAKE) grade-gds grade-views
+	$(MAKE) spare-gds spare-views
+	$(MAKE) metal-gds metal-views
+	$(MAKE) power-gds power-views
+
+signoff-lane-1:
+	status=0; $(LANE_SIGNOFF) signoff/$(DESIGN).toml || status=1; \
+	$(LANE_MAKE) scan-shift skew loop-check bank-read-check four-state check-floorplan || status=1; \
+	$(LANE_MAKE) four-state-netlist NETLIST=$(RESULTS)/final/$(DESIGN).v || status=1; \
+	$(LANE_MAKE) premises taps-range views-check exception-cover || status=1; \
+	$(LANE_SIGNOFF) signoff/$(DESIGN)_eco.toml || status=1; \
+	$(LANE_MAKE) eco-checks || status=1; \
+	echo "lane 1: exit $$status"; exit $$status
+
+signoff-lane-2:
+	status=0; $(LANE_SIGNOFF) signoff/$(DESIGN)_140.toml || status=1; \
+	$(LANE_MAKE) grade-checks || status=1; \
+	$(LANE_SIGNOFF) signoff/$(DESIGN)_spare.toml || status=1; \
+	$(LANE_MAKE) spare-checks || status=1; \
+	echo "lane 2: exit $$status"; exit $$status
+
+signoff-lane-3:
+	status=0; $(LANE_SIGNOFF) signoff/$(DESIGN)_metal.toml || status=1; \
+	$(LANE_MAKE) metal-checks || status=1; \
+	$(LANE_SIGNOFF) signoff/$(DESIGN)_power.toml || status=1; \
+	$(LANE_MAKE) power-checks power-mutants || status=1; \
+	echo "lane 3: exit $$status"; exit $$status
 
 # the model loop's worst path on the routed database, with no exception on it
 LOOP_MIN_SLACK ?= 0.0

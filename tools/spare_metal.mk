@@ -134,11 +134,15 @@ metal-bad-inputs: metal
 
 # mask layers that changed from release 1.3, handed over with the views
 METAL_LAYERS = $(KIT_LIB)/../libs.tech/klayout/tech/sg13g2.lyp
+# The report is a file of its own, so that the XOR runs once for a pair of GDS.
 .PHONY: metal-xor
 metal-xor: metal-gds spare-gds
+	$(MAKE) --no-print-directory $(METAL)/views/mask_layers.tsv
+$(METAL)/views/mask_layers.tsv: $(SPARE)/final/$(DESIGN).gds $(METAL)/final/$(DESIGN).gds tests/metal/gds_xor.py
 	@mkdir -p $(METAL)/views
 	$(PYTHON_EXE) tests/metal/gds_xor.py $(SPARE)/final/$(DESIGN).gds $(METAL)/final/$(DESIGN).gds --layers $(METAL_LAYERS) \
-	  --allow Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 --report $(METAL)/views/mask_layers.tsv
+	  --allow Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 --report $@.new
+	mv $@.new $@
 
 # Floorplan and scan: release 1.3's floorplan, which the change keeps, and
 # the chains of release 1.4's final layout with the used spares in them.
