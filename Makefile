@@ -140,9 +140,12 @@ ci:
 	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(ECO)/ci
 	$(MAKE) spare-src
 	$(SIGNOFF) run signoff/$(DESIGN)_spare.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(SPARE)/ci
-	$(MAKE) spare-early spare-equiv
 	$(MAKE) metal-src metal-mutants
 	$(SIGNOFF) run signoff/$(DESIGN)_metal.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(METAL)/ci
+	$(MAKE) power-src power-mutants
+	$(SIGNOFF) run signoff/$(DESIGN)_power.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(POWER)/ci
+	$(MAKE) power-early power-equiv
+	$(POWER_MAKE) check-floorplan CHECK_LIMITS=signoff/$(DESIGN)_power.limits.toml
 
 # Hand-off views read back as chip integration reads them: the abstract into
 # an empty design, each timing view as the one cell of a top under the port
