@@ -324,13 +324,15 @@ if {$stage ne "floorplan"} {
 # scan: every register a scan flop, and once stitched, eight chains through all of them
 set twins [dict values $scan_twins]
 
-# spares that a metal change put to use, from its report, count as logic
+# Spares that a metal change put to use, from its report, count as logic.
+# The report names them without escapes and the database with them, so both
+# sides are compared with the backslashes taken off.
 set used_spares {}
 if {[info exists ::env(CHECK_USED_SPARES)]} {
   set file [open $::env(CHECK_USED_SPARES)]
   foreach line [lrange [split [read $file] \n] 1 end] {
     if {$line ne ""} {
-      lappend used_spares [lindex [split $line \t] 0]
+      lappend used_spares [string map {\\ {}} [lindex [split $line \t] 0]]
     }
   }
   close $file
@@ -341,9 +343,12 @@ if {[info exists ::env(CHECK_USED_SPARES)]} {
 set flops {}
 set plain {}
 set spares {}
+set used_found {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$inst getName] in $used_spares} {
+  set plain_name [string map {\\ {}} [$inst getName]]
+  if {$plain_name in $used_spares} {
+    lappend used_found $plain_name
     if {[$master getName] in $twins} {
       lappend flops $inst
     }
@@ -357,6 +362,15 @@ foreach inst [$block getInsts] {
 }
 if {$stage ne "floorplan"} {
   check {[llength $flops] > 0 && [llength $plain] == 0} "[llength $flops] scan flops, [llength $plain] other registers"
+}
+if {[llength $used_spares] > 0} {
+  set used_missing {}
+  foreach name $used_spares {
+    if {$name ni $used_found} {
+      lappend used_missing $name
+    }
+  }
+  check {[llength $used_missing] == 0} "[llength $used_found] used spares found in the layout[expr {[llength $used_missing] ? ", not [lrange $used_missing 0 4]" : ""}]"
 }
 
 # Spare flip-flops and clock gates stay out of the chains until a metal change

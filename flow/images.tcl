@@ -8,6 +8,95 @@ read_def $::env(IMAGE_DEF)
 # about 570 pixels across the die
 set resolution 3.0
 
+# Units: the cells of each unit of IMAGE_UNITS (instance, tab, unit) go into
+# a highlight group of their own. The GUI fixes the colour of each group, so
+# the legend repeats it here. Units that sit side by side on the floorplan get
+# colours far apart. Groups 5, 6, 9, 11 and 14 are left out because they draw
+# too dark on black or like another group, and the clock tree, whose cells
+# sit among every unit, takes the dark brown. The unit rest (fill, taps,
+# antenna diodes, ties and unused spares) is not drawn.
+if {$::env(IMAGE_KIND) eq "units"} {
+  set unit_colours {
+    u_input     {10 #bfff00}
+    u_delay     {12 #ffc0cb}
+    u_rotator   {4  #ff0000}
+    u_pfb       {1  #ffff00}
+    u_fft       {0  #00ff00}
+    u_fraction  {2  #00ffff}
+    u_output    {7  #0000ff}
+    u_model     {3  #ff00ff}
+    u_regs      {8  #ffa500}
+    u_frame_bus {15 #40e0d0}
+    clock_tree  {13 #8b4513}
+  }
+  set block [ord::get_db_block]
+
+  # The map and the report name cells without the backslashes that the
+  # database keeps in escaped names, so names are compared without them.
+  set unit_of {}
+  set map [open $::env(IMAGE_UNITS)]
+  set number 0
+  while {[gets $map line] >= 0} {
+    incr number
+    set fields [split $line \t]
+    if {[llength $fields] != 2 || [lindex $fields 0] eq "" || [lindex $fields 1] eq ""} {
+      error "images: $::env(IMAGE_UNITS) line $number is not instance, tab, unit: $line"
+    }
+    lassign $fields name unit
+    if {$unit ne "rest" && ![dict exists $unit_colours $unit]} {
+      error "images: unit $unit of $name has no colour"
+    }
+    dict set unit_of $name $unit
+  }
+  close $map
+
+  # cells to mark, from a metal change's report of used spares (cell, tab, function)
+  set spares {}
+  if {[info exists ::env(IMAGE_SPARES)]} {
+    set report [open $::env(IMAGE_SPARES)]
+    foreach line [lrange [split [read $report] \n] 1 end] {
+      if {$line ne ""} {
+        lappend spares [string map {\\ {}} [lindex [split $line \t] 0]]
+      }
+    }
+    close $report
+    if {[llength $spares] == 0} {
+      error "images: $::env(IMAGE_SPARES) names no cell"
+    }
+  }
+
+  set unit_cells {}
+  set unmapped {}
+  set marked {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {$name in $spares} {
+      lappend marked $inst
+    }
+    if {![dict exists $unit_of $name]} {
+      lappend unmapped $name
+      continue
+    }
+    set unit [dict get $unit_of $name]
+    dict unset unit_of $name
+    if {$unit ne "rest" && ![[$inst getMaster] isBlock]} {
+      dict lappend unit_cells $unit [$inst getName]
+    }
+  }
+  if {[llength $unmapped] > 0} {
+    error "images: [llength $unmapped] cells of the layout are not in $::env(IMAGE_UNITS), first [lindex $unmapped 0]"
+  }
+  if {[dict size $unit_of] > 0} {
+    error "images: [dict size $unit_of] cells of $::env(IMAGE_UNITS) are not in the layout, first [lindex [dict keys $unit_of] 0]"
+  }
+  set found [lmap inst $marked {string map {\\ {}} [$inst getName]}]
+  foreach name $spares {
+    if {$name ni $found} {
+      error "images: $name of $::env(IMAGE_SPARES) is not in the layout"
+    }
+  }
+}
+
 # The congestion map needs global routes, which a DEF does not keep: the placed
 # design is routed again here with the flow's layers and adjustments.
 if {$::env(IMAGE_KIND) eq "congestion"} {
@@ -18,7 +107,73 @@ if {$::env(IMAGE_KIND) eq "congestion"} {
   global_route -allow_congestion
 }
 
+proc centre {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Units: the die with a strip below it for the legend, 700 pixels wide as in
+# the README. Labels keep their size in pixels.
+proc draw_units {} {
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Instances/StdCells/*" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Blockages/*" visible false
+  gui::set_display_controls "Misc/Regions" visible false
+  gui::set_display_controls "Misc/Instances/*" visible false
+
+  dict for {unit cells} $::unit_cells {
+    set group [lindex [dict get $::unit_colours $unit] 0]
+    foreach name $cells {
+      gui::highlight_inst $name $group
+    }
+  }
+
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      add_label -position [centre $inst] -anchor center -size 10 -color white [regsub {\.u_macro$} [$inst getName] {}]
+    }
+  }
+  foreach inst $::marked {
+    add_label -position [centre $inst] -anchor center -size 12 -color white "+"
+  }
+
+  # legend: four entries a row under the die
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set width [expr {[$die xMax] / double($dbu)}]
+  set height [expr {[$die yMax] / double($dbu)}]
+  set entries {}
+  dict for {unit colour} $::unit_colours {
+    if {[dict exists $::unit_cells $unit]} {
+      lappend entries [lindex $colour 1] \u25a0 $unit
+    }
+  }
+  if {[llength $::marked] > 0} {
+    lappend entries white + "used spare"
+  }
+  set column [expr {$width / 4}]
+  set row 50.0
+  set index 0
+  foreach {colour symbol text} $entries {
+    set x [expr {20.0 + ($index % 4) * $column}]
+    set y [expr {-40.0 - ($index / 4) * $row}]
+    add_label -position [list $x $y] -anchor center -size 14 -color $colour $symbol
+    add_label -position [list [expr {$x + 25.0}] $y] -anchor "left center" -size 11 -color white $text
+    incr index
+  }
+  set bottom [expr {-40.0 - (($index + 3) / 4) * $row}]
+  save_image -area [list -10 $bottom [expr {$width + 10}] [expr {$height + 10}]] -width 700 $::env(IMAGE_PNG)
+}
+
 proc draw {} {
+  if {$::env(IMAGE_KIND) eq "units"} {
+    draw_units
+    return
+  }
   gui::set_display_controls "Layers/*" visible true
   gui::set_display_controls "Layers/TopMetal2" visible false
   gui::set_display_controls "Instances/*" visible true

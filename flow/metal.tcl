@@ -510,10 +510,11 @@ foreach name $touched {
 }
 puts "metal: [llength $used] spare cells used, [llength $touched] nets to route"
 
+# cell names without the layout's backslash escapes
 set report [open $metal_dir/spares_used.tsv w]
 puts $report "cell\tfunction"
 foreach entry [lsort -index 0 $used] {
-  puts $report [join $entry \t]
+  puts $report "[string map {\\ {}} [lindex $entry 0]]\t[lindex $entry 1]"
 }
 close $report
 set report [open $metal_dir/mute_nets.txt w]

@@ -43,15 +43,19 @@ run_case() {
 run_case good "$used" pass
 
 # a used cell left off the list, so it must look tied
-grep -v 'u_spare\\\[36\\\]\.u_ff_0' "$used" > "$scratch/dropped.tsv"
-run_case dropped "$scratch/dropped.tsv" "is driven by"
+grep -v -F 'u_spare[36].u_ff_0' "$used" > "$scratch/dropped.tsv"
+if [ "$(wc -l < "$scratch/dropped.tsv")" -eq "$(wc -l < "$used")" ]; then
+  failed=$((failed + 1)); echo "bad-inputs: dropped NOT RUN, u_spare[36].u_ff_0 is not named in $used"
+else
+  run_case dropped "$scratch/dropped.tsv" "is driven by"
+fi
 
 # a tied cell named as used
-{ cat "$used"; printf 'u_spare\\[16\\].u_ff_1\tmute register\n'; } > "$scratch/tied.tsv"
+{ cat "$used"; printf 'u_spare[16].u_ff_1\tmute register\n'; } > "$scratch/tied.tsv"
 run_case tied_as_used "$scratch/tied.tsv" "still tied"
 
 # a line without its function
-{ cat "$used"; printf 'u_spare\\[16\\].u_nand_2\n'; } > "$scratch/no_function.tsv"
+{ cat "$used"; printf 'u_spare[16].u_nand_2\n'; } > "$scratch/no_function.tsv"
 run_case no_function "$scratch/no_function.tsv" "has no function"
 
 # a name that is not a spare
