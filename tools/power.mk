@@ -210,4 +210,14 @@ power-breakdown: power-activity
 	  echo "power-breakdown: $$release/breakdown"; \
 	done
 
+# release 1.5's routed layout coloured by unit and its power density
+.PHONY: power-images
+power-images: power
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen IMAGE_KIND=units IMAGE_UNITS=$(POWER)/breakdown/units.tsv \
+	  IMAGE_DEF=$(POWER)/final/$(DESIGN).def IMAGE_PNG=doc/images/layout_power.png \
+	  $(OPENROAD) -exit flow/images.tcl > $(POWER)/final/image_layout.log 2>&1 || (tail -20 $(POWER)/final/image_layout.log; exit 1)
+	python3 flow/power_map.py build/signoff/$(DESIGN)_power/power/instances.tsv $(POWER)/final/$(DESIGN).def \
+	  doc/images/power_density_power.png --max 250 --title "release 1.5, routed, workload run"
+
 endif

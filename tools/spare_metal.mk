@@ -231,12 +231,15 @@ metal-checks: metal-gds metal-views
 	echo "metal-checks: every part passed"
 
 # release 1.4's routed layout with the used spares and the mute route
+# release 1.4's routed layout coloured by unit, with the used spares marked,
+# and its power density; the unit map comes from make power-breakdown
 .PHONY: metal-images
 metal-images: metal
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen IMAGE_KIND=layout \
-	  IMAGE_HIGHLIGHT="$$(awk -F'\t' 'NR > 1 { gsub(/\\/, "", $$1); gsub(/[][]/, "?", $$1); printf "%s ", $$1 }' $(METAL_USED))" \
-	  IMAGE_HIGHLIGHT_NETS="$$(tr '\n' ' ' < $(METAL)/metal/mute_nets.txt)" IMAGE_DEF=$(METAL)/final/$(DESIGN).def IMAGE_PNG=doc/images/layout_metal.png \
+	QT_QPA_PLATFORM=offscreen IMAGE_KIND=units IMAGE_UNITS=$(METAL)/breakdown/units.tsv IMAGE_SPARES=$(METAL_USED) \
+	  IMAGE_DEF=$(METAL)/final/$(DESIGN).def IMAGE_PNG=doc/images/layout_metal.png \
 	  $(OPENROAD) -exit flow/images.tcl > $(METAL)/final/image_layout.log 2>&1 || (tail -20 $(METAL)/final/image_layout.log; exit 1)
+	python3 flow/power_map.py build/signoff/$(DESIGN)_metal/power/instances.tsv $(METAL)/final/$(DESIGN).def \
+	  doc/images/power_density_metal.png --max 250 --title "release 1.4, routed, workload run"
 
 endif
