@@ -325,3 +325,47 @@ and netlist, and the flow scripts before its patch was written.
      - minor
      - The metal stage finds f_frame_start in chan_tuser[4]'s D cone and f_valid in chan_tvalid's, both checked by function. The frame decision's enable is f_frame_start alone, and its reset pin takes the core reset net of a fraction register nearby, the same reset as in the patch. The bench fails on a frame start with chan_tvalid low unless the frame was predicted withheld.
      - the bench's reset and frame-start checks, the four-state run on 1.4's final netlist, and the resets item of equiv and rtl
+
+Review of release 1.5
+---------------------
+
+The plan of release 1.5, release 1.4's function laid out again with its power
+reduced by at least 10%, was reviewed against the requirements, the whole
+plan, the grade's limits, the released RTL, patches and flow scripts and the
+kit's SRAM views before its patch was written. Release 1.4's workload length
+was read from a bench run of its sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A held copy of the phasors takes 384 flip-flops and their selects, about 23,000 um2, against about 3,300 um2 left under the floorplan's 53%, and the workload's bin changes on 1,280 of 3,123 frames. Without it the delay-buffer changes alone are short of the 1,670 nJ to save, since half the workload's cycles carry no beat and the pipeline registers without an enable clock through them.
+     - serious
+     - The phasor copy is dropped. Valid enables on pipeline registers are a planned change, budgeted against the floorplan's utilization. Each clock gate drives at most six registers (about 31 um2 for six), so the gates for all 982 candidate bits would take about 4,700 um2. Release 1.5 gates the delay buffer's stages and the fraction unit's sample and product registers, and stops at 52.96%.
+     - the breakdown record (027), the floorplan check on 1.5 (52.96% at the floorplan), and the predicted and measured savings (record 028)
+   * - P2
+     - A word written one pair after its second half is read stale at delay 8. The even bank's address moves to the new word in the cycle that port A writes it, the 2P macro has no conflict handling, and samples 4W to 4W+3 come out wrong. Raising the smallest delay to 9 would change the clamp at 8, which the locked segments case checks.
+     - serious
+     - The word is written in the access cycle of its second half, as in release 1.4, with the first half from the holding register ``low_half``, so no word reaches the macro later and the smallest delay stays 8.
+     - the locked segments and workload cases (delays 7, 8, 4,088 and 4,089) on 1.5's sources and netlists in sign-off's bench and gatesim checks, and ``low_half_gap.patch`` in ``make power-mutants``
+   * - P3
+     - power_mw is the workload's energy over its length, and the workload's arguments sit in the unlocked configuration. The bench accepts a slower axi_clk, so stretching the held loading would lower the average with no design change.
+     - serious
+     - The configuration keeps release 1.4's workload run exactly, with no clock argument and no window, and the locked limits hold workload_ns to 349,430 to 356,490 ns. The records give workload_ns and workload_energy_nj for both releases.
+     - sign-off's goals on 1.5 (workload_ns 352,960.631 ns, as for 1.4)
+   * - P4
+     - After a reset the first bank read comes at a run start, and every word that the banks held is from before the start, so it reads as zero. A skipped first read after a reset cannot fail the bench, nor can those after a swap or a delay step.
+     - minor
+     - The deliberate bugs are those that change a beat: a read held after its address moved (``read_one_bank``), a compare on 8 of the 9 address bits (``compare_eight_bits``) and a half word lost (``low_half_gap``). The 8-bit compare passes all twelve bench runs, so a new memory case (``tests/power_mutants/gen_memory_cases.py``) moves a bank's address by exactly 256 words at frame starts. Dropping the forced read after a run start, or after a reset alone, changes no beat, and tests/power_mutants/README.rst gives the reason.
+     - ``make power-mutants`` in CI: each bug fails the bench or the memory case, and the unpatched sources pass both
+   * - P5
+     - Four of release 1.4's six mute bugs patch the spare-cell form and the MUX2 hold in chan_regs, which release 1.5 removes, and a patch that does not apply fails the run.
+     - minor
+     - The six are written again against ``mute_q`` in chan_regs and ``mute_frame`` in chan_output.
+     - ``make power-mutants`` in CI: each fails the same bench runs as its release 1.4 counterpart

@@ -1045,3 +1045,411 @@ the valid gating, keep several nanoseconds.
 
 The picture shows release 1.4's routed layout with the mute route (yellow)
 from cluster 16 through the repeaters to cluster 36 (``make metal-images``).
+
+Release 1.5: power recovery in the grade
+----------------------------------------
+
+Release 1.5 is release 1.4's function, synthesized and laid out again in every
+layer at 7.143 ns in release 1.2's outline and with its pins, drawing 41.68 mW
+on the workload at the typical corner against release 1.4's 47.24 mW (run 27,
+record 028). Its sources are release 1.4's with ``power/power.patch`` applied
+to a copy after the 1.1, 1.3 and 1.4 patches (``make power-src``). The patch
+folds the mute into ordinary registers (``mute_q`` in chan_regs, the frame
+decision ``mute_frame`` in chan_output), ties all 38 spare clusters again as in
+release 1.3, sets the version to 0x05 in the RTL, the copy's model and the
+bench, and holds the power changes below. The layout runs release 1.3's flow
+with ``power/settings.tcl`` last, places the spare clusters and revision
+pairs as release 1.3 does, and adds a power recovery stage between the route
+and the final database (``flow/recover.tcl``). Releases 1.0 to 1.4 rebuild
+byte for byte (record 028).
+
+Breakdown
+~~~~~~~~~
+
+The changes were taken from the breakdown of release 1.4's sign-off power run
+(record 027), made with ``tests/power/`` (``make power-breakdown``). Sign-off
+scores a macro access from the clock pin's Liberty energy under its ``when``
+condition, with the enable pins treated as independent signals. The delay
+banks tie MEN to WEN on port A and MEN to REN on port B, so the figure goes
+with the square of each port's duty. Release 1.4's banks drew 736 nJ each by
+that rule and 1,567 nJ counted access by access, and the savings below are
+predicted in sign-off's terms.
+
+.. list-table:: Changes, predicted and measured (sign-off power at the typical corner; records 027 and 028)
+   :header-rows: 1
+
+   * - Change
+     - Predicted (mW)
+     - Measured (mW)
+   * - each bank word written once, from a 16-bit holding register
+     - 0.58
+     - 3.70 for both bank changes (macros from 9.36 to 5.67)
+   * - a bank read only when its word address moves
+     - 2.43
+     - in the line above
+   * - the delay buffer's stages and read capture loaded with their valid or after a read
+     - 0.4
+     - 0.76 (registers 0.64, logic 0.12)
+   * - cells downsized on the routed database to a setup floor of 0.15 ns
+     - 0.3
+     - 0.00 to 0.05
+   * - clock tree balanced at the gates' clock pins
+     - 0.5 to 1
+     - 0.76
+   * - the fraction unit's sample and product registers loaded with their valid
+     - 0.2
+     - 0.20
+   * - release 1.4's function laid out again with none of the above
+     -
+     - 0.10 (47.14 against 47.24)
+
+Power by group, release 1.4 (run 26) and release 1.5 (run 27):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 1.4 (mW)
+     - Release 1.5 (mW)
+   * - clock network
+     - 8.224
+     - 7.417
+   * - sequential
+     - 21.507
+     - 20.431
+   * - combinational
+     - 8.149
+     - 8.166
+   * - macros
+     - 9.364
+     - 5.668
+   * - leakage (in the groups above)
+     - 0.049
+     - 0.048
+   * - total
+     - 47.244
+     - 41.682
+   * - workload_ns, workload_energy_nj
+     - 352,960.631 ns, 16,675 nJ
+     - 352,960.631 ns, 14,712 nJ
+
+Memory access
+~~~~~~~~~~~~~
+
+The memory rules are in :doc:`specification` (Memory access). Over the
+workload's 49,406 counted cycles each bank now takes 6,245 writes and about
+6,246 reads, against 12,491 and 24,981 in release 1.4 (``make
+power-activity``). The phase tables still take 24,977 reads each, since their
+address moves on every beat. The read-skip compare sits ahead of the macro
+pins, from ``m_int_delay`` through the clamp, the subtraction and the
+increment of the even bank's address to the enable register, so the bank
+read from DOUT to the capture register keeps release 1.4's form (+0.326 ns at
+the flow's parasitics, ``make bank-read-check``).
+
+Area
+~~~~
+
+The floorplan's utilization is held to 52% within one point. Release 1.3
+measured 52.82%, which left about 3,300 um2. The delay buffer's changes add 21
+registers and their clock gates, and synthesis puts at most six registers
+behind each gate, so a gated bit costs about 5 um2. Valid enables on all
+982 candidate bits of the FFT, the fraction unit, the model and the input
+would take about 4,700 um2. Release 1.5 gates the fraction unit's sample and
+product registers (172 bits) and stops at 52.96% at the floorplan. The
+phasor registers would take it to 53.05%. The FFT's stages, the model's
+output registers and the input register stay ungated for that reason.
+
+Clock tree
+~~~~~~~~~~
+
+Synthesis gives each enable one gate for at most six registers, so the gates
+already sit at their registers. With the stock balancing the tree builder
+hangs one or two cells below most of the 376 gates to match their delay to
+the free branches. ``power/settings.tcl`` sets ``-no_insertion_delay``, which
+balances at the gates' clock pins and builds core_clk's tree with fewer cells,
+and builds axi_clk's tree again with the defaults, since its port registers
+otherwise miss the port skew bound (0.567 ns against 0.522 ns in a trial).
+Driving each gate's registers straight from the gate was tried and dropped:
+the gate's drive of 1 left 230 clock pins above the 150 ps slew at the
+typical corner, and with a slew bound only 6 of 377 gates qualified (record
+028).
+
+The gated registers come later than the free ones, so the skew report gives
+0.815 ns over all core_clk registers at the slow corner (``make skew``). The
+port registers stay within the bound: 0.404 ns in functional mode and 0.483
+ns at sign-off in shift mode, where every register is a port register,
+against 0.5 ns. Hold is +0.091 ns at the fast corner.
+
+Power recovery
+~~~~~~~~~~~~~~
+
+``flow/recover.tcl`` reads the routed database with its extracted parasitics,
+keeps the clock tree, the hold buffers, the macros and every dont_touch cell,
+and runs the repair step's power recovery with a setup margin of 0.2 ns and
+no buffering. Only the resized cells move in legalisation, every net on a
+changed or moved cell is routed again, and fill goes back in. The stage fails
+if any scene's setup slack at the extracted parasitics ends under 0.15 ns.
+On run 27 it resized 901 cells and routed 1,461 nets again, and setup went
+from +0.211 ns to +0.194 ns at the flow's parasitics (+0.262 ns at sign-off).
+
+Earlier releases
+----------------
+
+.. list-table:: Targets and results of releases 1.0 to 1.4 (release 1.0: run 11, repeated by runs 16, 17 and 20; release 1.1: run 17, repeated by run 20; release 1.2: run 19, repeated by run 20; release 1.3: runs 21 and 22, repeated by run 23; release 1.4: run 25, repeated by run 26; bank read: make bank-read-check on each release's routed layout)
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Release 1.0
+     - Release 1.1
+     - Release 1.2
+     - Release 1.3
+     - Release 1.4
+   * - core_clk setup, slow corner, func
+     - 8.695 ns, 0.26 ns uncertainty, 5% OCV
+     - WNS +1.462 ns, TNS 0
+     - WNS +1.462 ns, TNS 0
+     - 7.143 ns: WNS +0.374 ns (bank read), TNS 0
+     - 7.143 ns: WNS +0.390 ns (bank read), TNS 0
+     - 7.143 ns: WNS +0.390 ns (bank read), TNS 0
+   * - setup, shift mode, slow corner
+     - 40 ns
+     - WNS +2.098 ns, TNS 0
+     - WNS +1.617 ns, TNS 0
+     - WNS +1.230 ns, TNS 0
+     - WNS +1.058 ns, TNS 0
+     - WNS +1.054 ns, TNS 0
+   * - hold, slow and fast corners, both modes
+     - 0.05 ns uncertainty
+     - worst +0.105 ns (fast corner)
+     - worst +0.108 ns (fast corner)
+     - worst +0.085 ns (fast corner)
+     - worst +0.104 ns (fast corner)
+     - worst +0.102 ns (fast corner)
+   * - model loop, routed, slow corner, no exception
+     - positive slack; 1.1 at least +1.700 ns
+     - +1.750 ns, u_model.p1[0] to u_model.p[79]
+     - +1.750 ns, the same path
+     - +0.963 ns, u_model.d1[1] to u_model.d1[71]
+     - +1.107 ns, u_model.p1[3] to u_model.p[79]
+     - +1.091 ns, u_model.p1[3] to u_model.p[79]
+   * - SRAM bank read, routed, slow corner
+     - positive slack
+     - +1.724 ns
+     - +1.726 ns
+     - +0.344 ns (flow parasitics), +0.374 ns at sign-off
+     - +0.353 ns (flow parasitics), +0.390 ns at sign-off
+     - +0.354 ns (flow parasitics), +0.390 ns at sign-off
+   * - sustained run
+     - segment swaps, input-valid gaps, output, delay and phase bit-exact
+     - a run start and 5 swaps, 15 gaps, 24,976 beats and 10 snapshots bit-exact
+     - the same, with CLIP_COUNT read at 7 pauses against the model
+     - as 1.1, with core_clk at 7.143 ns and axi_clk at 17.391 ns
+     - as 1.2, with the version 0x03
+     - as 1.3, with the version 0x04 and mute toggled outside the gap-free window
+   * - throughput
+     - 2.0 channel samples per cycle
+     - 2.000 over the workload's gap-free window
+     - 2.000
+     - 2.000
+     - 2.000
+     - 2.000, mute at 0 over the window
+   * - frame bus latency
+     - exactly two core_clk cycles
+     - two, checked in every bench run
+     - two, checked in every bench run
+     - two, checked in every bench run
+     - two, checked in every bench run
+     - two, checked in every bench run
+   * - placed cells
+     - about 32,000
+     - 33,028 after placement; 34,516 with clock tree and repair
+     - 34,697
+     - 33,386 after placement; 35,231 with clock tree and repair
+     - 34,161 after placement; 35,841 with clock tree and repair, spares included
+     - 35,841, release 1.3's cells, none added
+   * - ECO size (1.1)
+     - at most 400 cells added, none moved
+     - not applicable
+     - 181 added, 0 moved, resized or removed; 317 fill and decap cells replaced
+     - not applicable
+     - not applicable
+     - not applicable
+   * - outline
+     - 3:2, 52% starting utilization, frozen at RTL freeze
+     - 1,655.94 x 1,103.96 um, 52.0% at the floorplan, 57.9% final
+     - unchanged, 58.1% final
+     - unchanged, with release 1.1's pins; 52.1% at the floorplan, 58.2% final
+     - unchanged, with release 1.2's pins; 52.8% at the floorplan, 58.9% final
+     - unchanged, release 1.3's layout; 58.9% final
+   * - static IR drop per rail
+     - 3%
+     - 0.15% VDD, 0.16% VSS, fed at the chip's TopMetal2 crossings
+     - 0.16% worst rail, fed alike
+     - 0.30% VDD, 0.17% VSS, fed alike
+     - 0.25% VDD, 0.16% VSS, fed alike
+     - 0.25% VDD, 0.16% VSS, fed alike
+   * - clock skew, port skew, clock-pin slew
+     - port skew 500 ps with macros, slew 150 ps
+     - 137 ps, 80 ps, 90 ps
+     - 143 ps, 85 ps, 91 ps
+     - 215 ps, 132 ps, 83 ps
+     - 119 ps (own report, slow corner), 81 ps, 83 ps
+     - 220 ps (own report, slow corner), 177 ps (shift mode; 58 ps in func mode), 83 ps
+   * - DRC, LVS, antennas
+     - none
+     - 0, clean, clean
+     - 0, clean, clean
+     - 0, clean, clean
+     - 0, clean, clean
+     - 0, clean, clean
+   * - coverage, mutants
+     - 90% lines and branches; 85% and 70% of mutants
+     - 100% and 99.2%; 28 of 30 and 19 of 20
+     - 100% and 99.3%; 28 of 30 and 19 of 20; 8 of 9 count bugs
+     - 100% and 99.3%; 28 of 30 and 19 of 20
+     - as 1.2 (sign-off's coverage check passed); 28 of 30 and 19 of 20
+     - 100% and 99.3%; 28 of 30 and 19 of 20; 6 of 6 mute bugs
+   * - equivalence
+     - netlist equal to the RTL
+     - proved by sign-off
+     - sign-off: 28 registers undecided (open); proved by the flow's checker
+     - proved by sign-off
+     - proved by sign-off
+     - sign-off: 26 registers undecided (open); proved by the flow's checker
+   * - scan
+     - every register on a chain
+     - 8 chains of 539 and 538, one lockup latch, shift passes through all
+     - chains 2 and 5 at 541 and 555, the others as 1.0; shift passes through all
+     - 8 chains of 542 and 541, one lockup latch, shift passes through all
+     - 8 chains of 542 and 541, one lockup latch, spare flops tied off; shift passes through all
+     - 8 chains of 542 and 541, the two used spare flops on chains 4 and 5, one lockup latch; shift passes through all
+   * - hand-off views read back
+     - the block's own port timing
+     - every port within 14 ps at both corners, the resets under the chip's bound
+     - every port within 14 ps at both corners; abstract equal to 1.0's apart from obstructions
+     - every port within 21 ps at both corners; abstract equal to 1.1's apart from obstructions and the pins' antenna figures
+     - every port within 17 ps at both corners; abstract equal to 1.2's apart from obstructions and the pins' antenna figures
+     - every port within 17 ps at both corners; abstract equal to 1.3's apart from obstructions
+   * - power, workload at the typical corner
+     - none
+     - 39.1 mW
+     - 39.0 mW
+     - 47.0 mW
+     - 47.3 mW
+     - 47.2 mW
+   * - metal change (1.4)
+     - no cell added, moved or resized; signal wires and vias only
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - 0 added, moved, resized or removed; 89 nets rerouted
+   * - changed mask layers (1.4)
+     - Metal1 to Metal5 and their vias at most
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
+   * - spare cells
+     - about 33 clusters within about 200 um of every cell (plan)
+     - none
+     - none
+     - none
+     - 38 clusters, 798 cells; worst distance 191.1 um
+     - 17 of 798 cells used, in clusters 15, 16, 22, 28, 33, 36 and 37; the rest tied, worst distance 191.1 um
+   * - ID version
+     - a value of its own for each release
+     - 0x01
+     - 0x02
+     - 0x02
+     - 0x03, from eight revision pairs set in metal
+     - 0x04, three revision bits rewired in metal
+
+
+Building the releases
+~~~~~~~~~~~~~~~~~~~~~
+
+``make eco`` applies ``eco/clip_count.patch`` to a copy of the sources,
+synthesizes it, runs the ECO on release 1.0's final database and finishes it,
+and ``make eco-gds eco-views`` write its GDS and views into
+``build/agrigento_chan_eco``. Its own sign-off configuration
+(``signoff/agrigento_chan_eco.toml``) runs next, and ``make eco-checks`` runs
+release 1.0's own scripts on the ECO's files, the comparison of the two
+abstracts, the deliberate bugs in the count (``make eco-mutants``) and the
+equivalence proof of the ECO's netlist (``make eco-equiv``). CI also runs the
+ECO configuration's lock, design and bench checks and the count bugs.
+
+Release 1.2 comes next. ``make grade-src`` applies the 1.1 patch to another
+copy and puts the grade's constraints in it, ``make grade-synth`` synthesizes
+it at 7.143 ns, and ``make grade-gds grade-views`` run release 1.0's flow with
+``grade/settings.tcl`` into ``build/agrigento_chan_140``, taking every pin
+from release 1.0's floorplan. Its sign-off configuration
+(``signoff/agrigento_chan_140.toml``) runs next, and ``make grade-checks`` runs
+release 1.0's own scripts on the grade's files: the scan shift, the four-state
+check on the final netlist, the skew report, the model loop, the bank read
+report (``make bank-read-check``), the floorplan check, the crossing premises
+on the patched sources at 7.143 ns, the views' read-back, the excepted
+endpoints and the comparison of the abstract with release 1.1's
+(``make grade-lef``). That comparison leaves out the pins' antenna figures,
+which a new layout changes, and counts them instead. The bench at other TAPS
+lengths is not run on the grade, since it checks release 1.0's RTL at other
+filter lengths and the grade changes no RTL. Up to release 1.2, CI ran the
+grade's lock, design, bench, coverage and mutant checks, its flow through
+stitching with the early sign-off and the equivalence of its stitched
+netlist (``make grade-early grade-equiv``). With release 1.3's part added,
+CI took 22.6 minutes, so the grade's part moved to ``make signoff``, which
+runs all of it and more.
+
+Release 1.3 follows. ``make spare-src`` applies the 1.1 patch and
+``spare/spare_revision.patch`` to a third copy, ``make spare-synth``
+synthesizes it at 7.143 ns, and ``make spare-gds spare-views`` run the
+grade's flow with ``spare/settings.tcl`` into ``build/agrigento_chan_spare``,
+placing the spare clusters at the floorplan and the revision pairs after
+global placement. Its sign-off configuration
+(``signoff/agrigento_chan_spare.toml``) runs next, and ``make spare-checks``
+runs the grade's list of own scripts on its files, the spare report and
+distance check (``make spare-check``) and the comparison of its abstract with
+release 1.2's (``make spare-lef``). ``make spare-bad-inputs`` runs the spare
+check on broken copies of the layout, and ``make spare-resynth`` compares
+1.3's netlist with a resynthesis at another version. CI runs release 1.3's
+lock, design, bench, coverage and mutant checks, its flow through stitching
+with the early sign-off, and the equivalence of its stitched netlist with the
+patched sources (``make spare-early spare-equiv``).
+
+Release 1.4 comes last. ``make metal-src`` applies ``eco/output_mute.patch``
+on top of release 1.3's patches to a fourth copy, and ``make metal-synth``
+synthesizes it for sign-off's comparison; the layout takes none of its
+cells. ``make metal`` finds the objects of the change in release 1.3's final
+netlist by their function (``flow/metal_query.py``), wires the spares and
+revision cells on release 1.3's final database (``flow/metal.tcl``), routes
+the touched nets in a session that holds every other wire
+(``flow/metal_route.tcl``), and finishes the layout in
+``build/agrigento_chan_metal``. ``make metal-gds metal-views`` write its GDS
+and views with the spare report and the layer-by-layer XOR against release
+1.3's GDS. Its sign-off configuration (``signoff/agrigento_chan_metal.toml``)
+runs next, and ``make metal-checks`` runs release 1.3's own scripts on its
+files, the new paths' slack, the spare report and its bad inputs, the
+comparison of its abstract with release 1.3's, the deliberate mute bugs
+(``make metal-mutants``) and the equivalence proof of its final netlist
+(``make metal-equiv``). CI runs release 1.4's lock, design and bench checks
+and the deliberate mute bugs, and took 14.8 minutes on a clean clone
+(record 025).
+
+
+Release 1.5 follows. ``make power-src`` applies ``power/power.patch`` on top
+of release 1.4's patches to a fifth copy, ``make power-synth`` synthesizes it
+at 7.143 ns, and ``make power-gds power-views`` run release 1.3's flow with
+``power/settings.tcl`` into ``build/agrigento_chan_power``, with the power
+recovery stage (``make power-recover``) between the route and the final
+database. Its sign-off configuration (``signoff/agrigento_chan_power.toml``)
+runs next, and ``make power-checks`` runs release 1.3's own scripts on its
+files, the spare report for 38 tied clusters and the comparison of its
+abstract with release 1.4's by pin name. ``make power-mutants`` runs the six
+mute bugs and the three memory bugs on copies of the patched sources, each
+against the twelve bench runs and the memory case, after the unpatched copy
+has passed them all. ``make power-breakdown`` gives the power of releases 1.4
+and 1.5 by group, unit and register group from their sign-off runs and the
+macro accesses of the workload, and ``make power-images`` draws the layout by
+unit and its power density.

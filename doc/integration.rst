@@ -499,3 +499,29 @@ that needs a strong driver near the output stage takes it from cluster 32,
    * - reset synchronizers
      - 2
      - 4, 2, 26
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's function in a new layout with less power. It
+drops into release 1.4's place in the chip, and for the chip it changes the
+following.
+
+* Every layer is new. Ports, pin shapes, pin order and outline are release
+  1.4's, which sign-off's frozen check confirms, and the abstract differs from
+  release 1.4's only in its obstructions and the pins' antenna figures
+  (``make power-lef``).
+* The block draws 41.68 mW on the workload at the typical corner, against
+  47.24 mW for release 1.4, with a static drop of 0.28% on the worst rail.
+* ID's version field reads 0x05. Registers, ports and their timing in core_clk
+  edges are release 1.4's. chan_tdata and chan_tuser differ from release
+  1.4's only on cycles with chan_tvalid low.
+* The gated registers come later on the clock than the free ones, so the
+  clock spread inside the block is 0.82 ns at the slow corner. The port
+  registers stay within 0.48 ns, and the timing views give every port within
+  22 ps of the flat block at both corners (``make views-check``).
+* The 38 spare clusters are tied again, and the version is set by the eight
+  revision pairs, so later metal changes start from release 1.5's layout as
+  from release 1.3's.
+* The views are built by ``make power-views`` into
+  ``build/agrigento_chan_power/views/``.

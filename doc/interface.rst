@@ -349,6 +349,10 @@ Software tells the releases apart by ID's version field.
      - 0x04
      - as release 1.1
      - mute
+   * - 1.5
+     - 0x05
+     - as release 1.1
+     - mute
 
 Release 1.2 is release 1.1's logic at core_clk 7.143 ns, so its registers and
 their timing in core_clk edges are those of release 1.1, and ID does not tell
@@ -358,6 +362,12 @@ sets a new version by rewiring the revision cells, so every such change
 reads a version of its own. Release 1.4 is release 1.3 changed in metal alone.
 It adds CONTROL.mute, which withholds the channel stream a frame at a time
 (Output mute in :doc:`specification`).
+Release 1.5 is release 1.4's function, synthesized and laid out again with
+its power reduced. Its registers, ports and timing in core_clk edges are
+release 1.4's. Inside, the delay buffer writes and reads its banks less often
+and the datapath holds its last beat between beats (Memory access in
+:doc:`specification`), so chan_tdata and chan_tuser differ from release 1.4's
+only on cycles with chan_tvalid low.
 
 Full-scale count
 ~~~~~~~~~~~~~~~~

@@ -318,6 +318,44 @@ A read position earlier than the run start reads as zero: the delayed sample
 of count ``n`` is zero when ``n - J_m < S``, with ``S`` the count of the run
 start.
 
+Memory access (release 1.5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.5 the delay buffer accesses its banks less often, with the same
+samples at its output on every cycle that carries a pair.
+
+Each word is written once, as a whole, in the cycle in which release 1.4 wrote
+its second half. The first half waits in a 16-bit holding register
+(``low_half``), loaded by the accepted pair with ``n mod 4 = 0``, and goes to
+the macro's data pins straight from it. The holding register loads again no
+earlier than the edge that writes, so no word reaches the macro later than in
+release 1.4 and the bounds of ``J_m`` stay as above. A first half whose second
+half is not accepted in the same run is never written. Its samples are older
+than the next run start and read as zero.
+
+Each bank is read only on an accepted pair whose word address for that bank
+differs from the bank's last read address, or on the first accepted pair after
+a reset or a run start. The compare works on the address registers at the
+macro pins, ahead of the macro. Between reads the macro holds the last word on
+its read data (its model does so while REN is low), and the capture register
+behind it loads only in the cycle after a read. At two samples per cycle a
+bank's address moves on every fourth pair, so a bank takes about a quarter of
+release 1.4's reads.
+
+The held word stays valid until the bank's address moves. A delay step,
+segment swap or fractional carry that keeps both word addresses reads the same
+words again, and no write reaches them in between, since between 8 and 4,088
+samples of delay the word written is at least two words from either word read.
+A word held across a run start only gives samples from before the start, which
+read as zero, and the first pair after a reset or a run start reads both banks
+anyway, since the address registers have no reset.
+
+The sample, product and phasor pipelines of the delay buffer and the fraction
+unit load only with their stage's valid. Between beats they hold the last
+beat's values, so chan_tdata and chan_tuser on cycles with chan_tvalid low
+differ from release 1.4's. The channel phase tables are still read on every
+lookup.
+
 Rotator
 ~~~~~~~
 
@@ -448,6 +486,12 @@ it stands when its first beat is captured.
 
 A core reset clears mute and the frame decision, so the frames after it are
 presented until mute is set again.
+
+In release 1.4 mute and the frame decision are spare flip-flops joined in
+metal. From release 1.5 mute is a register in the register file, written with
+run under byte strobe 0, and the frame decision is a register in the channel
+output, loaded at each frame start and cleared by the core reset. Their
+function is unchanged.
 
 Frame bus
 ~~~~~~~~~

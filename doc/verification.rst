@@ -263,3 +263,43 @@ four-state bench reads ID and CONTROL at its end on every release. The spare
 report (``make metal-check``) names each used spare with its function and
 checks that every other spare is still tied, and ``make metal-bad-inputs``
 shows it failing on five wrong lists of used cells.
+
+Release 1.5
+-----------
+
+Release 1.5 is verified from the copy that ``make power-src`` builds, with
+release 1.4's sources and ``power/power.patch``. The patch changes RTL, the
+copy's file list, and the version constant from 0x04 to 0x05 in the bench and
+in the copy's model (``ID_VALUE`` and its two model tests), since the cases are
+generated from the model and read ID. The bench's runs, cases and checks are
+release 1.4's, and the power figure comes from the same workload run.
+
+Sign-off's bench, coverage, mutant and gatesim checks run on 1.5's sources and
+netlists, and its equivalence check compares the final netlist with a new
+synthesis of 1.5's sources. The segments and workload cases hold the delays
+7, 8, 4,088 and 4,089, where a word written late or read stale would show
+(review row P2).
+
+``make power-mutants`` first runs the twelve bench runs and the memory case on
+an unpatched copy, which must pass them all, and then the same runs on nine
+copies, each with one deliberate bug (``tests/power_mutants``). Six are
+release 1.4's mute bugs written again for the registers ``mute_q`` and
+``mute_frame``, and each fails the same runs as in release 1.4. Three break
+the delay buffer: a bank that keeps its old word when both addresses move
+(``read_one_bank``), a compare on the low 8 of the 9 word address bits
+(``compare_eight_bits``), and a first half replaced by an input gap
+(``low_half_gap``). The 8-bit compare passes all twelve runs, because no case
+moves a bank's address by exactly 256 words, so ``gen_memory_cases.py``
+builds a segments case with the sources' own model in which 18 delay steps at
+frame starts move the even bank, the odd bank or both by 256 words, input
+gaps fall between the halves of 25 words, and two runs start on the words
+held from before a stop and a core reset. Every memory bug fails that case.
+A forced read dropped after a run start, or after a reset alone, changes no
+beat and is listed with its reason in ``tests/power_mutants/README.rst``.
+
+``make power-checks`` runs release 1.3's own scripts on 1.5's files: the scan
+shift through all eight chains, the four-state run on the final netlist with
+the ID and CONTROL reads, the skew report, the model loop, the bank read, the
+floorplan and scan check, the crossing premises at 7.143 ns, the views'
+read-back and the excepted endpoints, with the spare report for 38 tied
+clusters and the comparison of the abstract with release 1.4's by pin name.

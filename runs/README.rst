@@ -426,6 +426,32 @@ the propagated clock tree. Cell counts leave out fill, decap and tap cells.
      - none
      - 0
      - :doc:`026_release_1_4`
+   * - 27
+     - b00c8d6
+     - 3
+     - first layout and sign-off of release 1.5 (FAIL: no record row), own scripts, breakdown
+     - 36,071
+     - 584,553
+     - 59.1%
+     - +0.262
+     - 0
+     - +0.091
+     - 6 tracks after global route
+     - 0
+     - :doc:`027_power_breakdown`, :doc:`028_power_record`
+   * - 28
+     - b00c8d6
+     - 3
+     - sign-off of release 1.5 with ``--record`` (PASS)
+     - 36,071
+     - 584,553
+     - 59.1%
+     - +0.262
+     - 0
+     - +0.091
+     - 6 tracks after global route
+     - 0
+     - :doc:`028_power_record`
 
 Runs 18, 19 and 20 (grade) are the 140 MHz grade's (release 1.2), timed with core_clk at
 7.143 ns. The grade met every target at its first attempt (record 018).
@@ -434,7 +460,9 @@ every target at the first attempt (record 021). Cells include the 814 spare
 and revision cells. Run 24 is release 1.4's, release 1.3's layout changed in
 metal, with the same cells. Its first route closed every target (record
 024), and run 25 moved the read-back to win back the shift mode's slack
-(record 025).
+(record 025). Runs 27 and 28 are release 1.5's, a new layout of release
+1.4's function with its power recovered. Record 027 breaks down release
+1.4's power before any change.
 
 Records 006 to 009 are checks without a layout of their own: register pairing
 inside the FFT (:doc:`006_fft_pairing`), the crossing premises and the

@@ -55,6 +55,20 @@ agrigento_chan_metal,setup_slack_ns,0.390395
 agrigento_chan_metal,synth_cells,30869
 agrigento_chan_metal,timed_endpoints,27881
 agrigento_chan_metal,wire_length_um,1.84276e+06
+agrigento_chan_power,bench_samples_per_cycle,2
+agrigento_chan_power,cell_area_um2,584553
+agrigento_chan_power,core_area_um2,1.76847e+06
+agrigento_chan_power,die_area_um2,1.82809e+06
+agrigento_chan_power,excepted_endpoints,4032
+agrigento_chan_power,exceptions,19
+agrigento_chan_power,hold_slack_ns,0.091191
+agrigento_chan_power,max_delays_ns,7.143
+agrigento_chan_power,period_ns,7.143
+agrigento_chan_power,power_mw,41.6817
+agrigento_chan_power,setup_slack_ns,0.262099
+agrigento_chan_power,synth_cells,30872
+agrigento_chan_power,timed_endpoints,28093
+agrigento_chan_power,wire_length_um,1.8372e+06
 agrigento_chan_spare,bench_samples_per_cycle,2
 agrigento_chan_spare,cell_area_um2,580882
 agrigento_chan_spare,core_area_um2,1.76847e+06
