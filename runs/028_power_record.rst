@@ -165,9 +165,32 @@ both corners, 38 spare clusters are tied with every cell within 200 um of one,
 and the abstract equals release 1.4's by pin name apart from obstructions and
 the antenna figures of 408 pins. ``make power-mutants`` caught all nine
 deliberate bugs after the unpatched copy passed the twelve runs and the
-memory case. Releases 1.3 and 1.4 were rebuilt by make after the flow's
-scripts changed and came out byte for byte (DEF sums 6e8e6ebe and
-c47f3c3f).
+memory case. Every earlier release was rebuilt by make after the flow's scripts
+changed (the clock tree and finish steps and the metal stage's report) and
+came out byte for byte as in run 26:
+
+.. code-block:: text
+
+   c85c535c6e78dd2cd5f8111bee1c80e2e1754e0aefbba55c3c7dca9a96a6c560  agrigento_chan/synth/synth.v
+   cc70e4bbb34c8b24ece4297ebc7fd547b437a4bd0622f9d33019262b85cd71fa  agrigento_chan/final/agrigento_chan.def
+   c32ff3755bc65121c1bd5b33ee80eb60c33095982eb050f69073f8490ede2d3e  agrigento_chan_eco/final/agrigento_chan.def
+   b92fab908e56257b8b7bc06f1cd28cda4854e7e82d42cb2ef73f00b8378ac4b4  agrigento_chan_140/final/agrigento_chan.def
+   6e8e6ebe2e267d254d245e57d1b76eb3fa17a817953f3c2683f3e0815f8c19d9  agrigento_chan_spare/final/agrigento_chan.def
+   c47f3c3f545ce3ee6a72f485ae1d18408422a836900ac386ae7d6275499ea1b8  agrigento_chan_metal/final/agrigento_chan.def
+   cdab10cdf5721fff37e0b520295e32dc495cec1c95ff51cc0bca1eacc1a409a6  agrigento_chan_power/final/agrigento_chan.def
+
+The last is run 27's release 1.5 layout.
+
+CI
+--
+
+``make ci`` through ``.ci/run`` on a clean clone of 014f494 with an empty
+build folder and an empty HOME took 20.9 minutes and passed. It ran release
+1.5's lock (not applicable outside the project's tree), design, bench,
+coverage and mutant checks, the nine deliberate bugs with the memory case,
+the flow through stitching with the early check, the equivalence of the
+stitched netlist (exit 0) and the floorplan check, in place of release 1.3's
+early check and equivalence, which moved to ``make signoff``.
 
 Left open
 ---------
