@@ -452,6 +452,19 @@ the propagated clock tree. Cell counts leave out fill, decap and tap cells.
      - 6 tracks after global route
      - 0
      - :doc:`028_power_record`
+   * - 29
+     - d4d3f1c
+     - 3
+     - release sign-off of all six releases: 1.5 PASS, 1.0, 1.2 and 1.3 PASS, 1.1 and 1.4 FAIL on equiv (open)
+     - 36,071
+     - 584,553
+     - 59.1%
+     - +0.262
+     - 0
+     - +0.091
+     - 6 tracks after global route
+     - 0
+     - :doc:`029_release_1_5`
 
 Runs 18, 19 and 20 (grade) are the 140 MHz grade's (release 1.2), timed with core_clk at
 7.143 ns. The grade met every target at its first attempt (record 018).
