@@ -154,6 +154,76 @@ foreach inst $macros {
     prune $leaf
   }
 }
+# Wide clock gates early
+# The builder ignores the time behind the clock gates, so a gate in front of
+# several hundred registers, with a tree of its own behind it, leaves them
+# about 0.4 ns after the mean: most of the port skew in shift mode. Such a
+# gate is moved up the tree behind a buffer of its own, as the SRAM clocks
+# are, until its registers' mean arrival is nearest the mean of all.
+proc sinks_behind {net} {
+  set sinks {}
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    if {[tree_cell $inst]} {
+      lappend sinks {*}[sinks_behind [[$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc mean_behind {sinks} {
+  set total 0.0
+  foreach iterm $sinks {
+    set total [expr {$total + [get_property [get_pins [pin_name $iterm]] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $sinks]}]
+}
+
+if {![info exists clock_gates_early]} {
+  set clock_gates_early {}
+}
+foreach name $clock_gates_early {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "cts: no clock gate $name"
+  }
+  set clock_pin [$inst findITerm CLK]
+  set sinks [sinks_behind [[$inst findITerm GCLK] getNet]]
+  set before [mean_behind $sinks]
+  set path [tree_path $clock_pin]
+  set leaf [$clock_pin getNet]
+
+  lassign [$clock_pin getAvgXY] found px py
+  set location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]]
+  set buffer_name [string map {. _} $name]_clock
+  set buffer [insert_buffer -buffer_cell $early_buffer -load_pins [get_pins [pin_name $clock_pin]] \
+    -location $location -buffer_name $buffer_name -net_name $buffer_name]
+  set input [[$block findInst [get_full_name $buffer]] findITerm A]
+
+  set best ""
+  foreach step $path {
+    lassign $step net arrival fanout
+    if {$net ne $leaf && $fanout >= $clock_fanout} {
+      continue
+    }
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set error [expr {abs([mean_behind $sinks] - $mean_arrival)}]
+    if {$best eq "" || $error < [lindex $best 1]} {
+      set best [list $net $error]
+    }
+  }
+  $input disconnect
+  $input connect [lindex $best 0]
+  prune $leaf
+  estimate_parasitics -placement
+  puts [format "cts: %d registers behind %s at %.3f ns, %.3f ns before, registers at %.3f ns" \
+    [llength $sinks] $name [mean_behind $sinks] $before $mean_arrival]
+}
+
 estimate_parasitics -placement
 foreach inst $macros {
   foreach pin {A_CLK B_CLK} {

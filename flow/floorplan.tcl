@@ -137,8 +137,9 @@ foreach entry $macros {
 cut_rows -halo_width_x $halo_side -halo_width_y $halo_side
 
 # delay channel between the pin edges of the banks
-set even [find_macro u_delay.u_bank_even $sram_2p]
-set odd [find_macro u_delay.u_bank_odd $sram_2p]
+set bank_master [lindex [lsearch -inline -index 0 $macros u_delay.u_bank_even] 1]
+set even [find_macro u_delay.u_bank_even $bank_master]
+set odd [find_macro u_delay.u_bank_odd $bank_master]
 set channel_ly [expr {[microns [[$even getBBox] yMax]] + $halo_pin_edge}]
 set channel_uy [expr {[microns [[$odd getBBox] yMin]] - $halo_pin_edge}]
 set channel_ux [microns [[$even getBBox] xMax]]
@@ -225,6 +226,49 @@ set east_lo [expr {$east_mid - $east_pin_span / 2.0}]
 set east_hi [expr {$east_mid + $east_pin_span / 2.0}]
 set_io_pin_constraint -pin_names [ports_matching $east_pins] -region right:$east_lo-$east_hi
 place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_top -min_distance 2
+
+# A release in a new outline keeps an earlier layout's order of the pins along
+# the west and east edges: the placer's places for a group are dealt out in
+# that order. The frame bus is placed in bit order above.
+if {[info exists ::env(FLOW_PINS_ORDER_DEF)]} {
+  set stream [open $::env(FLOW_PINS_ORDER_DEF)]
+  set text [read $stream]
+  close $stream
+  regexp {\nPINS [0-9]+ ;(.*?)\nEND PINS} $text -> section
+  set reference [dict create]
+  foreach entry [regexp -all -inline {\n    - [^;]*;} $section] {
+    if {[regexp {^\s*- (\S+) .*\+ (?:PLACED|FIXED) \( ([0-9]+) ([0-9]+) \) N ;$} $entry -> name x y]} {
+      dict set reference $name [list $x $y]
+    }
+  }
+  foreach patterns [list $west_north_pins $west_channel_pins $east_pins] {
+    set names [ports_matching $patterns]
+    set slots {}
+    foreach name $names {
+      if {![dict exists $reference $name]} {
+        error "floorplan: no pin $name in $::env(FLOW_PINS_ORDER_DEF)"
+      }
+      set bpin [lindex [[$block findBTerm $name] getBPins] 0]
+      set box [lindex [$bpin getBoxes] 0]
+      lappend slots [list [$box yMin] [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set slots [lsort -integer -index 0 $slots]
+    set order [lsort -command [list apply {{reference a b} {
+      expr {[lindex [dict get $reference $a] 1] - [lindex [dict get $reference $b] 1]}
+    }} $reference] $names]
+    foreach name $order slot $slots {
+      set bterm [$block findBTerm $name]
+      foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+      }
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin {*}[lrange $slot 1 end]
+      $bpin setPlacementStatus PLACED
+    }
+    puts [format "floorplan: %d pins of %s in the order of %s" [llength $names] [lindex $patterns 0] \
+      $::env(FLOW_PINS_ORDER_DEF)]
+  }
+}
 
 # A grade that drops into an earlier release's place takes that layout's pins,
 # since the pin placer's choice follows the netlist.
