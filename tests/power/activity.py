@@ -26,6 +26,9 @@ CLASSES = [("sample_pair", "valid beat into the delay buffer (sample pair)"),
            ("unknown", "no beat, state unknown")]
 PORTS = {"u_delay.u_bank_even": ["A", "B"], "u_delay.u_bank_odd": ["A", "B"],
          "u_fraction.u_table_0": ["A"], "u_fraction.u_table_1": ["A"]}
+BANKS = ["u_delay.u_bank_even", "u_delay.u_bank_odd"]
+WRITE_KEYS = ["waits_0", "waits_1", "waits_2", "waits_3", "waits_more", "waits_longest", "loads", "writes",
+              "write_through", "dropped"]
 
 
 def fail(message):
@@ -53,7 +56,13 @@ def read_log(path):
         if fields[1] in counts:
             fail(f"{fields[1]} is given twice")
         counts[fields[1]] = value
+    # a monitor built for one-port banks says so, and counts their write registers
+    if counts.get("banks.ports", 2) == 1:
+        for bank in BANKS:
+            PORTS[bank] = ["A"]
     expected = list(KEYS)
+    if PORTS[BANKS[0]] == ["A"]:
+        expected += [f"{bank}.write.{key}" for bank in BANKS for key in WRITE_KEYS]
     for macro, ports in PORTS.items():
         expected += [f"{macro}.{port}.{key}" for port in ports for key in PORT_KEYS]
     missing = [key for key in expected if key not in counts]
@@ -143,6 +152,24 @@ def main():
                          int(counts[f"{prefix}.men_high"]), int(counts[f"{prefix}.reads_new_address"]),
                          int(counts[f"{prefix}.writes_upper"]), int(counts[f"{prefix}.outside_window"])])
     output.append(render(headers, rows, f"Macro accesses over {window:,} cycles"))
+
+    # one-port banks: enable duties and the write register
+    if PORTS[BANKS[0]] == ["A"]:
+        headers = ["bank", "MEN %", "REN %", "WEN %", "reads", "writes", "write-throughs", "waited 0", "1", "2",
+                   "3", "more", "longest", "lost to a reset"]
+        rows = []
+        for bank in BANKS:
+            port = f"{bank}.A"
+            write = f"{bank}.write"
+            if counts[f"{write}.writes"] != counts[f"{port}.state_110"] + counts[f"{port}.state_111"]:
+                fail(f"{bank} writes {int(counts[write + '.writes'])} words from its write register and "
+                     f"{int(counts[port + '.state_110'] + counts[port + '.state_111'])} at its pins")
+            duties = [f"{100.0 * counts[f'{port}.{pin}_high'] / window:.2f}" for pin in ("men", "ren", "wen")]
+            rows.append([bank] + duties + [int(counts[f"{port}.state_101"] + counts[f"{port}.state_111"]),
+                                           int(counts[f"{write}.writes"]), int(counts[f"{write}.write_through"])] +
+                        [int(counts[f"{write}.{key}"]) for key in WRITE_KEYS[:6]] + [int(counts[f"{write}.dropped"])])
+        output.append(render(headers, rows, f"One-port delay banks over {window:,} cycles "
+                                            "(waits in cycles from the first cycle a word waits)"))
     print("\n".join(output), end="")
 
     if arguments.json:

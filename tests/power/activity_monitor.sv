@@ -135,6 +135,62 @@ module power_activity_port #(
 
 endmodule
 
+// the write register of a one-port bank: cycles that each word waited
+// before its write, counted at the edge that writes it
+module power_activity_write_register #(
+  parameter string NAME = "bank"
+) (
+  input logic clk,
+  input logic counting,
+  input logic load,
+  input logic waiting,
+  input logic write_enable,
+  input logic read_enable
+);
+
+  localparam int LONGEST = 3;
+
+  longint unsigned waits [LONGEST + 2];
+  longint unsigned loads = 0;
+  longint unsigned writes = 0;
+  longint unsigned write_through = 0;
+  longint unsigned dropped = 0;
+  int              waited = 0;
+  int              longest = 0;
+
+  initial foreach (waits[i]) waits[i] = 0;
+
+  // A word that stops waiting without a write was cleared by a core reset.
+  always @(posedge clk) begin
+    if (counting) begin
+      if (load === 1'b1) loads++;
+      if (waiting === 1'b1 && write_enable === 1'b1) begin
+        writes++;
+        if (read_enable === 1'b1) write_through++;
+        waits[waited > LONGEST ? LONGEST + 1 : waited]++;
+        if (waited > longest) longest = waited;
+        waited = 0;
+      end else if (waiting === 1'b1) begin
+        waited++;
+      end else if (waited > 0) begin
+        dropped++;
+        waited = 0;
+      end
+    end
+  end
+
+  final begin
+    for (int i = 0; i <= LONGEST; i++) $display("ACTIVITY %s.waits_%0d %0d", NAME, i, waits[i]);
+    $display("ACTIVITY %s.waits_more %0d", NAME, waits[LONGEST + 1]);
+    $display("ACTIVITY %s.waits_longest %0d", NAME, longest);
+    $display("ACTIVITY %s.loads %0d", NAME, loads);
+    $display("ACTIVITY %s.writes %0d", NAME, writes);
+    $display("ACTIVITY %s.write_through %0d", NAME, write_through);
+    $display("ACTIVITY %s.dropped %0d", NAME, dropped);
+  end
+
+endmodule
+
 module power_activity_monitor;
 
   logic clk;
@@ -235,6 +291,7 @@ module power_activity_monitor;
     .bm (`POWER_DUT.u_delay.u_bank_even.u_macro.A_BM)
   );
 
+`ifndef POWER_ONE_PORT_BANKS
   power_activity_port #(.NAME("u_delay.u_bank_even.B")) u_bank_even_b (
     .clk (`POWER_DUT.u_delay.u_bank_even.u_macro.B_CLK), .counting (counting),
     .men (`POWER_DUT.u_delay.u_bank_even.u_macro.B_MEN),
@@ -244,6 +301,7 @@ module power_activity_monitor;
     .din (`POWER_DUT.u_delay.u_bank_even.u_macro.B_DIN),
     .bm (`POWER_DUT.u_delay.u_bank_even.u_macro.B_BM)
   );
+`endif
 
   power_activity_port #(.NAME("u_delay.u_bank_odd.A")) u_bank_odd_a (
     .clk (`POWER_DUT.u_delay.u_bank_odd.u_macro.A_CLK), .counting (counting),
@@ -255,6 +313,7 @@ module power_activity_monitor;
     .bm (`POWER_DUT.u_delay.u_bank_odd.u_macro.A_BM)
   );
 
+`ifndef POWER_ONE_PORT_BANKS
   power_activity_port #(.NAME("u_delay.u_bank_odd.B")) u_bank_odd_b (
     .clk (`POWER_DUT.u_delay.u_bank_odd.u_macro.B_CLK), .counting (counting),
     .men (`POWER_DUT.u_delay.u_bank_odd.u_macro.B_MEN),
@@ -264,6 +323,25 @@ module power_activity_monitor;
     .din (`POWER_DUT.u_delay.u_bank_odd.u_macro.B_DIN),
     .bm (`POWER_DUT.u_delay.u_bank_odd.u_macro.B_BM)
   );
+`endif
+
+`ifdef POWER_ONE_PORT_BANKS
+  power_activity_write_register #(.NAME("u_delay.u_bank_even.write")) u_bank_even_write (
+    .clk (`POWER_DUT.u_delay.u_bank_even.clk), .counting (counting),
+    .load (`POWER_DUT.u_delay.u_bank_even.load),
+    .waiting (`POWER_DUT.u_delay.u_bank_even.waiting),
+    .write_enable (`POWER_DUT.u_delay.u_bank_even.write_enable),
+    .read_enable (`POWER_DUT.u_delay.u_bank_even.read_enable)
+  );
+
+  power_activity_write_register #(.NAME("u_delay.u_bank_odd.write")) u_bank_odd_write (
+    .clk (`POWER_DUT.u_delay.u_bank_odd.clk), .counting (counting),
+    .load (`POWER_DUT.u_delay.u_bank_odd.load),
+    .waiting (`POWER_DUT.u_delay.u_bank_odd.waiting),
+    .write_enable (`POWER_DUT.u_delay.u_bank_odd.write_enable),
+    .read_enable (`POWER_DUT.u_delay.u_bank_odd.read_enable)
+  );
+`endif
 
   power_activity_port #(.NAME("u_fraction.u_table_0.A")) u_table_0_a (
     .clk (`POWER_DUT.u_fraction.u_table_0.u_macro.A_CLK), .counting (counting),
@@ -312,6 +390,9 @@ module power_activity_monitor;
     $display("ACTIVITY regs.coef_write %0d", coef_writes);
     $display("ACTIVITY regs.table_access %0d", table_accesses);
     $display("ACTIVITY regs.table_write %0d", table_writes);
+`ifdef POWER_ONE_PORT_BANKS
+    $display("ACTIVITY banks.ports 1");
+`endif
     $display("ACTIVITY done 1");
   end
 
