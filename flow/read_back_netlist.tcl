@@ -51,9 +51,15 @@ foreach pin $lef_pins {
 }
 
 # A pin list here names what is left open by design: address bits 1:0 are
-# ignored, and port A of each delay bank only writes, so its read data drive nothing.
+# ignored, and port A of each two-port delay bank only writes, so its read
+# data drive nothing.
 set unread_ports {s_axil_awaddr[0] s_axil_awaddr[1] s_axil_araddr[0] s_axil_araddr[1]}
-set unread_pins {u_delay.u_bank_even.u_macro/A_DOUT* u_delay.u_bank_odd.u_macro/A_DOUT*}
+set unread_pins {}
+foreach bank {u_delay.u_bank_even u_delay.u_bank_odd} {
+  if {[get_property [get_cells $bank.u_macro] ref_name] eq $sram_2p} {
+    lappend unread_pins $bank.u_macro/A_DOUT*
+  }
+}
 
 # Spare cells leave their outputs open until a metal change uses them, and one
 # cell of each revision pair drives nothing. Only a design with spares has them.

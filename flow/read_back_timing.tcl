@@ -54,7 +54,14 @@ if {$side eq "block"} {
   link_design $design
   read_spef $views/$design.spef
   set ::clock_tree_built 1
-  read_sdc $sdc_dir/${design}_func.sdc
+
+  # Both sides take the hand-off constraints, whose budgets count from one
+  # reference pin a clock chosen near the mean at both corners. The register
+  # nearest this corner's mean alone can arrive tens of picoseconds apart from
+  # it, late or early, so its offset is reported and not counted as a
+  # difference of the view.
+  source /opt/signoff/sdc.tcl
+  read_sdc $views/${design}_func.sdc
 
   # the budgets count from the clock arrival at this register pin, late for setup and early for hold
   set out [open $folder/block_$corner.tsv w]
@@ -145,6 +152,7 @@ foreach line [split [string trim [read [open $folder/block_$corner.tsv]]] \n] {
   set fields [split $line \t]
   if {[lindex $fields 0] eq "reference"} {
     set clock [lindex $fields 1]
+    set mean_pin($clock) [lindex $fields 2]
     lassign [lrange $fields 3 4] late($clock) early($clock)
   } elseif {[lindex $fields 0] eq "pin"} {
     lassign [lrange $fields 2 3] pin_late([lindex $fields 1]) pin_early([lindex $fields 1])
@@ -222,6 +230,19 @@ dict for {port bounds} $pin_bounds {
     lappend failures "port $port has several delay bounds, which one pin of the cell cannot carry"
   }
 }
+# each hand-off reference pin against the register nearest this corner's mean
+set references {}
+foreach line [split $text \n] {
+  if {[regexp {\-clock \[get_clocks \{(\S+)\}\] .*-reference_pin \[get_pins \{([^\}]*)\}\]} $line -> clock pin_name]} {
+    dict set references $clock $pin_name
+  }
+}
+dict for {clock pin_name} $references {
+  puts [format "timing: %s reference %s, %+.1f ps late and %+.1f ps early against %s, this corner's mean register" \
+    $clock $pin_name [expr {1000 * ($pin_late($pin_name) - $late($clock))}] \
+    [expr {1000 * ($pin_early($pin_name) - $early($clock))}] $mean_pin($clock)]
+}
+
 set model [port_figures]
 set out [open $folder/compare_$corner.tsv w]
 puts $out "port\tdirection\tsetup_block\tsetup_model\thold_block\thold_model"
