@@ -144,8 +144,10 @@ ci:
 	$(SIGNOFF) run signoff/$(DESIGN)_metal.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(METAL)/ci
 	$(MAKE) power-src power-mutants
 	$(SIGNOFF) run signoff/$(DESIGN)_power.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(POWER)/ci
-	$(MAKE) power-early power-equiv
-	$(POWER_MAKE) check-floorplan CHECK_LIMITS=signoff/$(DESIGN)_power.limits.toml
+	$(MAKE) single-port-src single-port-mutants
+	$(SIGNOFF) run signoff/$(DESIGN)_1p.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(SINGLE)/ci
+	$(MAKE) single-port-early single-port-equiv
+	$(SINGLE_MAKE) check-floorplan CHECK_LIMITS=signoff/$(DESIGN)_1p.limits.toml
 
 # Hand-off views read back as chip integration reads them: the abstract into
 # an empty design, each timing view as the one cell of a top under the port

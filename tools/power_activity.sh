@@ -42,6 +42,24 @@ for path in design["files"] + design["bench"]["files"]:
     inside = os.path.join(sources, path)
     print(os.path.realpath(path) if not os.path.exists(inside) and os.path.exists(path) else inside)
 EOF
+
+# Delay banks with one port are monitored at port A alone. POWER_BANK_PORTS
+# (1 or 2) overrides what the design files show.
+bank_ports=${POWER_BANK_PORTS:-}
+if [ -z "$bank_ports" ]; then
+  bank_ports=1
+  while read -r file; do
+    if [ -f "$file" ] && grep -q 'RM_IHPSG13_2P_512x32_c2_bm_bist' "$file"; then
+      bank_ports=2
+    fi
+  done < "$build/files.f"
+fi
+case $bank_ports in
+  1) defines="+define+FUNCTIONAL +define+POWER_ONE_PORT_BANKS" ;;
+  2) defines="+define+FUNCTIONAL" ;;
+  *) echo "power activity: POWER_BANK_PORTS must be 1 or 2, not $bank_ports"; echo "POWER_ACTIVITY FAIL"; exit 1 ;;
+esac
+
 for file in RM_IHPSG13_2P_512x32_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
     RM_IHPSG13_1P_512x32_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v; do
   echo "$kit/sg13g2_sram/verilog/$file" >> "$build/files.f"
@@ -58,7 +76,7 @@ done
 # the monitor's path to the bench can be moved to show that a wrong one fails
 bench=${POWER_BENCH:-agrigento_chan_tb}
 status=0
-timeout $timeout_s poppy sim --threads $threads --build-threads $threads +define+FUNCTIONAL \
+timeout $timeout_s poppy sim --threads $threads --build-threads $threads $defines \
   +define+POWER_BENCH="$bench" -nospecify --timescale 1ns/1ps -f "$build/files.f" \
   --top agrigento_chan_tb --top power_activity_monitor --seed 1 \
   +test=workload +period_ns="$period" +cases="$cases" > "$build/sim.log" 2>&1 || status=$?

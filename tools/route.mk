@@ -120,10 +120,10 @@ images: $(RESULTS)/final/$(DESIGN).def $(RESULTS)/grt/$(DESIGN).def flow/images.
 # Sign-off: every release built again from an empty build folder to its GDS
 # and views, then three lanes side by side, each with one sign-off run at a
 # time and the release's own scripts behind it: releases 1.0 and 1.1 (the ECO
-# on release 1.0's database), releases 1.2 and 1.3, and releases 1.4 (the metal
-# change on release 1.3's database) and 1.5. Each lane's runs are pinned at
-# SIGNOFF_LANE_CORES and LANE_THREADS. Every step runs, and the target fails
-# if one failed.
+# on release 1.0's database), releases 1.2, 1.3 and 1.6, and releases 1.4 (the
+# metal change on release 1.3's database) and 1.5. Each lane's runs are pinned
+# at SIGNOFF_LANE_CORES and LANE_THREADS. Every step runs, and the target
+# fails if one failed.
 SIGNOFF_LANE_CORES ?= 5
 LANE_THREADS ?= 4
 LANE_MAKE = $(MAKE) --no-print-directory LAYOUT_THREADS=$(LANE_THREADS) SIGNOFF_CORES=$(SIGNOFF_LANE_CORES)
@@ -132,7 +132,7 @@ SIGNOFF_LOGS = build/signoff_lanes
 
 .PHONY: signoff signoff-build signoff-lane-1 signoff-lane-2 signoff-lane-3
 signoff:
-	rm -rf $(RESULTS) $(ECO) $(GRADE) $(SPARE) $(METAL) $(POWER) $(SIGNOFF_LOGS)
+	rm -rf $(RESULTS) $(ECO) $(GRADE) $(SPARE) $(METAL) $(POWER) $(SINGLE) $(SIGNOFF_LOGS)
 	$(MAKE) signoff-build
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
@@ -141,7 +141,7 @@ signoff:
 	    echo $$? > $(SIGNOFF_LOGS)/lane_$$lane.status ) & \
 	done; wait; \
 	for lane in 1 2 3; do \
-	  grep -E '^(SIGNOFF |power-checks:|spare-checks:|metal-checks:|grade-checks:|eco-checks:|POWER MUTANTS|lane )' \
+	  grep -E '^(SIGNOFF |single-port-checks:|power-checks:|spare-checks:|metal-checks:|grade-checks:|eco-checks:|POWER MUTANTS|SINGLE PORT MUTANTS|lane )' \
 	    $(SIGNOFF_LOGS)/lane_$$lane.log | sed "s/^/lane $$lane: /"; \
 	  [ "$$(cat $(SIGNOFF_LOGS)/lane_$$lane.status)" = 0 ] || status=1; \
 	done; exit $$status
@@ -154,6 +154,7 @@ signoff-build:
 	$(MAKE) spare-gds spare-views
 	$(MAKE) metal-gds metal-views
 	$(MAKE) power-gds power-views
+	$(MAKE) single-port-gds single-port-views
 
 signoff-lane-1:
 	status=0; $(LANE_SIGNOFF) signoff/$(DESIGN).toml || status=1; \
@@ -169,6 +170,8 @@ signoff-lane-2:
 	$(LANE_MAKE) grade-checks || status=1; \
 	$(LANE_SIGNOFF) signoff/$(DESIGN)_spare.toml || status=1; \
 	$(LANE_MAKE) spare-checks || status=1; \
+	$(LANE_SIGNOFF) signoff/$(DESIGN)_1p.toml || status=1; \
+	$(LANE_MAKE) single-port-checks single-port-mutants || status=1; \
 	echo "lane 2: exit $$status"; exit $$status
 
 signoff-lane-3:
