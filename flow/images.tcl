@@ -114,7 +114,8 @@ proc centre {inst} {
 }
 
 # Units: the die with a strip below it for the legend, 700 pixels wide as in
-# the README. Labels keep their size in pixels.
+# the README, or at IMAGE_UM_PER_PIXEL where two layouts are drawn to one
+# scale. Labels keep their size in pixels.
 proc draw_units {} {
   gui::set_display_controls "Layers/*" visible false
   gui::set_display_controls "Nets/*" visible false
@@ -166,7 +167,11 @@ proc draw_units {} {
     incr index
   }
   set bottom [expr {-40.0 - (($index + 3) / 4) * $row}]
-  save_image -area [list -10 $bottom [expr {$width + 10}] [expr {$height + 10}]] -width 700 $::env(IMAGE_PNG)
+  set pixels 700
+  if {[info exists ::env(IMAGE_UM_PER_PIXEL)]} {
+    set pixels [expr {round(($width + 20) / $::env(IMAGE_UM_PER_PIXEL))}]
+  }
+  save_image -area [list -10 $bottom [expr {$width + 10}] [expr {$height + 10}]] -width $pixels $::env(IMAGE_PNG)
 }
 
 proc draw {} {
