@@ -226,15 +226,20 @@ single-port-breakdown: single-port-predict
 	  $(SINGLE_SIGNOFF_DIR)/power/instances.tsv > $(SINGLE)/breakdown/macros.txt
 	@echo "single-port-breakdown: $(SINGLE)/breakdown"
 
-# Release 1.6's routed layout coloured by unit and its power density. The
-# pictures are drawn at 3 um a pixel, as release 1.5's, so the two compare at
-# the same scale.
+# Release 1.6's routed layout coloured by unit and its power density, and
+# releases 1.5 and 1.6 drawn again at 3 um a pixel to compare at one scale.
 .PHONY: single-port-images
-single-port-images: single-port
+single-port-images: single-port power
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen IMAGE_KIND=units IMAGE_UNITS=$(SINGLE)/breakdown/units.tsv \
 	  IMAGE_DEF=$(SINGLE)/final/$(DESIGN).def IMAGE_PNG=doc/images/layout_1p.png \
 	  $(OPENROAD) -exit flow/images.tcl > $(SINGLE)/final/image_layout.log 2>&1 || (tail -20 $(SINGLE)/final/image_layout.log; exit 1)
+	for release in $(POWER):power $(SINGLE):1p; do \
+	  folder=$${release%%:*}; name=$${release##*:}; \
+	  QT_QPA_PLATFORM=offscreen IMAGE_KIND=units IMAGE_UM_PER_PIXEL=3 IMAGE_UNITS=$$folder/breakdown/units.tsv \
+	    IMAGE_DEF=$$folder/final/$(DESIGN).def IMAGE_PNG=doc/images/scale_$$name.png \
+	    $(OPENROAD) -exit flow/images.tcl > $$folder/final/image_scale.log 2>&1 || (tail -20 $$folder/final/image_scale.log; exit 1); \
+	done
 	python3 flow/power_map.py $(SINGLE_SIGNOFF_DIR)/power/instances.tsv $(SINGLE)/final/$(DESIGN).def \
 	  doc/images/power_density_1p.png --max 250 --title "release 1.6, routed, workload run"
 
