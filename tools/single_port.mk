@@ -108,9 +108,12 @@ single-port-check: single-port
 	  --bound $(SPARE_BOUND_UM) --version $(SINGLE_VERSION) --report $(SINGLE)/views/spare_cells.tsv
 
 # The abstract against release 1.5's: its size, and every pin's edge and its
-# order along the edge. Broken copies of it must fail the same check.
+# order along the edge. Broken copies of it must fail the same check. Release
+# 1.5's views are not built here, since make signoff's lanes check 1.5 and 1.6
+# side by side; make power-views builds them.
 .PHONY: single-port-lef
-single-port-lef: single-port-views power-views
+single-port-lef: single-port-views
+	@test -f $(POWER)/views/$(DESIGN).lef || { echo "single-port-lef: no abstract of release 1.5, make power-views first"; exit 1; }
 	python3 tests/abstract/lef_order.py $(POWER)/views/$(DESIGN).lef $(SINGLE)/views/$(DESIGN).lef \
 	  --max-area $(SINGLE_AREA_UM2)
 	sh tests/abstract/bad_inputs.sh $(POWER)/views/$(DESIGN).lef $(SINGLE)/views/$(DESIGN).lef $(SINGLE_AREA_UM2) \
