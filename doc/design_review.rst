@@ -369,3 +369,33 @@ was read from a bench run of its sources.
      - minor
      - The six are written again against ``mute_q`` in chan_regs and ``mute_frame`` in chan_output.
      - ``make power-mutants`` in CI: each fails the same bench runs as its release 1.4 counterpart
+
+Review of release 1.6
+---------------------
+
+The plan of release 1.6, release 1.5's function on single-port delay banks in
+a smaller outline, was reviewed against the requirements, the whole plan,
+release 1.5's limits, the released RTL and patches and the kit's 1P model,
+Liberty and LEF. The bank-access rule was worked through delays 8, 9 and
+4,088, swaps, delay steps, a run start, a core reset and input-valid gaps. No
+serious fault was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - One bank can be read on three consecutive pairs, not two. With the delay at 10 through frame F-1 and a swap to 14 at its start, the even bank reads at counts 16F-2, 16F and 16F+2. No word is lost only because of the write phase, and with a write register the longest wait is three cycles.
+     - minor
+     - The longest wait is derived from the write phase (a word completes at a count of 2 or 6 modulo 8) and the reads around a frame start, and is given in the specification (Single-port banks): three cycles, on the odd bank, for instance at a swap from 14 to 18. The write register's load while its word still waits is asserted in every bench run of 1.6's sources.
+     - the assertion in ``chan_sram_bank.sv``, seen to fire on ``free_slot_and.patch``; the memory case of ``tests/single_port`` (three-read runs on both banks, 5 words that wait three cycles, 10 write-throughs); ``give_up.patch`` and ``through_old_word.patch``, which only that case catches, in ``make single-port-mutants`` in CI
+   * - D2
+     - Sign-off takes each SRAM enable pin as independent. With one port, MEN is on for a read or a write, about 25% of cycles, so a bank scores about 2.46 pJ a cycle against about 1.35 pJ for release 1.5's two ports, about +0.31 mW for both banks. The plan's claim that the derivative gives none of 1.5's power back was wrong.
+     - minor
+     - The claim is dropped and the locked goal stays at 42.5 mW. MEN is driven as read or write and nothing else, and the banks' figure is predicted in sign-off's terms before the layout and recorded beside the measured one.
+     - ``make single-port-predict`` before the layout: MEN on in 25.28% of cycles, REN and WEN in 12.64% each, 0.374 mW a bank; sign-off's power check and goals on 1.6 (run 31: 0.374 mW a bank, 41.77 mW in all); the comparison of 1.5 and 1.6 in record 031

@@ -1192,10 +1192,256 @@ if any scene's setup slack at the extracted parasitics ends under 0.15 ns.
 On run 27 it resized 901 cells and routed 1,461 nets again, and setup went
 from +0.211 ns to +0.194 ns at the flow's parasitics (+0.262 ns at sign-off).
 
+Release 1.6: single-port delay banks in a smaller outline
+---------------------------------------------------------
+
+Release 1.6 is release 1.5's function on single-port delay banks, in an
+outline derived again from its own netlist for a smaller slot in the chip. Its
+sources are release 1.5's with ``single_port/single_port.patch`` applied to a
+copy after the 1.1, 1.3, 1.4 and 1.5 patches (``make single-port-src``). The
+patch replaces the two-port wrapper by ``chan_sram_bank``, a single-port
+RM_IHPSG13_1P_512x32_c2_bm_bist behind a write register (Single-port banks in
+:doc:`specification`), reduces the spare clusters from 38 to the 34 that the
+new grid places, and sets the version to 0x06 in the RTL, the copy's model
+and the bench. The layout runs release 1.5's flow with
+``single_port/settings.tcl`` last into ``build/agrigento_chan_1p``. Its first
+layout (run 30) met every target but the supply feeds of the old outline, and
+the second, with the wide clock gates moved up the tree, was signed off and
+recorded (run 31, record 031). Releases 1.0 to 1.5 rebuild byte for byte with
+the changed scripts (record 030).
+
+Bank access
+~~~~~~~~~~~
+
+Each bank's write register loads on the pair that completes a word, where
+release 1.5 wrote the word. A word goes to the macro in the first cycle in
+which its bank has no read due, or by write-through with a read of its own
+address. Reads keep release 1.5's decision, cycle and capture, so the read
+path from DOUT to the capture register is the same logic as before. The
+macro's MEN is the OR of the read and the write enable, and its address
+multiplexer is selected by the registered read enable, so every pin of the
+macro is driven from registers through at most one multiplexer and one
+9-bit compare. An assertion in ``chan_sram_bank.sv``, left out of synthesis,
+stops any simulation of the sources in which the write register loads while
+its word still waits.
+
+On the workload, 5,139 of each bank's 6,245 words go in on the edge on which
+release 1.5 wrote them and 1,106 wait one cycle. No word waits longer and no
+write-through happens there, so the memory case of ``tests/single_port``
+drives the longer waits and the write-throughs (:doc:`verification`).
+
+Outline
+~~~~~~~
+
+The floorplan script sizes the outline from the first netlist of the frozen
+RTL, as for release 1.0, and ``single_port/settings.tcl`` freezes the die
+height it gave.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - standard cells at the floorplan
+     - 478,412 um2 (479,909 um2 with 38 spare clusters)
+   * - macros, four RM_IHPSG13_1P_512x32_c2_bm_bist of 416.64 x 191.34 um
+     - 318,880 um2 (release 1.5: 460,740 um2)
+   * - core needed at 52%
+     - 1,533,254 um2
+   * - die at 3:2 with the 10 um inset, rounded to sites and rows
+     - 1,545.06 x 1,030.04 um, 1,591,474 um2 (release 1.5: 1,828,092 um2, 12.9% more)
+   * - core
+     - 1,524.96 x 1,005.48 um, 1,533,317 um2, 52.00% at the floorplan
+   * - final
+     - 59.2% with clock tree, repair and spares
+
+Macros
+~~~~~~
+
+The data enter on the west edge into the delay channel, cross the middle
+through the rotator, filterbank and FFT, and leave from the fraction unit on
+the east edge. The banks therefore stand at the west core edge with their pin
+edges facing each other across the delay channel, and the tables in the east
+corners with their pin edges towards the fraction unit between them. Each
+macro's signal pins lie on its master's south edge, which MX turns north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Place (um)
+     - Orientation
+     - Pins face
+   * - u_delay.u_bank_even
+     - 10.08, 11.34 (south-west corner)
+     - MX
+     - north, into the delay channel
+   * - u_delay.u_bank_odd
+     - 10.08, 362.88 (160.2 um above the even bank)
+     - R0
+     - south, into the delay channel
+   * - u_fraction.u_table_0
+     - 1,118.40, 825.48 (north-east corner)
+     - R0
+     - south, towards the fraction unit
+   * - u_fraction.u_table_1
+     - 1,118.40, 11.34 (south-east corner)
+     - MX
+     - north, towards the fraction unit
+
+The delay channel keeps release 1.5's 160 um between the pin edges and is now
+416.64 um deep, the banks' width. The frame bus band between the banks and
+the tables runs from x = 431 to 1,114 um.
+
+The two routed layouts are drawn below at one scale, 3 um a pixel, with the
+cells coloured by unit (``make single-port-images``).
+
+.. list-table:: Release 1.5 (run 29) and release 1.6 (run 31) at one scale
+   :header-rows: 1
+
+   * - Release 1.5, 1,655.94 x 1,103.96 um
+     - Release 1.6, 1,545.06 x 1,030.04 um
+   * - .. image:: images/scale_power.png
+     - .. image:: images/scale_1p.png
+
+Pins
+~~~~
+
+Every pin keeps its edge and its order along the edge. The pin placer places
+each group within its region for the new netlist, and the floorplan script
+then deals the group's places out in the order of release 1.5's pins, which
+are release 1.0's (``FLOW_PINS_ORDER_DEF``). The frame bus is placed in bit
+order by the script, with the north and south pins at matched positions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Region (um)
+   * - west, above the odd bank
+     - 130: clocks, resets, test_mode, scan and the register port
+     - y = 568 to 1,010
+   * - west, in the delay channel
+     - 17: ddc_*
+     - y = 215 to 351
+   * - east, in the middle
+     - 38: chan_*
+     - y = 455 to 575
+   * - north and south
+     - 144 each: fb_in_* and fb_out_*, 1.92 um apart
+     - x = 635.52 to 910.08
+
+``make single-port-lef`` compares the abstract with release 1.5's: 473 signal
+pins on the same edges in the same order, in an abstract 12.9% smaller.
+
+Grid and spares
+~~~~~~~~~~~~~~~
+
+The grid keeps release 1.5's straps: TopMetal1 pairs every 100 um, 25 um off
+the core's edge, and Metal5 straps every 26 rows. The narrower core holds 15
+pairs instead of 16, and the chip's TopMetal2 straps cross them at 150 feed
+points (``signoff/agrigento_chan_1p_supply.toml``), against 181 in the old
+outline. The static drop is 0.21% on the worst rail (run 31), against 0.28%
+for release 1.5.
+
+The spare grid is derived again for the 200 um reach. A grid of 7 x 6
+places at 217.9 x 167.6 um leaves 32 clear of the macros' keep-outs and the
+frame bus regions, and two more sit in the delay channel at x = 110 and
+310 um, which the grid misses, so the patch instantiates 34 clusters (714
+cells). The worst standard cell is 193.5 um from a cluster. Release 1.5's
+8 x 6 grid would have placed 40 clusters in this outline, and a 7 x 5 grid
+27, which was not tried against the reach.
+
+SRAM clocks and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All four macros are now the single-port master, whose read the tables
+already closed with a clock 0.6 ns early. The banks take the same aim. The
+nearest tap of the tree gives 0.89 ns for the banks and 0.72 ns for the
+tables at the slow corner on the routed layout, and the bank read closes
+at +0.691 ns (release 1.5: +0.326 ns). The single-port macro's clock to
+DOUT is 6.38 ns at the slow corner, against 6.56 ns for the two-port one.
+
+Release 1.5's tree (``-no_insertion_delay``, axi_clk built again) is kept
+for its power. Its shift-mode port skew was 0.483 ns against 0.5 ns, and run
+30 read 0.497 ns at sign-off. The own skew report put the cause in two clock
+gates of the source, ``u_regs.u_snap_gate`` (146 registers) and
+``u_pfb.u_coef_gate`` (384 registers): the tree builder balances at their
+clock pins and builds a tree of four levels behind each, so their 530
+registers arrive about 0.45 ns after the mean. ``flow/cts.tcl`` now moves
+each gate named in ``clock_gates_early`` up the tree behind a buffer of its
+own, on the net that brings its registers' mean arrival nearest the mean of
+all, as it does for the SRAM clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slow corner)
+     - Run 30
+     - Run 31
+   * - the two gates' registers, mean arrival at the tree stage
+     - 2.045 and 1.939 ns, registers at 1.170 ns
+     - 1.393 and 1.338 ns
+   * - core_clk spread over all registers (own report)
+     - 0.818 ns
+     - 0.651 ns
+   * - port skew, func mode (own report)
+     - 0.329 ns
+     - 0.259 ns
+   * - port skew, shift mode (own report; sign-off)
+     - 0.483 ns; 0.497 ns
+     - 0.388 ns; 0.406 ns
+   * - clock power at sign-off
+     - 7.190 mW
+     - 7.220 mW
+
+Sign-off's port skew now keeps 0.094 ns from the 0.5 ns bound in shift
+mode, the worse of the two.
+
+Power
+~~~~~
+
+Before the layout, ``make single-port-predict`` scored the banks in
+sign-off's terms from the workload's activity on the patched sources: MEN
+on in 25.28% of cycles, REN and WEN each in 12.64%, so 2.465 pJ a cycle on
+each bank's clock pin against 1.347 pJ for release 1.5's two ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Delay banks, typical corner, workload
+     - Release 1.5
+     - Release 1.6, predicted
+     - Release 1.6, sign-off (run 31)
+   * - each bank
+     - 0.237 mW
+     - 0.374 mW
+     - 0.374 mW
+   * - both banks
+     - 0.474 mW
+     - 0.748 mW
+     - 0.748 mW
+   * - all four macros
+     - 5.668 mW
+     -
+     - 5.942 mW
+
+The banks take 0.274 mW more than in release 1.5, less than the plan's
+0.31 mW, since each bank's data pins now change only with its own words.
+At the pin states the banks spend 499 nJ each over the workload in both
+releases: the rise is in how sign-off scores the enables, not in the
+accesses. The block draws 41.77 mW (run 31) against the goal of 42.5 mW.
+The recovery stage changed no cell on run 31: the repair step resized cells
+and then took them all back, with the route's setup slack of 0.181 ns at the
+flow's parasitics under its 0.2 ns margin. On run 30 it kept 868 resized
+cells, and that run drew 41.66 mW, 0.11 mW less, without the buffers of the
+two moved gates.
+
 Earlier releases
 ----------------
 
-.. list-table:: Targets and results of releases 1.0 to 1.4 (release 1.0: run 11, repeated by runs 16, 17 and 20; release 1.1: run 17, repeated by run 20; release 1.2: run 19, repeated by run 20; release 1.3: runs 21 and 22, repeated by run 23; release 1.4: run 25, repeated by run 26; bank read: make bank-read-check on each release's routed layout)
+.. list-table:: Targets and results of releases 1.0 to 1.5 (release 1.0: run 11, repeated by runs 16, 17 and 20; release 1.1: run 17, repeated by run 20; release 1.2: run 19, repeated by run 20; release 1.3: runs 21 and 22, repeated by run 23; release 1.4: run 25, repeated by run 26; release 1.5: runs 27 and 28, repeated by run 29; bank read: make bank-read-check on each release's routed layout)
    :header-rows: 1
 
    * - Target
@@ -1205,6 +1451,7 @@ Earlier releases
      - Release 1.2
      - Release 1.3
      - Release 1.4
+     - Release 1.5
    * - core_clk setup, slow corner, func
      - 8.695 ns, 0.26 ns uncertainty, 5% OCV
      - WNS +1.462 ns, TNS 0
@@ -1212,6 +1459,7 @@ Earlier releases
      - 7.143 ns: WNS +0.374 ns (bank read), TNS 0
      - 7.143 ns: WNS +0.390 ns (bank read), TNS 0
      - 7.143 ns: WNS +0.390 ns (bank read), TNS 0
+     - WNS +0.262 ns, TNS 0
    * - setup, shift mode, slow corner
      - 40 ns
      - WNS +2.098 ns, TNS 0
@@ -1219,6 +1467,7 @@ Earlier releases
      - WNS +1.230 ns, TNS 0
      - WNS +1.058 ns, TNS 0
      - WNS +1.054 ns, TNS 0
+     - WNS +0.972 ns, TNS 0
    * - hold, slow and fast corners, both modes
      - 0.05 ns uncertainty
      - worst +0.105 ns (fast corner)
@@ -1226,6 +1475,7 @@ Earlier releases
      - worst +0.085 ns (fast corner)
      - worst +0.104 ns (fast corner)
      - worst +0.102 ns (fast corner)
+     - worst +0.091 ns (fast corner)
    * - model loop, routed, slow corner, no exception
      - positive slack; 1.1 at least +1.700 ns
      - +1.750 ns, u_model.p1[0] to u_model.p[79]
@@ -1233,6 +1483,7 @@ Earlier releases
      - +0.963 ns, u_model.d1[1] to u_model.d1[71]
      - +1.107 ns, u_model.p1[3] to u_model.p[79]
      - +1.091 ns, u_model.p1[3] to u_model.p[79]
+     - +0.586 ns, u_model.p1[1] to u_model.p1[71] (flow's parasitics)
    * - SRAM bank read, routed, slow corner
      - positive slack
      - +1.724 ns
@@ -1240,6 +1491,7 @@ Earlier releases
      - +0.344 ns (flow parasitics), +0.374 ns at sign-off
      - +0.353 ns (flow parasitics), +0.390 ns at sign-off
      - +0.354 ns (flow parasitics), +0.390 ns at sign-off
+     - +0.326 ns (flow's parasitics)
    * - sustained run
      - segment swaps, input-valid gaps, output, delay and phase bit-exact
      - a run start and 5 swaps, 15 gaps, 24,976 beats and 10 snapshots bit-exact
@@ -1247,6 +1499,7 @@ Earlier releases
      - as 1.1, with core_clk at 7.143 ns and axi_clk at 17.391 ns
      - as 1.2, with the version 0x03
      - as 1.3, with the version 0x04 and mute toggled outside the gap-free window
+     - as release 1.4, with the version 0x05
    * - throughput
      - 2.0 channel samples per cycle
      - 2.000 over the workload's gap-free window
@@ -1254,8 +1507,10 @@ Earlier releases
      - 2.000
      - 2.000
      - 2.000, mute at 0 over the window
+     - 2.000
    * - frame bus latency
      - exactly two core_clk cycles
+     - two, checked in every bench run
      - two, checked in every bench run
      - two, checked in every bench run
      - two, checked in every bench run
@@ -1268,10 +1523,12 @@ Earlier releases
      - 33,386 after placement; 35,231 with clock tree and repair
      - 34,161 after placement; 35,841 with clock tree and repair, spares included
      - 35,841, release 1.3's cells, none added
+     - 36,071 with clock tree and repair, spares included
    * - ECO size (1.1)
      - at most 400 cells added, none moved
      - not applicable
      - 181 added, 0 moved, resized or removed; 317 fill and decap cells replaced
+     - not applicable
      - not applicable
      - not applicable
      - not applicable
@@ -1282,6 +1539,7 @@ Earlier releases
      - unchanged, with release 1.1's pins; 52.1% at the floorplan, 58.2% final
      - unchanged, with release 1.2's pins; 52.8% at the floorplan, 58.9% final
      - unchanged, release 1.3's layout; 58.9% final
+     - unchanged, with release 1.2's pins; 52.96% at the floorplan, 59.1% final
    * - static IR drop per rail
      - 3%
      - 0.15% VDD, 0.16% VSS, fed at the chip's TopMetal2 crossings
@@ -1289,6 +1547,7 @@ Earlier releases
      - 0.30% VDD, 0.17% VSS, fed alike
      - 0.25% VDD, 0.16% VSS, fed alike
      - 0.25% VDD, 0.16% VSS, fed alike
+     - 0.28% worst rail, fed alike
    * - clock skew, port skew, clock-pin slew
      - port skew 500 ps with macros, slew 150 ps
      - 137 ps, 80 ps, 90 ps
@@ -1296,8 +1555,10 @@ Earlier releases
      - 215 ps, 132 ps, 83 ps
      - 119 ps (own report, slow corner), 81 ps, 83 ps
      - 220 ps (own report, slow corner), 177 ps (shift mode; 58 ps in func mode), 83 ps
+     - 815 ps (own report, slow corner, gated registers later), 483 ps (shift mode), 76 ps
    * - DRC, LVS, antennas
      - none
+     - 0, clean, clean
      - 0, clean, clean
      - 0, clean, clean
      - 0, clean, clean
@@ -1310,6 +1571,7 @@ Earlier releases
      - 100% and 99.3%; 28 of 30 and 19 of 20
      - as 1.2 (sign-off's coverage check passed); 28 of 30 and 19 of 20
      - 100% and 99.3%; 28 of 30 and 19 of 20; 6 of 6 mute bugs
+     - 99.7% and 99.0%; 96.7% and 95%; 9 of 9 mute and memory bugs
    * - equivalence
      - netlist equal to the RTL
      - proved by sign-off
@@ -1317,6 +1579,7 @@ Earlier releases
      - proved by sign-off
      - proved by sign-off
      - sign-off: 26 registers undecided (open); proved by the flow's checker
+     - proved by sign-off
    * - scan
      - every register on a chain
      - 8 chains of 539 and 538, one lockup latch, shift passes through all
@@ -1324,6 +1587,7 @@ Earlier releases
      - 8 chains of 542 and 541, one lockup latch, shift passes through all
      - 8 chains of 542 and 541, one lockup latch, spare flops tied off; shift passes through all
      - 8 chains of 542 and 541, the two used spare flops on chains 4 and 5, one lockup latch; shift passes through all
+     - 8 chains of 544 and 543, one lockup latch, spare flops tied off; shift passes through all
    * - hand-off views read back
      - the block's own port timing
      - every port within 14 ps at both corners, the resets under the chip's bound
@@ -1331,6 +1595,7 @@ Earlier releases
      - every port within 21 ps at both corners; abstract equal to 1.1's apart from obstructions and the pins' antenna figures
      - every port within 17 ps at both corners; abstract equal to 1.2's apart from obstructions and the pins' antenna figures
      - every port within 17 ps at both corners; abstract equal to 1.3's apart from obstructions
+     - every port within 22 ps at both corners; abstract equal to release 1.4's by pin name apart from obstructions and antenna figures
    * - power, workload at the typical corner
      - none
      - 39.1 mW
@@ -1338,6 +1603,7 @@ Earlier releases
      - 47.0 mW
      - 47.3 mW
      - 47.2 mW
+     - 41.682 mW over 352,960.631 ns (14,712 nJ), against 47.244 mW for release 1.4
    * - metal change (1.4)
      - no cell added, moved or resized; signal wires and vias only
      - not applicable
@@ -1345,6 +1611,7 @@ Earlier releases
      - not applicable
      - not applicable
      - 0 added, moved, resized or removed; 89 nets rerouted
+     - not applicable, a new layout
    * - changed mask layers (1.4)
      - Metal1 to Metal5 and their vias at most
      - not applicable
@@ -1352,6 +1619,7 @@ Earlier releases
      - not applicable
      - not applicable
      - Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
+     - every layer, a new layout
    * - spare cells
      - about 33 clusters within about 200 um of every cell (plan)
      - none
@@ -1359,6 +1627,7 @@ Earlier releases
      - none
      - 38 clusters, 798 cells; worst distance 191.1 um
      - 17 of 798 cells used, in clusters 15, 16, 22, 28, 33, 36 and 37; the rest tied, worst distance 191.1 um
+     - 38 clusters, 798 cells, every one tied
    * - ID version
      - a value of its own for each release
      - 0x01
@@ -1366,6 +1635,7 @@ Earlier releases
      - 0x02
      - 0x03, from eight revision pairs set in metal
      - 0x04, three revision bits rewired in metal
+     - 0x05
 
 
 Building the releases
@@ -1453,3 +1723,25 @@ has passed them all. ``make power-breakdown`` gives the power of releases 1.4
 and 1.5 by group, unit and register group from their sign-off runs and the
 macro accesses of the workload, and ``make power-images`` draws the layout by
 unit and its power density.
+
+Release 1.6 comes last. ``make single-port-src`` applies
+``single_port/single_port.patch`` on top of release 1.5's patches to a sixth
+copy, ``make single-port-synth`` synthesizes it at 7.143 ns, and ``make
+single-port-gds single-port-views`` run release 1.5's flow with
+``single_port/settings.tcl`` into ``build/agrigento_chan_1p``, the outline
+frozen and the pins in release 1.5's order. Its sign-off configuration
+(``signoff/agrigento_chan_1p.toml``) runs next, and ``make
+single-port-checks`` runs release 1.5's own scripts on its files, the spare
+report for 34 tied clusters and the comparison of its abstract's size and
+pin order with release 1.5's, with broken copies that must fail (``make
+single-port-lef``). ``make single-port-mutants`` runs the deliberate bugs of
+``tests/single_port`` and release 1.5's that apply, on copies of the patched
+sources, against the twelve bench runs and both memory cases.
+``make single-port-predict`` and ``make single-port-breakdown`` give the
+banks' power before and after the layout, and ``make single-port-images``
+draws the layout by unit, its power density and releases 1.5 and 1.6 at one
+scale. CI runs release 1.6's lock, design, bench, coverage and mutant
+checks, its deliberate bugs, its flow through stitching with the early
+sign-off, the equivalence of its stitched netlist and its floorplan check.
+Release 1.5's flow part left CI for ``make signoff`` with this change, and
+its lock, design, bench, coverage, mutant checks and deliberate bugs stay.

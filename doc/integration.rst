@@ -91,7 +91,8 @@ horizontally across the block in a VDD and VSS pair every 200 um, VDD at
 y = 50 + 200 k um and VSS at y = 150 + 200 k um, and to feed the TopMetal1
 straps through vias where they cross. Sign-off takes exactly those crossings
 as the feed points of its static IR-drop check, listed in
-``signoff/agrigento_chan_common.toml`` by ``flow/power_sources.py``. The 3% limit is
+``signoff/agrigento_chan_supply.toml`` (``agrigento_chan_1p_supply.toml`` for
+release 1.6's outline) by ``flow/power_sources.py``. The 3% limit is
 the block's own, and the chip's grid above TopMetal2 adds its drop on top.
 
 Pins and edges
@@ -525,3 +526,46 @@ following.
   from release 1.3's.
 * The views are built by ``make power-views`` into
   ``build/agrigento_chan_power/views/``.
+
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5's function on single-port delay banks, for a
+smaller slot. For the chip it changes the following.
+
+* The outline is 1,545.06 x 1,030.04 um (1,591,474 um2), against
+  1,655.94 x 1,103.96 um for releases 1.0 to 1.5, 12.9% smaller, with the
+  same 3:2 ratio and the same 10 um inset of the core.
+* Ports and their names are release 1.5's, and every pin keeps its edge and
+  its order along the edge, which sign-off's frozen check and ``make
+  single-port-lef`` confirm. The places along each edge change with the edge
+  lengths: the register port, clocks, resets and scan pins on the west edge
+  from y = 568 to 1,010 um, ddc_* on the west edge from y = 215 to 351 um,
+  chan_* on the east edge from y = 455 to 575 um, and the frame bus at
+  matched x on the north and south edges from 635.52 to 910.08 um, 1.92 um
+  apart.
+* The block's TopMetal1 straps are 15 VDD and VSS pairs, every 100 um as
+  before. The chip's TopMetal2 straps at y = 50 + 200 k and 150 + 200 k um
+  cross them at 150 points, listed in
+  ``signoff/agrigento_chan_1p_supply.toml``, and the static drop is 0.21% on
+  the worst rail.
+* The block draws 41.77 mW on the workload at the typical corner, against
+  41.68 mW for release 1.5.
+* ID's version field reads 0x06. Registers, ports, stream beats and their
+  timing in core_clk edges are release 1.5's.
+* Shift-mode port skew is 0.406 ns at sign-off against the 0.5 ns bound, and
+  functional port skew 0.259 ns in the own report at the slow corner. The
+  timing views give every port within 12.3 ps of the flat block at both
+  corners (``make views-check``). Their hand-off constraints count the
+  budgets from ``u_fft.x_drain_n`` on core_clk and ``u_bridge.rdata_q[17]``
+  on axi_clk, chosen near the mean at both corners. At the slow corner the
+  axi_clk pin's late arrival is 45.5 ps earlier than that of the register
+  nearest the slow corner's own mean, so a budget counted from that register
+  instead moves every axi_clk port by that much.
+* The 34 spare clusters of the new grid are tied and reach every standard
+  cell within 193.5 um, and the version is set by the eight revision pairs,
+  so later metal changes start from release 1.6's layout as from release
+  1.3's.
+* The scan chains hold 4,407 registers, seven of 551 and one of 550.
+* The views are built by ``make single-port-views`` into
+  ``build/agrigento_chan_1p/views/``.

@@ -353,6 +353,10 @@ Software tells the releases apart by ID's version field.
      - 0x05
      - as release 1.1
      - mute
+   * - 1.6
+     - 0x06
+     - as release 1.1
+     - mute
 
 Release 1.2 is release 1.1's logic at core_clk 7.143 ns, so its registers and
 their timing in core_clk edges are those of release 1.1, and ID does not tell
@@ -368,6 +372,10 @@ release 1.4's. Inside, the delay buffer writes and reads its banks less often
 and the datapath holds its last beat between beats (Memory access in
 :doc:`specification`), so chan_tdata and chan_tuser differ from release 1.4's
 only on cycles with chan_tvalid low.
+Release 1.6 is release 1.5's function on single-port delay banks in a smaller
+outline. Its registers, ports, stream beats and timing in core_clk edges are
+release 1.5's, chan_tdata and chan_tuser between beats included (Single-port
+banks in :doc:`specification`).
 
 Full-scale count
 ~~~~~~~~~~~~~~~~

@@ -356,6 +356,70 @@ beat's values, so chan_tdata and chan_tuser on cycles with chan_tvalid low
 differ from release 1.4's. The channel phase tables are still read on every
 lookup.
 
+Single-port banks (release 1.6)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.6 each bank is a single-port macro, which reads, writes or idles
+in each cycle. Reads keep release 1.5's decision, cycle and capture, so the
+read data and the samples at the output are unchanged. Each bank has a write
+register (a 32-bit word, its 9-bit word address and a waiting flag), loaded by
+the accepted pair that completes a word of that bank, in the cycle in which
+release 1.5 wrote it. The access of a bank in a cycle follows the write
+register and the read decided on the pair before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read due
+     - Write waiting
+     - Access
+   * - yes
+     - no
+     - read (MEN, REN)
+   * - no
+     - yes
+     - write of the waiting word (MEN, WEN)
+   * - yes
+     - yes, another address
+     - read, and the write keeps waiting
+   * - yes
+     - yes, the read address
+     - write-through (MEN, WEN, REN): the macro writes the word and returns it
+   * - no
+     - no
+     - idle, MEN low
+
+MEN is never driven without a read or a write. The address, data and enable
+multiplexers in front of the macro are driven from registers in the cycle of
+the access.
+
+A word of the even bank completes on the pair with ``n mod 8 = 2``, and one of
+the odd bank on the pair with ``n mod 8 = 6``, so each bank loads its write
+register on every fourth accepted pair. While the delay moves smoothly a bank
+is read on every fourth pair too, and a write waits at most one cycle. A
+segment swap or a delay step at a frame start can read one bank on three
+consecutive pairs. With ``J`` at 14 through frame ``F - 1`` and 18 from frame
+``F``, the odd bank completes a word on the pair with ``n = 16F - 2`` and is
+read on that pair and on the pairs with ``n = 16F`` and ``16F + 2``, each time
+at another address. The word then waits three cycles and is written in the
+fourth. No bank is read on four consecutive pairs, since ``J`` changes only
+at a frame start and between changes a bank's address moves on every fourth
+pair. The next word of the same bank completes no earlier than the fourth
+accepted pair after, whose edge ends that cycle. The write register is therefore never loaded while its word
+still waits. A cycle without an accepted pair has no read due, so an
+input-valid gap only shortens a wait. The even bank's words complete on the
+pairs with ``n = 16F - 6`` and ``16F + 2``, outside or at the end of such a
+run of reads, and wait at most one cycle.
+
+A read of a waiting word is a write-through. It takes a wait and a swap into
+the smallest delays: the odd bank's word completed at ``n = 16F - 2`` is read
+on the pair with ``n = 16F`` when ``J`` is 8 from frame ``F``, and on the pair
+with ``n = 16F + 2`` when ``J`` is 8 to 10. At a steady delay of 8 a word is
+first read three pairs after it completes and has been written by then. The
+bounds of ``J_m`` stay as in release 1.5. A core reset clears the waiting
+flag, and a word not yet written is lost with the run. Its samples are older
+than the next run start and read as zero.
+
 Rotator
 ~~~~~~~
 

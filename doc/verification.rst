@@ -303,3 +303,76 @@ the ID and CONTROL reads, the skew report, the model loop, the bank read, the
 floorplan and scan check, the crossing premises at 7.143 ns, the views'
 read-back and the excepted endpoints, with the spare report for 38 tied
 clusters and the comparison of the abstract with release 1.4's by pin name.
+
+Release 1.6
+-----------
+
+Release 1.6 is verified from the copy that ``make single-port-src`` builds,
+with release 1.5's sources and ``single_port/single_port.patch``. The patch
+changes the delay buffer, its SRAM wrapper, the file list, the spare count
+and the version constant from 0x05 to 0x06 in the RTL, the bench and the
+copy's model. The bench's runs, cases and checks are release 1.5's, and every
+bench run of the sources also runs the write register's assertion, which
+stops the simulation if a word is loaded while the last one still waits.
+
+Sign-off's bench, coverage, mutant and gatesim checks run on 1.6's sources and
+netlists, and its equivalence check compares the final netlist with a new
+synthesis of 1.6's sources (run 31: 6 of 6 items passed). Sign-off's mutant
+runs simulate the design without the assertion, so its survivor 95, the odd
+bank's write register also loading on the first half of a word, is caught
+only by the assertion in the bench runs (``load_on_first_half.patch``). Its
+stale word goes to the word being filled, which no delay reads, and the right
+word then overwrites it, so no beat changes.
+
+The twelve bench runs hold each waiting word one cycle at most, never read a
+bank on three consecutive pairs and make no write-through, as a count in the
+RTL showed. ``tests/single_port/gen_memory_cases.py`` therefore builds a
+segments case from the bank-access rule with the sources' own model. Its
+frames take every delay residue modulo 8 (48 to 64 frames each), 11 frames
+at delay 8 and 12 at 4,088, segment swaps at the start of consecutive
+frames including the three-read sequences of review row D1, and input-valid
+gaps next to waiting writes. The generator replays the rule over the case
+and fails unless each kind of event occurs at least four times. The count in
+the RTL agrees with the replay: waits of one, two and three cycles (372, 19
+and 5 words), 10 write-throughs and 66 waiting words written in an input gap.
+Releases 1.5 and 1.6 both pass the case.
+
+``make single-port-mutants`` first runs the twelve bench runs and both memory
+cases (release 1.5's and 1.6's) on an unpatched copy, which must pass them
+all, and then the same runs on 15 copies, each with one deliberate bug. Seven
+are in ``tests/single_port``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bug
+     - First failed by
+   * - a waiting word dropped when a read holds it back (``dropped_write``)
+     - the mute run, and five other runs
+   * - a waiting word written ahead of a due read of another word (``write_ahead``)
+     - the mute run, and five other runs
+   * - a write-through that returns the old word (``through_old_word``)
+     - the single-port memory case alone
+   * - a word given up after two cycles of waiting (``give_up``)
+     - the single-port memory case alone
+   * - a free-cycle write that also needs an address match (``free_slot_and``)
+     - the assertion, in nine runs; three more fail on an x beat first
+   * - the odd bank's register loaded on a word's first half (``load_on_first_half``)
+     - the assertion, in the workload, segments and single-port runs, the three tried
+   * - a first half replaced by an input gap (``low_half_gap``, written again for 1.6)
+     - the mute run, and ten other runs
+
+The other eight are release 1.5's mute and memory bugs that apply to 1.6
+unchanged, and each fails the same runs as on release 1.5.
+``compare_eight_bits`` is still caught only by release 1.5's memory case,
+which is why both cases run. ``tests/single_port/README.rst`` gives each bug's
+first failure.
+
+``make single-port-checks`` runs release 1.5's own scripts on 1.6's files: the
+scan shift through all eight chains, the four-state run on the final netlist
+with the ID and CONTROL reads, the skew report, the model loop, the bank read,
+the floorplan and scan check, the crossing premises at 7.143 ns, the views'
+read-back and the excepted endpoints, with the spare report for 34 tied
+clusters and the comparison of the abstract's size and pin order with release
+1.5's, which fails on three broken copies and on an area bound 1 um2 under
+the abstract's.

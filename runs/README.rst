@@ -465,6 +465,32 @@ the propagated clock tree. Cell counts leave out fill, decap and tap cells.
      - 6 tracks after global route
      - 0
      - :doc:`029_release_1_5`
+   * - 30
+     - 633a7d5
+     - 3
+     - first sign-off of release 1.6: FAIL on ir (the old outline's feed points) and record (no row yet)
+     - 36,190
+     - 587,795
+     - 59.1%
+     - +0.212
+     - 0
+     - +0.109
+     - not kept
+     - 0
+     - :doc:`030_single_port_first`
+   * - 31
+     - 633a7d5
+     - 3
+     - sign-off of release 1.6 with ``--record``, the wide clock gates moved up the tree (PASS)
+     - 36,129
+     - 589,477
+     - 59.2%
+     - +0.229
+     - 0
+     - +0.104
+     - 2 tracks after global route
+     - 0
+     - :doc:`031_single_port_record`
 
 Runs 18, 19 and 20 (grade) are the 140 MHz grade's (release 1.2), timed with core_clk at
 7.143 ns. The grade met every target at its first attempt (record 018).
@@ -475,7 +501,9 @@ metal, with the same cells. Its first route closed every target (record
 024), and run 25 moved the read-back to win back the shift mode's slack
 (record 025). Runs 27 and 28 are release 1.5's, a new layout of release
 1.4's function with its power recovered. Record 027 breaks down release
-1.4's power before any change.
+1.4's power before any change. Runs 30 and 31 are release 1.6's, release 1.5's function on
+single-port delay banks in a smaller outline. Run 30's layout differs from
+run 31's only in the two clock gates that run 31 moves up the tree.
 
 Records 006 to 009 are checks without a layout of their own: register pairing
 inside the FFT (:doc:`006_fft_pairing`), the crossing premises and the

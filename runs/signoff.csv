@@ -27,6 +27,20 @@ agrigento_chan_140,setup_slack_ns,0.374081
 agrigento_chan_140,synth_cells,29974
 agrigento_chan_140,timed_endpoints,27864
 agrigento_chan_140,wire_length_um,1.81014e+06
+agrigento_chan_1p,bench_samples_per_cycle,2
+agrigento_chan_1p,cell_area_um2,589477
+agrigento_chan_1p,core_area_um2,1.53332e+06
+agrigento_chan_1p,die_area_um2,1.59147e+06
+agrigento_chan_1p,excepted_endpoints,4032
+agrigento_chan_1p,exceptions,19
+agrigento_chan_1p,hold_slack_ns,0.104323
+agrigento_chan_1p,max_delays_ns,7.143
+agrigento_chan_1p,period_ns,7.143
+agrigento_chan_1p,power_mw,41.7679
+agrigento_chan_1p,setup_slack_ns,0.228718
+agrigento_chan_1p,synth_cells,30925
+agrigento_chan_1p,timed_endpoints,28365
+agrigento_chan_1p,wire_length_um,1.73965e+06
 agrigento_chan_eco,bench_samples_per_cycle,2
 agrigento_chan_eco,cell_area_um2,566889
 agrigento_chan_eco,core_area_um2,1.76847e+06
