@@ -83,3 +83,16 @@ and release 1.6 as in run 31:
    c47f3c3f545ce3ee6a72f485ae1d18408422a836900ac386ae7d6275499ea1b8  agrigento_chan_metal/final/agrigento_chan.def
    cdab10cdf5721fff37e0b520295e32dc495cec1c95ff51cc0bca1eacc1a409a6  agrigento_chan_power/final/agrigento_chan.def
    0b74da2825a9c03d61847b30855ecf6a389598ef707e915ea9db48c08fb1ecd6  agrigento_chan_1p/final/agrigento_chan.def
+
+CI
+--
+
+``make ci`` through ``.ci/run`` on a clean clone of 15a4bef with an empty build
+folder and an empty HOME took 21.6 minutes and passed. It ran release 1.6's
+lock (not applicable outside the project's tree), design, bench, coverage and
+mutant checks, its 15 deliberate bugs with both memory cases, its flow
+through stitching with the early check, the equivalence of the stitched
+netlist (exit 0) and the floorplan check, in place of release 1.5's flow,
+early check, equivalence and floorplan check, which moved to ``make
+signoff``. Release 1.5's lock, design, bench, coverage and mutant checks and
+its deliberate bugs stay in CI.
