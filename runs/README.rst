@@ -491,6 +491,19 @@ the propagated clock tree. Cell counts leave out fill, decap and tap cells.
      - 2 tracks after global route
      - 0
      - :doc:`031_single_port_record`
+   * - 32
+     - 42452b5
+     - 3
+     - release sign-off of all seven releases: 1.6 PASS, 1.0, 1.2, 1.3 and 1.5 PASS, 1.1 and 1.4 FAIL on equiv (open)
+     - 36,129
+     - 589,477
+     - 59.2%
+     - +0.229
+     - 0
+     - +0.104
+     - 2 tracks after global route
+     - 0
+     - :doc:`032_release_1_6`
 
 Runs 18, 19 and 20 (grade) are the 140 MHz grade's (release 1.2), timed with core_clk at
 7.143 ns. The grade met every target at its first attempt (record 018).
