@@ -397,5 +397,5 @@ serious fault was found.
    * - D2
      - Sign-off takes each SRAM enable pin as independent. With one port, MEN is on for a read or a write, about 25% of cycles, so a bank scores about 2.46 pJ a cycle against about 1.35 pJ for release 1.5's two ports, about +0.31 mW for both banks. The plan's claim that the derivative gives none of 1.5's power back was wrong.
      - minor
-     - The claim is dropped and the locked goal stays at 42.5 mW. MEN is driven as read or write and nothing else, and the banks' figure is predicted in sign-off's terms before the layout and recorded beside the measured one.
-     - ``make single-port-predict`` before the layout: MEN on in 25.28% of cycles, REN and WEN in 12.64% each, 0.374 mW a bank; sign-off's power check and goals on 1.6 (run 31: 0.374 mW a bank, 41.77 mW in all); the comparison of 1.5 and 1.6 in record 031
+     - The claim is dropped and the locked goal stays at 42.5 mW. MEN is driven as read or write and nothing else, and the banks' figure is predicted in sign-off's terms from the sources' activity alone, with no layout, and recorded beside the measured one.
+     - ``make single-port-predict``, from the workload run of the sources and the kit's Liberty, with no layout: MEN on in 25.28% of cycles, REN and WEN in 12.64% each, 0.374 mW a bank; sign-off's power check and goals on 1.6 (run 31: 0.374 mW a bank, 41.77 mW in all); the comparison of 1.5 and 1.6 in record 031

@@ -1235,7 +1235,8 @@ Outline
 
 The floorplan script sizes the outline from the first netlist of the frozen
 RTL, as for release 1.0, and ``single_port/settings.tcl`` freezes the die
-height it gave.
+height it gave. The RTL of release 1.6 froze at commit 633a7d5, with 34 spare
+clusters, and has not changed since.
 
 .. list-table::
    :header-rows: 1
@@ -1402,8 +1403,9 @@ mode, the worse of the two.
 Power
 ~~~~~
 
-Before the layout, ``make single-port-predict`` scored the banks in
-sign-off's terms from the workload's activity on the patched sources: MEN
+``make single-port-predict`` scores the banks in sign-off's terms from the
+workload's activity on the patched sources and the kit's Liberty alone, with
+no layout. It ran while the first layout was signed off and takes no figure from it: MEN
 on in 25.28% of cycles, REN and WEN each in 12.64%, so 2.465 pJ a cycle on
 each bank's clock pin against 1.347 pJ for release 1.5's two ports.
 
