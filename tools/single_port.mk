@@ -212,8 +212,8 @@ endif
 ifeq ($(filter $(RESULTS),$(ECO) $(GRADE) $(SPARE) $(METAL) $(POWER) $(SINGLE)),)
 
 # The banks' power predicted in sign-off's terms from the workload's activity
-# before the layout, then measured by group, unit and macro from the sign-off
-# run of release 1.6.
+# with no layout, then measured by group, unit and macro from the sign-off run
+# of release 1.6.
 SINGLE_SIGNOFF_DIR = build/signoff/$(DESIGN)_1p
 .PHONY: single-port-activity single-port-predict single-port-breakdown
 single-port-activity: single-port-src
