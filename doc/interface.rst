@@ -213,6 +213,8 @@ and reads as zero. SLVERR is returned for:
 * a write to a SEG register while a segment is armed;
 * a PFB_COEF write, or any table access, when the state is not HELD in the
   core cycle in which the access is performed;
+* from release 1.7, a start of the self-test outside HELD or while a test
+  runs, and during a test a CONTROL write with run set and any table access;
 * every transfer that is in flight or accepted when the AXI side sees a core
   reset.
 
@@ -301,6 +303,21 @@ Bits not named read as zero and ignore writes.
      - SNAP_PHASE_LO, _HI
      - RO
      - phase 47:0
+   * - 0x0080
+     - MBIST_CTRL (release 1.7)
+     - WO, reads as zero
+     - 0 start
+   * - 0x0084
+     - MBIST_STATUS (release 1.7)
+     - RO
+     - 0 busy, 1 done, 4 fail bank even, 5 fail bank odd, 6 fail table 0,
+       7 fail table 1
+   * - 0x0088
+     - MBIST_FAIL (release 1.7)
+     - RO
+     - first failing read: 8:0 address, 10:9 macro, 14:12 March element,
+       15 background, 20:16 lowest failing bit, 21 more than one bit failed,
+       31 valid
    * - 0x0400 + 4i
      - PFB_COEF[i], i < 16 TAPS
      - RW, write in HELD
@@ -315,7 +332,8 @@ Bits not named read as zero and ignore writes.
      - as TABLE0
 
 The tables are SRAM and are not cleared by a reset. No other address is
-mapped. In release 1.0, 0x001C is not mapped and answers SLVERR.
+mapped. In release 1.0, 0x001C is not mapped and answers SLVERR. Before
+release 1.7, 0x0080 to 0x0088 are not mapped and answer SLVERR.
 
 Releases
 ~~~~~~~~
@@ -357,6 +375,10 @@ Software tells the releases apart by ID's version field.
      - 0x06
      - as release 1.1
      - mute
+   * - 1.7
+     - 0x07
+     - as release 1.1
+     - mute
 
 Release 1.2 is release 1.1's logic at core_clk 7.143 ns, so its registers and
 their timing in core_clk edges are those of release 1.1, and ID does not tell
@@ -376,6 +398,10 @@ Release 1.6 is release 1.5's function on single-port delay banks in a smaller
 outline. Its registers, ports, stream beats and timing in core_clk edges are
 release 1.5's, chan_tdata and chan_tuser between beats included (Single-port
 banks in :doc:`specification`).
+Release 1.7 is release 1.6 with a memory self-test of the four SRAM macros
+(Memory self-test in :doc:`specification`), started and read through
+MBIST_CTRL, MBIST_STATUS and MBIST_FAIL. Outside a test its registers, ports,
+stream beats and timing in core_clk edges are release 1.6's.
 
 Full-scale count
 ~~~~~~~~~~~~~~~~
@@ -412,6 +438,18 @@ exactly. In other states they hold the values of the pair after the last one
 accepted, and SNAP_COUNT_HI bits 17:16 tell the state. The SNAP registers
 change only at the next snapshot, so a 48-bit value read in two halves is
 always one value.
+
+Self-test
+~~~~~~~~~
+
+A write of 1 to MBIST_CTRL bit 0 in HELD starts a test of all four SRAM
+macros, which ends 10,243 core cycles after the start is performed, with busy
+at 0 and done at 1. Software polls MBIST_STATUS until done reads 1. A test
+passes when MBIST_STATUS bits 7:4 read 0, and MBIST_FAIL then reads 0. The
+macros are numbered 0 (bank even), 1 (bank odd), 2 (table 0) and 3 (table 1),
+and MBIST_FAIL names the first failing read as the specification's March
+element and background. The phase tables must be written again after a test
+and before a run.
 
 Requests that meet
 ------------------
@@ -453,6 +491,16 @@ Requests that meet
      - the transfer gets no response; a write whose request was raised is performed once or not at all, and no other register changes
    * - both resets together
      - both sides clear; no transfer is performed after the resets end
+   * - MBIST_CTRL start outside HELD, or while a test runs (release 1.7)
+     - SLVERR, no effect
+   * - a CONTROL write with run set during a test (release 1.7)
+     - SLVERR, no effect; a CONTROL write with run clear succeeds
+   * - a table access during a test (release 1.7)
+     - SLVERR, no effect; PFB_COEF and the other registers behave as in HELD
+   * - a core reset during a test (release 1.7)
+     - the test ends at once; busy, done, the fail bits and MBIST_FAIL read 0, and the contents of all four macros are undefined
+   * - an AXI reset during a test (release 1.7)
+     - the test runs on and ends as if no reset had come; only the transfer in flight is affected, as for any AXI reset
 
 After each reset the port is closed until its synchronizer releases: an access
 presented in the first axi_clk cycle after the reset ends waits for the ready

@@ -420,6 +420,105 @@ bounds of ``J_m`` stay as in release 1.5. A core reset clears the waiting
 flag, and a word not yet written is lost with the run. Its samples are older
 than the next run start and read as zero.
 
+Memory self-test (release 1.7)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7 adds a memory built-in self-test of the four SRAM macros for
+production test. A sequencer (``u_mbist``) runs March C- on all four macros
+side by side, one access a cycle at the core clock, while the core is HELD.
+It drives each macro through the multiplexers that the function uses in front
+of A_ADDR, A_DIN, A_BM, A_MEN, A_WEN and A_REN, so every access keeps the
+SRAM clock advance and the released read paths. The A_BIST_* pins stay tied
+inactive. The macros are numbered as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Instance
+   * - 0
+     - ``u_delay.u_bank_even``
+   * - 1
+     - ``u_delay.u_bank_odd``
+   * - 2
+     - ``u_fraction.u_table_0``
+   * - 3
+     - ``u_fraction.u_table_1``
+
+The test runs the six March elements below on the solid background (0) and
+then on the checkerboard background (1). An upward element takes the
+addresses 0 to 511 and a downward one 511 to 0, and a two-operation element
+completes both operations at an address before it moves on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Order
+     - Operations
+   * - 0
+     - up
+     - write 0
+   * - 1
+     - up
+     - read 0, write 1
+   * - 2
+     - up
+     - read 1, write 0
+   * - 3
+     - down
+     - read 0, write 1
+   * - 4
+     - down
+     - read 1, write 0
+   * - 5
+     - up
+     - read 0
+
+That is 5,120 accesses a background and 10,240 a macro. Value ``v`` at
+address ``a`` on background ``b`` is the word whose 32 bits all equal
+``v xor (b and (a[2] xor a[0]))``. Every write has all mask bits set.
+
+The kit's netlist of RM_IHPSG13_1P_512x32_c2_bm_bist gives the address map
+behind the checkerboard. A_ADDR[8:2] selects one of 128 word lines, and
+A_ADDR[1:0] selects one of the four bit-line pairs that each data bit has in
+each row. Data bit ``i`` owns columns ``4i`` to ``4i + 3`` of its half of the
+array. The netlist does not give the physical order, so the test assumes that
+the four columns of a bit lie side by side in the order of A_ADDR[1:0] and the
+word lines in the order of A_ADDR[8:2]. The row parity is then ``a[2]`` and
+the column parity ``a[0]`` for every bit, and on the checkerboard background
+each cell holds the opposite value of its four neighbours. The datasheet's
+column multiplexer of 2 does not match the netlist's four columns a bit, and
+the netlist is followed.
+
+Each macro's read word is compared with the expected word. The first read
+that differs sets the macro's fail bit in MBIST_STATUS, which holds until the
+next start or a core reset. MBIST_FAIL keeps the first failing read of the
+whole test, and of the lowest-numbered macro when several fail on the same
+read, with its address, macro, element, background, lowest failing bit and a
+flag for more than one failing bit. A test without a failing read ends with
+every fail bit at 0 and MBIST_FAIL at 0.
+
+A start is a write of 1 to MBIST_CTRL bit 0. It is taken only in HELD while
+no test runs, and otherwise answers SLVERR and has no effect. With the start
+performed in core cycle 0, busy reads 1 in cycles 1 to 10,242, and from
+cycle 10,243 busy reads 0, done reads 1 and the result is final. The test
+takes 10,243 core cycles, 73.16 us at 140 MHz. A start clears done, the fail
+bits and MBIST_FAIL.
+
+While a test runs, a CONTROL write with run set and every access to a phase
+table answer SLVERR and have no effect. Every other register behaves as in
+HELD. A core reset ends a test at once: busy, done, the fail bits and
+MBIST_FAIL clear, and the contents of all four macros are undefined. An AXI
+reset alone does not affect a running test.
+
+After a test, every macro holds at address ``a`` the word whose bits all
+equal ``a[2] xor a[0]`` (the checkerboard background's value 0), so the phase
+tables must be written again before a run. The delay banks need nothing: a
+run start reads both banks again before the capture registers use their
+words, and the positions from before it read as zero. The phase-table lookups
+and the table reads through the register port each read the macro.
+
 Rotator
 ~~~~~~~
 
