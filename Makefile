@@ -120,6 +120,13 @@ BANK_READ_REPORT ?= $(RESULTS)/final/timing.rpt
 bank-read-check: $(BANK_READ_REPORT)
 	python3 tests/loop/bank_read_check.py $(BANK_READ_REPORT)
 
+# the table read into the phasor registers, from the same report, for the releases with the self-test
+TABLE_READ_REPORT ?= $(RESULTS)/final/timing.rpt
+
+.PHONY: table-read-check
+table-read-check: $(TABLE_READ_REPORT)
+	python3 tests/loop/table_read_check.py $(TABLE_READ_REPORT)
+
 # worst shift-mode hold on the scan data pins at the fast corner
 .PHONY: scan-hold
 scan-hold: $(RESULTS)/final/$(DESIGN).v $(RESULTS)/final/$(DESIGN).spef flow/scan_hold.tcl

@@ -63,6 +63,14 @@ proc report_stage {stage} {
     set capture [registers {u_delay\.word_(even|odd)}]
     named_path "bank read to capture" [macros {u_delay\.u_bank_}] $capture
     named_path "bank multiplexer" $capture [registers {u_delay\.d_sample}]
+
+    # the self-test's table read, its access at the macro pins and the compares into its result
+    if {![catch {registers {u_mbist\.}}]} {
+      named_path "table read to phasor" [macros {u_fraction\.u_table_}] [registers {u_fraction\.phasor}]
+      named_path "self-test access" [registers {u_mbist\.(stepping|background|element|second|address)_q}] \
+        [macros {u_(delay\.u_bank|fraction\.u_table)_}]
+      named_path "self-test compare" [registers {u_(delay\.word_|fraction\.phasor)}] [registers {u_mbist\.}]
+    }
   }
   set out [open $::results/$stage/timing.rpt w]
   puts $out $summary
