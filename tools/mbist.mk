@@ -1,13 +1,14 @@
 # Release 1.7: release 1.6 with a memory self-test, synthesized and laid out
 # again in release 1.6's outline. Its sources are release 1.6's with the patch
 # in mbist/ on top; the layout runs release 1.6's flow with the settings in
-# mbist/ last.
+# mbist/ last, and the pins of release 1.6's floorplan.
 
 MBIST = build/$(DESIGN)_mbist
 MBIST_PATCH = mbist/mbist.patch
 MBIST_GRADE = grade/settings.tcl spare/settings.tcl power/settings.tcl single_port/settings.tcl mbist/settings.tcl
+MBIST_PINS_DEF = $(SINGLE)/floorplan/$(DESIGN).def
 MBIST_MAKE = $(MAKE) --no-print-directory RESULTS=$(MBIST) NETLIST=$(MBIST)/synth/synth.v SDC_DIR=grade \
-  FLOW_GRADE="$(MBIST_GRADE)" FLOW_PINS_ORDER_DEF=$(GRADE_PINS_DEF)
+  FLOW_GRADE="$(MBIST_GRADE)" FLOW_PINS_DEF=$(MBIST_PINS_DEF)
 MBIST_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(MBIST)/design.json"))["files"]))')
 MBIST_VERSION = 0x07
 MBIST_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(MBIST)/design.json"))["clocks"][0]["period_ns"])')
@@ -64,7 +65,7 @@ $(MBIST)/final/$(DESIGN).gds: $(MBIST)/final/$(DESIGN).def flow/gds.py flow/sett
 .PHONY: mbist-src mbist-synth mbist-floorplan mbist-place mbist-stitch mbist-cts \
   mbist-route mbist-recover mbist mbist-gds
 mbist-src: $(MBIST)/design.json
-mbist-synth: $(MBIST)/synth/synth.v $(GRADE_PINS_DEF)
+mbist-synth: $(MBIST)/synth/synth.v single-port-floorplan
 mbist-floorplan mbist-place mbist-stitch mbist-cts mbist-route: mbist-synth
 	$(MBIST_MAKE) $(patsubst mbist-%,%,$@)
 mbist-recover: mbist-route
@@ -155,20 +156,17 @@ endif
 
 ifeq ($(filter $(RESULTS),$(ECO) $(GRADE) $(SPARE) $(METAL) $(POWER) $(SINGLE) $(MBIST)),)
 
-# The power by group, unit and macro from the sign-off run of release 1.7.
+# The self-test's added power predicted from the two synthesized netlists and
+# the workload's activity with no layout, and the power by group and unit from
+# the sign-off run of release 1.7.
 MBIST_SIGNOFF_DIR = build/signoff/$(DESIGN)_mbist
-.PHONY: mbist-activity mbist-predict mbist-breakdown
-mbist-activity: mbist-src
-	sh tools/power_activity.sh $(MBIST)/src $(MBIST)/src/tests/cases $(MBIST)/activity
-mbist-predict: mbist-activity power-activity
-	@mkdir -p $(MBIST)/breakdown $(POWER)/breakdown
-	python3 tests/power/macro_energy.py $(POWER)/activity/activity.json > $(POWER)/breakdown/predicted.txt
-	python3 tests/power/macro_energy.py $(MBIST)/activity/activity.json > $(MBIST)/breakdown/predicted.txt
-mbist-breakdown: mbist-predict
+.PHONY: mbist-predict mbist-breakdown
+mbist-predict: mbist-synth single-port-synth
+	sh tools/added_power.sh $(MBIST)/added_power
+mbist-breakdown:
+	@mkdir -p $(MBIST)/breakdown
 	python3 tests/power/breakdown.py $(MBIST_SIGNOFF_DIR)/report.json $(MBIST_SIGNOFF_DIR)/power/instances.tsv \
 	  $(MBIST)/final/$(DESIGN).v --map $(MBIST)/breakdown/units.tsv > $(MBIST)/breakdown/breakdown.txt
-	python3 tests/power/macro_energy.py $(MBIST)/activity/activity.json $(MBIST_SIGNOFF_DIR)/report.json \
-	  $(MBIST_SIGNOFF_DIR)/power/instances.tsv > $(MBIST)/breakdown/macros.txt
 	@echo "mbist-breakdown: $(MBIST)/breakdown"
 
 # Release 1.7's routed layout coloured by unit, the self-test in a colour of

@@ -132,7 +132,7 @@ SIGNOFF_LOGS = build/signoff_lanes
 
 .PHONY: signoff signoff-build signoff-lane-1 signoff-lane-2 signoff-lane-3
 signoff:
-	rm -rf $(RESULTS) $(ECO) $(GRADE) $(SPARE) $(METAL) $(POWER) $(SINGLE) $(SIGNOFF_LOGS)
+	rm -rf $(RESULTS) $(ECO) $(GRADE) $(SPARE) $(METAL) $(POWER) $(SINGLE) $(MBIST) $(SIGNOFF_LOGS)
 	$(MAKE) signoff-build
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
@@ -141,7 +141,7 @@ signoff:
 	    echo $$? > $(SIGNOFF_LOGS)/lane_$$lane.status ) & \
 	done; wait; \
 	for lane in 1 2 3; do \
-	  grep -E '^(SIGNOFF |single-port-checks:|power-checks:|spare-checks:|metal-checks:|grade-checks:|eco-checks:|POWER MUTANTS|SINGLE PORT MUTANTS|lane )' \
+	  grep -E '^(SIGNOFF |mbist-checks:|single-port-checks:|power-checks:|spare-checks:|metal-checks:|grade-checks:|eco-checks:|[A-Z ]*MUTANTS|MBIST [A-Z ]*(PASS|FAIL)|lane )' \
 	    $(SIGNOFF_LOGS)/lane_$$lane.log | sed "s/^/lane $$lane: /"; \
 	  [ "$$(cat $(SIGNOFF_LOGS)/lane_$$lane.status)" = 0 ] || status=1; \
 	done; exit $$status
@@ -155,6 +155,7 @@ signoff-build:
 	$(MAKE) metal-gds metal-views
 	$(MAKE) power-gds power-views
 	$(MAKE) single-port-gds single-port-views
+	$(MAKE) mbist-gds mbist-views
 
 signoff-lane-1:
 	status=0; $(LANE_SIGNOFF) signoff/$(DESIGN).toml || status=1; \
@@ -171,7 +172,9 @@ signoff-lane-2:
 	$(LANE_SIGNOFF) signoff/$(DESIGN)_spare.toml || status=1; \
 	$(LANE_MAKE) spare-checks || status=1; \
 	$(LANE_SIGNOFF) signoff/$(DESIGN)_1p.toml || status=1; \
-	$(LANE_MAKE) single-port-checks single-port-mutants || status=1; \
+	$(LANE_MAKE) single-port-checks single-port-mutants single-port-early single-port-equiv || status=1; \
+	$(LANE_SIGNOFF) signoff/$(DESIGN)_mbist.toml || status=1; \
+	$(LANE_MAKE) mbist-checks mbist-faults mbist-bugs mbist-mutants || status=1; \
 	echo "lane 2: exit $$status"; exit $$status
 
 signoff-lane-3:
