@@ -133,28 +133,59 @@ scan-hold: $(RESULTS)/final/$(DESIGN).v $(RESULTS)/final/$(DESIGN).spef flow/sca
 	SCAN_HOLD_NETLIST=$(RESULTS)/final/$(DESIGN).v SCAN_HOLD_SPEF=$(RESULTS)/final/$(DESIGN).spef \
 	  $(STA) -exit flow/scan_hold.tcl | grep -v -x -F '$(READBACK_ALLOWED)'
 
-# what every landing runs
-.PHONY: ci
+# What every landing runs: the sources and early layouts that the lanes share
+# come first, then three lanes side by side, each with its own log.
+CI_LOGS = build/ci_logs
+CI_CORES = 5
+CI_MAKE = $(MAKE) --no-print-directory SIGNOFF_CORES=$(CI_CORES)
+CI_SIGNOFF = $(SIGNOFF) run -j $(CI_CORES)
+
+.PHONY: ci ci-build ci-lane-1 ci-lane-2 ci-lane-3
 ci:
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(RESULTS)/ci
-	$(MAKE) premises
-	$(MAKE) taps-range
-	$(MAKE) flow-check
-	$(MAKE) equiv EQUIV_NETLIST=$(RESULTS)/stitch/$(DESIGN).v EQUIV_SCAN=1
-	$(MAKE) early
-	$(MAKE) check-floorplan
-	$(MAKE) eco-src eco-mutants
-	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(ECO)/ci
-	$(MAKE) spare-src
-	$(SIGNOFF) run signoff/$(DESIGN)_spare.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(SPARE)/ci
-	$(MAKE) metal-src metal-mutants
-	$(SIGNOFF) run signoff/$(DESIGN)_metal.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(METAL)/ci
-	$(MAKE) power-src power-mutants
-	$(SIGNOFF) run signoff/$(DESIGN)_power.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(POWER)/ci
-	$(MAKE) single-port-src single-port-mutants
-	$(SIGNOFF) run signoff/$(DESIGN)_1p.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(SINGLE)/ci
-	$(MAKE) single-port-early single-port-equiv
-	$(SINGLE_MAKE) check-floorplan CHECK_LIMITS=signoff/$(DESIGN)_1p.limits.toml
+	rm -rf $(CI_LOGS)
+	$(MAKE) ci-build
+	@mkdir -p $(CI_LOGS)
+	@status=0; \
+	for lane in 1 2 3; do \
+	  ( $(MAKE) --no-print-directory ci-lane-$$lane > $(CI_LOGS)/lane_$$lane.log 2>&1; \
+	    echo $$? > $(CI_LOGS)/lane_$$lane.status ) & \
+	done; wait; \
+	for lane in 1 2 3; do \
+	  echo "== lane $$lane"; cat $(CI_LOGS)/lane_$$lane.log; \
+	  [ "$$(cat $(CI_LOGS)/lane_$$lane.status)" = 0 ] || status=1; \
+	done; \
+	for lane in 1 2 3; do echo "lane $$lane: exit $$(cat $(CI_LOGS)/lane_$$lane.status)"; done; exit $$status
+
+ci-build:
+	$(MAKE) stitch
+	$(MAKE) eco-src spare-src metal-src power-src single-port-src mbist-src
+	$(MAKE) mbist-stitch
+
+ci-lane-1:
+	$(CI_SIGNOFF) signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(RESULTS)/ci
+	$(CI_MAKE) premises
+	$(CI_MAKE) taps-range
+	$(CI_MAKE) flow-check
+	$(CI_MAKE) equiv EQUIV_NETLIST=$(RESULTS)/stitch/$(DESIGN).v EQUIV_SCAN=1
+	$(CI_MAKE) early
+	$(CI_MAKE) check-floorplan
+
+ci-lane-2:
+	$(CI_MAKE) eco-mutants
+	$(CI_SIGNOFF) signoff/$(DESIGN)_eco.toml --only lock,design,bench --out $(ECO)/ci
+	$(CI_SIGNOFF) signoff/$(DESIGN)_spare.toml --only lock,design,bench,coverage,mutants --out $(SPARE)/ci
+	$(CI_MAKE) metal-mutants
+	$(CI_SIGNOFF) signoff/$(DESIGN)_metal.toml --only lock,design,bench --out $(METAL)/ci
+	$(CI_MAKE) power-mutants
+	$(CI_SIGNOFF) signoff/$(DESIGN)_power.toml --only lock,design,bench,coverage,mutants --out $(POWER)/ci
+	$(CI_MAKE) single-port-mutants
+	$(CI_SIGNOFF) signoff/$(DESIGN)_1p.toml --only lock,design,bench,coverage,mutants --out $(SINGLE)/ci
+
+ci-lane-3:
+	$(CI_MAKE) mbist-faults mbist-bugs mbist-mutants
+	$(CI_SIGNOFF) signoff/$(DESIGN)_mbist.toml --only lock,design,bench,coverage,mutants --out $(MBIST)/ci
+	$(CI_MAKE) mbist-early mbist-equiv
+	$(MBIST_MAKE) check-floorplan CHECK_LIMITS=signoff/$(DESIGN)_mbist.limits.toml
 
 # Hand-off views read back as chip integration reads them: the abstract into
 # an empty design, each timing view as the one cell of a top under the port

@@ -399,3 +399,49 @@ serious fault was found.
      - minor
      - The claim is dropped and the locked goal stays at 42.5 mW. MEN is driven as read or write and nothing else, and the banks' figure is predicted in sign-off's terms from the sources' activity alone, with no layout, and recorded beside the measured one.
      - ``make single-port-predict``, from the workload run of the sources and the kit's Liberty, with no layout: MEN on in 25.28% of cycles, REN and WEN in 12.64% each, 0.374 mW a bank; sign-off's power check and goals on 1.6 (run 31: 0.374 mW a bank, 41.77 mW in all); the comparison of 1.5 and 1.6 in record 031
+
+Review of release 1.7
+---------------------
+
+The plan of release 1.7, a memory built-in self-test of the four SRAM macros
+added to release 1.6 in its slot, was reviewed against the requirements, the
+whole plan, release 1.6's limits, the released RTL, patches and flow scripts,
+the kit's 1P datasheet, behavioural model and Liberty, and sign-off's help. A
+test was worked from start to done, with the BIST-enable switch, the fault
+cases of the bench and the area in the frozen outline. Three serious and two
+minor faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The BIST port's reads would run without the SRAM clock advance. With A_BIST_CLK on an ordinary leaf, a test read into its capture register would have about -0.20 ns (bank) and -0.15 ns (table) at 7.143 ns, while sign-off, whose Liberty has DOUT arcs from A_CLK alone, would still report the advanced path. A good macro would fail at element 2's first read.
+     - serious
+     - The test drives the functional pins through a test arm on each wrapper's input multiplexers, which keeps A_CLK's advance and the released read paths and needs no A_BIST_EN switch. The A_BIST_* pins stay tied inactive.
+     - sign-off's timing and the own bank-read and table-read checks on 1.7's routed layout (``make mbist-checks``); the routed report's self-test access path; the fault-free test in the bench, which sign-off runs on the final netlist
+   * - B2
+     - The planned collars and registers (about 334 scan flip-flops, 27,000 um2, 53.8%) do not fit the frozen outline, where the floorplan check's 52% within one point leaves about 15,300 um2.
+     - serious
+     - The compares work from the function's capture registers, whose load enable also takes a test read, and one compare serves each pair of macros with one encoder. The expected word is built from the background and the address. MBIST_FAIL keeps the lowest failing bit and a multi-bit flag. The added logic is budgeted at 15,000 um2 at the first synthesis.
+     - the first synthesis of 1.7 against 1.6's (12,520 um2 added); the floorplan check on 1.7 (52.81% at the floorplan)
+   * - B3
+     - A descending element run upwards cannot fail the planned tests, since a single stuck-at cell is found first in element 1 or 2, and sign-off's bench cannot force a fault.
+     - serious
+     - Faults come from a project-owned model of the macro, compiled in place of the kit's for an own fault run, with stuck-at, transition, coupling and address-decoder faults chosen per macro by plusarg. The review's case (a 0-to-1 write at address 200 that sets a bit of address 100) is found first in element 3 at address 100. Sign-off's bench carries the fault-free test within its twelve runs.
+     - the fault run and the deliberate bugs in CI (``make mbist-faults mbist-bugs``)
+   * - B4
+     - The checkerboard was a column stripe: inverting bit i of address a when a[0] xor i[0] is 1 uses no row bit.
+     - minor
+     - The pattern takes its row and column parity from the kit's netlist of the macro (A_ADDR[8:2] selects the word line, A_ADDR[1:0] one of four columns of each bit), so each cell holds v xor a[2] xor a[0]. The specification states the physical order that the netlist does not give and is assumed.
+     - the specification (Memory self-test); the model's contents after a test, checked by the bench through the register port
+   * - B5
+     - Scan sees each macro as a black box, so it observes neither the functional input pins nor the multiplexers between the last registers and them. The plan claimed otherwise.
+     - minor
+     - The claim is dropped. The test's arm exercises the pins and the multiplexers' outputs, and the integration notes state what neither scan nor the test covers.
+     - the integration notes (Release 1.7)

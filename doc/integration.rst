@@ -569,3 +569,49 @@ smaller slot. For the chip it changes the following.
 * The scan chains hold 4,407 registers, seven of 551 and one of 550.
 * The views are built by ``make single-port-views`` into
   ``build/agrigento_chan_1p/views/``.
+
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6 with a memory built-in self-test of the four SRAM
+macros, in release 1.6's slot. Outline, ports, pin shapes, supply feeds and
+macro places are release 1.6's, which sign-off's frozen check and ``make
+mbist-lef`` confirm against release 1.6's layout and abstract. ID's version
+field reads 0x07.
+
+Production test
+~~~~~~~~~~~~~~~
+
+The self-test covers the macros' cells, decoders, sense amplifiers and write
+drivers through the functional pins, at speed in core_clk. The chip's test
+program runs it after scan, from the AXI4-Lite port:
+
+#. Release both resets and leave CONTROL.run at 0, so that STATUS reads HELD.
+#. Write 1 to MBIST_CTRL (0x0080). The write answers SLVERR if the core is
+   not HELD or a test already runs.
+#. Poll MBIST_STATUS (0x0084) until done (bit 1) reads 1. The test takes
+   10,243 core_clk cycles, 73.16 us at 140 MHz, plus the register port's
+   crossing.
+#. The macros pass when MBIST_STATUS bits 7:4 read 0. Otherwise each set bit
+   names a failing macro, and MBIST_FAIL (0x0088) gives the first failing
+   read: address, macro, March element, background, lowest failing bit and
+   whether more bits failed.
+#. Write both phase tables again before the first run. The test leaves every
+   macro holding its checkerboard pattern, not the tables' contents.
+
+A core reset during a test ends it with the macros' contents undefined, and
+an AXI reset alone leaves it running. Software can run the test in the field
+as well, between runs, at the cost of rewriting the tables.
+
+What neither scan nor the test covers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Scan sees each macro as a black box, so it observes neither the macros'
+input pins nor the multiplexers between the last registers and them. The
+self-test drives those pins through the test arm of each multiplexer, so it
+exercises the pins, the multiplexers' outputs and the macros' read paths into
+the capture registers. The function's arms of those multiplexers (the banks'
+write register, read address and enables, the tables' lookup and register
+port selects) are covered by neither, and only the chip's functional tests
+reach them. The macros' A_BIST_* pins
+are tied inactive and are not tested.
