@@ -152,6 +152,70 @@ $(MBIST_WORD_CASES)/segments/stim.hex: $(MBIST)/design.json tests/power_mutants/
 	python3 tests/power_mutants/gen_memory_cases.py --source $(MBIST)/src --output $(MBIST_WORD_CASES) \
 	  > $(MBIST)/word_cases.log 2>&1 || (tail -20 $(MBIST)/word_cases.log; exit 1)
 
+# Release 1.6's deliberate bugs of the bank access on release 1.7's sources,
+# as make single-port-mutants runs them. write_ahead.patch edits the bank's
+# address pin, which the self-test's arm has moved into a multiplexer, so it
+# no longer applies.
+MBIST_MUTANT_PATCHES = $(filter-out tests/single_port/write_ahead.patch,$(wildcard tests/single_port/*.patch)) \
+  $(filter-out tests/power_mutants/low_half_gap.patch,$(wildcard tests/power_mutants/*.patch))
+MBIST_MUTANT_DIR = $(MBIST)/mutants
+MBIST_MUTANT_TIMEOUT_S = 600
+MBIST_MUTANT_RUNS = $(shell python3 -c 'import json; runs = json.load(open("$(MBIST)/design.json"))["bench"]["plusargs"]; \
+  print(" ".join(sorted((r.replace(" ", "@") for r in runs), key=lambda r: ("test=mute" not in r, "test=regs" not in r))))') \
+  +test=segments@+cases=$(CURDIR)/$(MBIST_MEMORY_CASES)@memory +test=segments@+cases=$(CURDIR)/$(MBIST_WORD_CASES)@words
+
+.PHONY: mbist-mutants
+mbist-mutants: $(MBIST)/design.json $(MBIST_MEMORY_CASES)/segments/stim.hex $(MBIST_WORD_CASES)/segments/stim.hex
+	@set -u; rm -rf $(MBIST_MUTANT_DIR); mkdir -p $(MBIST_MUTANT_DIR); failed=0; \
+	patches="$(MBIST_MUTANT_PATCHES)"; \
+	if [ -z "$$patches" ] || [ -z "$(strip $(MBIST_MUTANT_RUNS))" ]; then echo "mbist-mutants: no patches or no runs"; exit 1; fi; \
+	for patch in unpatched $$patches; do \
+	  name=$$(basename $$patch .patch); copy=$(MBIST_MUTANT_DIR)/$$name; \
+	  mkdir -p $$copy; cp -r $(MBIST)/src/rtl $(MBIST)/src/tb $$copy/; \
+	  if [ $$patch != unpatched ] && ! patch -p1 -s -F0 -d $$copy < $$patch; then \
+	    echo "mbist-mutants: $$name does not apply"; failed=1; continue; fi; \
+	  { for file in $(MBIST_FILES); do echo $(CURDIR)/$$copy/rtl/$$(basename $$file); done; \
+	    echo $(CURDIR)/$$copy/tb/agrigento_chan_tb.sv; \
+	    for file in $(PREMISES_SRAMS); do realpath $$file; done; \
+	    for file in $(PREMISES_CELLS); do echo "-v $$(realpath $$file)"; done; } > $$copy/files.f; \
+	  caught=; \
+	  for run in $(MBIST_MUTANT_RUNS); do \
+	    arguments=$$(echo $$run | tr @ ' ' | sed 's/ memory$$//; s/ words$$//'); \
+	    label=$$(echo $$run | sed 's/@.*//; s/^+//; s/=/_/'); \
+	    case $$run in *@memory) label=memory;; *@words) label=words;; *axi_period_ns=*) label=$$label$$(echo $$run | sed 's/.*axi_period_ns=\([0-9.]*\).*/_\1/');; esac; \
+	    case "$$arguments" in *+cases=*) ;; *) arguments="$$arguments +cases=$(MBIST)/src/tests/cases";; esac; \
+	    status=0; timeout $(MBIST_MUTANT_TIMEOUT_S) $(PREMISES_SIM) +define+FUNCTIONAL -nospecify \
+	      --timescale 1ns/1ps -f $$copy/files.f --top agrigento_chan_tb --seed 1 $$arguments \
+	      > $$copy/$$label.log 2>&1 || status=$$?; \
+	    if [ $$status -ne 0 ] || [ "$$(tail -1 $$copy/$$label.log)" != "BENCH PASS" ]; then \
+	      if grep -q 'BENCH FAIL' $$copy/$$label.log; then \
+	        caught="$$label: $$(grep -m 1 'BENCH FAIL' $$copy/$$label.log | cut -c1-160)"; \
+	      elif grep -q 'write register loaded at' $$copy/$$label.log; then \
+	        caught="$$label: $$(grep -m 1 'write register loaded at' $$copy/$$label.log | cut -c1-160)"; \
+	      else caught=broken; echo "mbist-mutants: $$name does not run in $$label, see $$copy/$$label.log"; fi; \
+	      [ $$patch = unpatched ] || break; \
+	      [ "$$caught" = broken ] || echo "mbist-mutants: the unpatched sources fail $$caught"; failed=1; \
+	    fi; \
+	  done; \
+	  if [ $$patch = unpatched ]; then [ -z "$$caught" ] && echo "mbist-mutants: the unpatched sources pass every run"; continue; fi; \
+	  if [ "$$caught" = broken ]; then failed=1; continue; fi; \
+	  if [ -n "$$caught" ]; then echo "mbist-mutants: $$name caught by $$caught"; \
+	  else echo "mbist-mutants: $$name NOT CAUGHT, logs in $$copy"; failed=1; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "MBIST BANK MUTANTS FAIL"; exit 1; fi; echo "MBIST BANK MUTANTS PASS"
+
+# The self-test's fault run: the bench of tests/mbist around the design with
+# the project's fault model in place of the kit's macro model, one case a
+# fault against the predictor; then the self-test's deliberate bugs, each of
+# which the fault run must catch while the unpatched sources pass.
+MBIST_COMPILE = $(SIM_VERILATE) --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-TIMESCALEMOD -Wno-MODDUP -DFUNCTIONAL -DUNIT_DELAY=
+.PHONY: mbist-faults mbist-bugs
+mbist-faults: $(MBIST)/design.json
+	MBIST_COMPILE="$(MBIST_COMPILE)" python3 tests/mbist/run_faults.py --source $(MBIST)/src --build $(MBIST)/faults
+mbist-bugs: $(MBIST)/design.json
+	MBIST_COMPILE="$(MBIST_COMPILE)" python3 tests/mbist/run_bugs.py --source $(MBIST)/src --build $(MBIST)/bugs
+
 endif
 
 ifeq ($(filter $(RESULTS),$(ECO) $(GRADE) $(SPARE) $(METAL) $(POWER) $(SINGLE) $(MBIST)),)
