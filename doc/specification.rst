@@ -491,8 +491,9 @@ each cell holds the opposite value of its four neighbours. The datasheet's
 column multiplexer of 2 does not match the netlist's four columns a bit, and
 the netlist is followed.
 
-Each macro's read word is compared with the expected word. The first read
-that differs sets the macro's fail bit in MBIST_STATUS, which holds until the
+Each macro's read word is compared with the expected word in the cycle after
+it reaches the macro's capture register, two cycles after the read. The
+first read that differs sets the macro's fail bit in MBIST_STATUS, which holds until the
 next start or a core reset. MBIST_FAIL keeps the first failing read of the
 whole test, and of the lowest-numbered macro when several fail on the same
 read, with its address, macro, element, background, lowest failing bit and a
@@ -506,8 +507,8 @@ cycle 10,243 busy reads 0, done reads 1 and the result is final. The test
 takes 10,243 core cycles, 73.16 us at 140 MHz. A start clears done, the fail
 bits and MBIST_FAIL.
 
-While a test runs, a CONTROL write with run set and every access to a phase
-table answer SLVERR and have no effect. Every other register behaves as in
+While a test runs, a CONTROL write that sets run (bit 0 written as 1) and
+every access to a phase table answer SLVERR and have no effect. Every other register behaves as in
 HELD. A core reset ends a test at once: busy, done, the fail bits and
 MBIST_FAIL clear, and the contents of all four macros are undefined. An AXI
 reset alone does not affect a running test.

@@ -47,6 +47,12 @@ foreach net [$block getNets] {
 # the flow's parasitics for the sign-off's, which read up to 0.04 ns worse.
 remove_fillers
 global_route -start_incremental
+
+# A release whose route leaves a path under the recovery's margin has it
+# repaired here first, on the same parasitics, as a post-route ECO.
+if {[info exists recover_setup_repair]} {
+  repair_timing -setup -setup_margin $recover_setup_repair
+}
 repair_timing -recover_power 100 -setup_margin $recover_setup_margin -skip_buffering -skip_vt_swap
 
 # only the resized cells move in legalisation

@@ -25,7 +25,7 @@ import run_faults  # noqa: E402
 BUGS = {
     "element_skipped": "done about 1,024 cycles early, and a fault that element 5 finds first is missed",
     "descending_up": "the review's coupling is found on the checkerboard in element 2, not in element 3",
-    "compare_bit_ignored": "a bit 31 fault of bank even or table 0 is missed",
+    "compare_bit_ignored": "a bit 31 fault of bank even, table 0 or table 1 is missed",
     "fail_not_sticky": "table 1's fail bit is clear at done",
     "start_outside_held": "the start in WAIT_START answers OKAY and runs a test",
     "arm_after_done": "the table word written after done does not read back",
