@@ -134,7 +134,8 @@ scan-hold: $(RESULTS)/final/$(DESIGN).v $(RESULTS)/final/$(DESIGN).spef flow/sca
 	  $(STA) -exit flow/scan_hold.tcl | grep -v -x -F '$(READBACK_ALLOWED)'
 
 # What every landing runs: the sources and early layouts that the lanes share
-# come first, then three lanes side by side, each with its own log.
+# come first, then three lanes side by side, each with its own log: release
+# 1.0 and 1.6's function checks, releases 1.1 to 1.5, and release 1.7.
 CI_LOGS = build/ci_logs
 CI_CORES = 5
 CI_MAKE = $(MAKE) --no-print-directory SIGNOFF_CORES=$(CI_CORES)
@@ -169,6 +170,8 @@ ci-lane-1:
 	$(CI_MAKE) equiv EQUIV_NETLIST=$(RESULTS)/stitch/$(DESIGN).v EQUIV_SCAN=1
 	$(CI_MAKE) early
 	$(CI_MAKE) check-floorplan
+	$(CI_MAKE) single-port-mutants
+	$(CI_SIGNOFF) signoff/$(DESIGN)_1p.toml --only lock,design,bench,coverage,mutants --out $(SINGLE)/ci
 
 ci-lane-2:
 	$(CI_MAKE) eco-mutants
@@ -178,8 +181,6 @@ ci-lane-2:
 	$(CI_SIGNOFF) signoff/$(DESIGN)_metal.toml --only lock,design,bench --out $(METAL)/ci
 	$(CI_MAKE) power-mutants
 	$(CI_SIGNOFF) signoff/$(DESIGN)_power.toml --only lock,design,bench,coverage,mutants --out $(POWER)/ci
-	$(CI_MAKE) single-port-mutants
-	$(CI_SIGNOFF) signoff/$(DESIGN)_1p.toml --only lock,design,bench,coverage,mutants --out $(SINGLE)/ci
 
 ci-lane-3:
 	$(CI_MAKE) mbist-faults mbist-bugs mbist-mutants

@@ -1443,7 +1443,7 @@ two moved gates.
 Earlier releases
 ----------------
 
-.. list-table:: Targets and results of releases 1.0 to 1.5 (release 1.0: run 11, repeated by runs 16, 17 and 20; release 1.1: run 17, repeated by run 20; release 1.2: run 19, repeated by run 20; release 1.3: runs 21 and 22, repeated by run 23; release 1.4: run 25, repeated by run 26; release 1.5: runs 27 and 28, repeated by run 29; bank read: make bank-read-check on each release's routed layout)
+.. list-table:: Targets and results of releases 1.0 to 1.6 (release 1.0: run 11, repeated by runs 16, 17 and 20; release 1.1: run 17, repeated by run 20; release 1.2: run 19, repeated by run 20; release 1.3: runs 21 and 22, repeated by run 23; release 1.4: run 25, repeated by run 26; release 1.5: runs 27 and 28, repeated by run 29; release 1.6: run 31, repeated by run 32; bank read: make bank-read-check on each release's routed layout)
    :header-rows: 1
 
    * - Target
@@ -1454,6 +1454,7 @@ Earlier releases
      - Release 1.3
      - Release 1.4
      - Release 1.5
+     - Release 1.6
    * - core_clk setup, slow corner, func
      - 8.695 ns, 0.26 ns uncertainty, 5% OCV
      - WNS +1.462 ns, TNS 0
@@ -1462,6 +1463,7 @@ Earlier releases
      - 7.143 ns: WNS +0.390 ns (bank read), TNS 0
      - 7.143 ns: WNS +0.390 ns (bank read), TNS 0
      - WNS +0.262 ns, TNS 0
+     - WNS +0.229 ns, TNS 0
    * - setup, shift mode, slow corner
      - 40 ns
      - WNS +2.098 ns, TNS 0
@@ -1470,6 +1472,7 @@ Earlier releases
      - WNS +1.058 ns, TNS 0
      - WNS +1.054 ns, TNS 0
      - WNS +0.972 ns, TNS 0
+     - WNS +1.214 ns, TNS 0
    * - hold, slow and fast corners, both modes
      - 0.05 ns uncertainty
      - worst +0.105 ns (fast corner)
@@ -1478,6 +1481,7 @@ Earlier releases
      - worst +0.104 ns (fast corner)
      - worst +0.102 ns (fast corner)
      - worst +0.091 ns (fast corner)
+     - worst +0.104 ns (fast corner)
    * - model loop, routed, slow corner, no exception
      - positive slack; 1.1 at least +1.700 ns
      - +1.750 ns, u_model.p1[0] to u_model.p[79]
@@ -1486,6 +1490,7 @@ Earlier releases
      - +1.107 ns, u_model.p1[3] to u_model.p[79]
      - +1.091 ns, u_model.p1[3] to u_model.p[79]
      - +0.586 ns, u_model.p1[1] to u_model.p1[71] (flow's parasitics)
+     - +0.682 ns, u_model.p1[0] to u_model.p[79] (flow's parasitics)
    * - SRAM bank read, routed, slow corner
      - positive slack
      - +1.724 ns
@@ -1494,6 +1499,7 @@ Earlier releases
      - +0.353 ns (flow parasitics), +0.390 ns at sign-off
      - +0.354 ns (flow parasitics), +0.390 ns at sign-off
      - +0.326 ns (flow's parasitics)
+     - +0.691 ns (flow's parasitics)
    * - sustained run
      - segment swaps, input-valid gaps, output, delay and phase bit-exact
      - a run start and 5 swaps, 15 gaps, 24,976 beats and 10 snapshots bit-exact
@@ -1502,6 +1508,7 @@ Earlier releases
      - as 1.2, with the version 0x03
      - as 1.3, with the version 0x04 and mute toggled outside the gap-free window
      - as release 1.4, with the version 0x05
+     - as release 1.5, with the version 0x06
    * - throughput
      - 2.0 channel samples per cycle
      - 2.000 over the workload's gap-free window
@@ -1510,8 +1517,10 @@ Earlier releases
      - 2.000
      - 2.000, mute at 0 over the window
      - 2.000
+     - 2.000
    * - frame bus latency
      - exactly two core_clk cycles
+     - two, checked in every bench run
      - two, checked in every bench run
      - two, checked in every bench run
      - two, checked in every bench run
@@ -1526,10 +1535,12 @@ Earlier releases
      - 34,161 after placement; 35,841 with clock tree and repair, spares included
      - 35,841, release 1.3's cells, none added
      - 36,071 with clock tree and repair, spares included
+     - 36,129 with clock tree and repair, spares included
    * - ECO size (1.1)
      - at most 400 cells added, none moved
      - not applicable
      - 181 added, 0 moved, resized or removed; 317 fill and decap cells replaced
+     - not applicable
      - not applicable
      - not applicable
      - not applicable
@@ -1542,6 +1553,7 @@ Earlier releases
      - unchanged, with release 1.2's pins; 52.8% at the floorplan, 58.9% final
      - unchanged, release 1.3's layout; 58.9% final
      - unchanged, with release 1.2's pins; 52.96% at the floorplan, 59.1% final
+     - 1,545.06 x 1,030.04 um (1.6: at most 1,620,000 um2), release 1.5's pin order; 52.00% at the floorplan, 59.2% final
    * - static IR drop per rail
      - 3%
      - 0.15% VDD, 0.16% VSS, fed at the chip's TopMetal2 crossings
@@ -1550,6 +1562,7 @@ Earlier releases
      - 0.25% VDD, 0.16% VSS, fed alike
      - 0.25% VDD, 0.16% VSS, fed alike
      - 0.28% worst rail, fed alike
+     - 0.21% worst rail, fed at the crossings of the smaller outline
    * - clock skew, port skew, clock-pin slew
      - port skew 500 ps with macros, slew 150 ps
      - 137 ps, 80 ps, 90 ps
@@ -1558,8 +1571,10 @@ Earlier releases
      - 119 ps (own report, slow corner), 81 ps, 83 ps
      - 220 ps (own report, slow corner), 177 ps (shift mode; 58 ps in func mode), 83 ps
      - 815 ps (own report, slow corner, gated registers later), 483 ps (shift mode), 76 ps
+     - 667 ps (sign-off), 406 ps (shift mode), 71 ps
    * - DRC, LVS, antennas
      - none
+     - 0, clean, clean
      - 0, clean, clean
      - 0, clean, clean
      - 0, clean, clean
@@ -1574,6 +1589,7 @@ Earlier releases
      - as 1.2 (sign-off's coverage check passed); 28 of 30 and 19 of 20
      - 100% and 99.3%; 28 of 30 and 19 of 20; 6 of 6 mute bugs
      - 99.7% and 99.0%; 96.7% and 95%; 9 of 9 mute and memory bugs
+     - 99.7% and 99.0%; 96.7% and 90%; 15 of 15 deliberate bugs
    * - equivalence
      - netlist equal to the RTL
      - proved by sign-off
@@ -1581,6 +1597,7 @@ Earlier releases
      - proved by sign-off
      - proved by sign-off
      - sign-off: 26 registers undecided (open); proved by the flow's checker
+     - proved by sign-off
      - proved by sign-off
    * - scan
      - every register on a chain
@@ -1590,6 +1607,7 @@ Earlier releases
      - 8 chains of 542 and 541, one lockup latch, spare flops tied off; shift passes through all
      - 8 chains of 542 and 541, the two used spare flops on chains 4 and 5, one lockup latch; shift passes through all
      - 8 chains of 544 and 543, one lockup latch, spare flops tied off; shift passes through all
+     - 8 chains of 551 and 550, one lockup latch, spare flops tied off; shift passes through all
    * - hand-off views read back
      - the block's own port timing
      - every port within 14 ps at both corners, the resets under the chip's bound
@@ -1598,6 +1616,7 @@ Earlier releases
      - every port within 17 ps at both corners; abstract equal to 1.2's apart from obstructions and the pins' antenna figures
      - every port within 17 ps at both corners; abstract equal to 1.3's apart from obstructions
      - every port within 22 ps at both corners; abstract equal to release 1.4's by pin name apart from obstructions and antenna figures
+     - every port within 12.3 ps at both corners; abstract 12.9% smaller with release 1.5's pins on the same edges in the same order
    * - power, workload at the typical corner
      - none
      - 39.1 mW
@@ -1606,6 +1625,7 @@ Earlier releases
      - 47.3 mW
      - 47.2 mW
      - 41.682 mW over 352,960.631 ns (14,712 nJ), against 47.244 mW for release 1.4
+     - 41.768 mW over 352,960.631 ns (14,742 nJ), against 41.682 mW for release 1.5
    * - metal change (1.4)
      - no cell added, moved or resized; signal wires and vias only
      - not applicable
@@ -1614,6 +1634,7 @@ Earlier releases
      - not applicable
      - 0 added, moved, resized or removed; 89 nets rerouted
      - not applicable, a new layout
+     - not applicable
    * - changed mask layers (1.4)
      - Metal1 to Metal5 and their vias at most
      - not applicable
@@ -1622,6 +1643,7 @@ Earlier releases
      - not applicable
      - Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
      - every layer, a new layout
+     - not applicable
    * - spare cells
      - about 33 clusters within about 200 um of every cell (plan)
      - none
@@ -1630,6 +1652,7 @@ Earlier releases
      - 38 clusters, 798 cells; worst distance 191.1 um
      - 17 of 798 cells used, in clusters 15, 16, 22, 28, 33, 36 and 37; the rest tied, worst distance 191.1 um
      - 38 clusters, 798 cells, every one tied
+     - 34 clusters on the new grid, 714 cells, every one tied, every cell within 193.5 um
    * - ID version
      - a value of its own for each release
      - 0x01
@@ -1638,6 +1661,7 @@ Earlier releases
      - 0x03, from eight revision pairs set in metal
      - 0x04, three revision bits rewired in metal
      - 0x05
+     - 0x06
 
 
 Building the releases

@@ -11,8 +11,9 @@ set resolution 3.0
 # Units: the cells of each unit of IMAGE_UNITS (instance, tab, unit) go into
 # a highlight group of their own. The GUI fixes the colour of each group, so
 # the legend repeats it here. Units that sit side by side on the floorplan get
-# colours far apart. Groups 5, 6, 9, 11 and 14 are left out because they draw
-# too dark on black or like another group, and the clock tree, whose cells
+# colours far apart. Groups 5, 6, 9 and 14 are left out because they draw
+# too dark on black or like another group, the small output unit takes the
+# dark teal so that blue marks the self-test, and the clock tree, whose cells
 # sit among every unit, takes the dark brown. The unit rest (fill, taps,
 # antenna diodes, ties and unused spares) is not drawn.
 if {$::env(IMAGE_KIND) eq "units"} {
@@ -23,11 +24,12 @@ if {$::env(IMAGE_KIND) eq "units"} {
     u_pfb       {1  #ffff00}
     u_fft       {0  #00ff00}
     u_fraction  {2  #00ffff}
-    u_output    {7  #0000ff}
+    u_output    {11 #008080}
     u_model     {3  #ff00ff}
     u_regs      {8  #ffa500}
     u_frame_bus {15 #40e0d0}
     clock_tree  {13 #8b4513}
+    u_mbist     {7  #0000ff}
   }
   set block [ord::get_db_block]
 

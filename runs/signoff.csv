@@ -55,6 +55,20 @@ agrigento_chan_eco,setup_slack_ns,1.46216
 agrigento_chan_eco,synth_cells,29732
 agrigento_chan_eco,timed_endpoints,27864
 agrigento_chan_eco,wire_length_um,1.75577e+06
+agrigento_chan_mbist,bench_samples_per_cycle,2
+agrigento_chan_mbist,cell_area_um2,602667
+agrigento_chan_mbist,core_area_um2,1.53332e+06
+agrigento_chan_mbist,die_area_um2,1.59147e+06
+agrigento_chan_mbist,excepted_endpoints,4208
+agrigento_chan_mbist,exceptions,19
+agrigento_chan_mbist,hold_slack_ns,0.110732
+agrigento_chan_mbist,max_delays_ns,7.143
+agrigento_chan_mbist,period_ns,7.143
+agrigento_chan_mbist,power_mw,42.0264
+agrigento_chan_mbist,setup_slack_ns,0.266936
+agrigento_chan_mbist,synth_cells,32000
+agrigento_chan_mbist,timed_endpoints,28837
+agrigento_chan_mbist,wire_length_um,1.81381e+06
 agrigento_chan_metal,bench_samples_per_cycle,2
 agrigento_chan_metal,cell_area_um2,580882
 agrigento_chan_metal,core_area_um2,1.76847e+06

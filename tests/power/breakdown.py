@@ -9,8 +9,9 @@ from pathlib import Path
 import tables
 
 UNITS = ["u_input", "u_model", "u_delay", "u_rotator", "u_pfb", "u_fft", "u_fraction", "u_output",
-         "u_frame_bus", "u_regs", "clock_tree", "rest"]
-LABELS = {"u_regs": "u_regs and bridge", "clock_tree": "clock tree", "rest": "rest"}
+         "u_frame_bus", "u_regs", "u_mbist", "clock_tree", "rest"]
+LABELS = {"u_regs": "u_regs and bridge", "u_mbist": "u_mbist and compares", "clock_tree": "clock tree",
+          "rest": "rest"}
 
 # hierarchy that joins another unit's row
 JOINED = {"u_bridge": "u_regs", "u_core_reset": "u_regs", "u_axi_reset": "u_regs", "u_spare": "rest"}
