@@ -23,7 +23,7 @@ module fault_tb;
 
   // the test's length from the start, and a loose bound on the start's
   // crossing from its handshake into the core
-  localparam int TEST_CYCLES = 10245;
+  localparam int TEST_CYCLES = 10243;
   localparam int START_CROSSING_CYCLES = 16;
 
   localparam int AXI_LIMIT = 400;

@@ -29,6 +29,7 @@ BUGS = {
     "fail_not_sticky": "table 1's fail bit is clear at done",
     "start_outside_held": "the start in WAIT_START answers OKAY and runs a test",
     "arm_after_done": "the table word written after done does not read back",
+    "survivor_encoder_bit": "a table word failing in bits 3 and 31 loses the multi-bit flag",
 }
 
 # bugs that the copy's bench catches as well, by its refused starts and its
