@@ -429,12 +429,12 @@ minor faults were found.
      - The planned collars and registers (about 334 scan flip-flops, 27,000 um2, 53.8%) do not fit the frozen outline, where the floorplan check's 52% within one point leaves about 15,300 um2.
      - serious
      - The compares work from the function's capture registers, whose load enable also takes a test read, and one compare serves each pair of macros with one encoder. The expected word is built from the background and the address. MBIST_FAIL keeps the lowest failing bit and a multi-bit flag. The added logic is budgeted at 15,000 um2 at the first synthesis.
-     - the first synthesis of 1.7 against 1.6's (12,520 um2 added); the floorplan check on 1.7 (52.81% at the floorplan)
+     - the first synthesis of 1.7 against 1.6's (12,520 um2 added; 13,634 um2 with one compare a table, record 033); the floorplan check on 1.7 (52.89% at the floorplan, run 34)
    * - B3
      - A descending element run upwards cannot fail the planned tests, since a single stuck-at cell is found first in element 1 or 2, and sign-off's bench cannot force a fault.
      - serious
      - Faults come from a project-owned model of the macro, compiled in place of the kit's for an own fault run, with stuck-at, transition, coupling and address-decoder faults chosen per macro by plusarg. The review's case (a 0-to-1 write at address 200 that sets a bit of address 100) is found first in element 3 at address 100. Sign-off's bench carries the fault-free test within its twelve runs.
-     - the fault run and the deliberate bugs in CI (``make mbist-faults mbist-bugs``)
+     - the fault run (37 cases, the review's coupling found in element 3 at address 100) and the seven deliberate bugs in CI (``make mbist-faults mbist-bugs``), where ``descending_up.patch`` finds that coupling in element 2 of the checkerboard instead
    * - B4
      - The checkerboard was a column stripe: inverting bit i of address a when a[0] xor i[0] is 1 uses no row bit.
      - minor

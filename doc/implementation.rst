@@ -1440,6 +1440,186 @@ flow's parasitics under its 0.2 ns margin. On run 30 it kept 868 resized
 cells, and that run drew 41.66 mW, 0.11 mW less, without the buffers of the
 two moved gates.
 
+Release 1.7: memory self-test in release 1.6's slot
+---------------------------------------------------
+
+Release 1.7 is release 1.6 with the memory self-test of the specification
+(Memory self-test), synthesized and laid out again in release 1.6's outline.
+Its sources are release 1.6's with ``mbist/mbist.patch`` applied to a copy
+after the 1.1, 1.3, 1.4, 1.5 and 1.6 patches (``make mbist-src``). The layout
+runs release 1.6's flow with ``mbist/settings.tcl`` last into
+``build/agrigento_chan_mbist`` and takes every pin from release 1.6's
+floorplan. Releases 1.0 to 1.6 rebuild byte for byte with the changed
+scripts (record 033).
+
+Structure
+~~~~~~~~~
+
+The sequencer ``u_mbist`` holds the March state (element, operation,
+address and background, 15 flip-flops), the status and the first failure
+(28), and a two-stage delay line that carries each read's expected bit,
+address, element and background to the cycle of its compare (32). Its
+registers sit behind one clock gate that opens at a start and closes at
+done. The state registers drive the macros' pins through the test arm of
+each wrapper's input multiplexers: the banks' read and write enables, address
+and data, and the tables' enables, write, address, data and mask. The access
+goes out in the cycle after the state, and the macros' A_CLK keeps its
+advance.
+
+A test read loads the function's capture registers, the banks' word
+registers (whose load enable also takes the test read) and the tables'
+phasor registers (which load every cycle). The compares are combinational,
+next to those registers: one for the two banks, whose word registers sit
+together in the delay channel, with one encoder for the first failing word,
+and one beside each table's phasor register. Each gives a mismatch bit per
+macro, the lowest failing bit and a multi-bit flag, which the sequencer
+registers in the next cycle. The compares hold no register of their own, so
+no clock gate applies to them. They switch with the capture registers while
+the function runs, which the power figures below include.
+
+The test takes 10,240 access cycles, one cycle from the start to the first
+access and two from the last read to its result, so done rises 10,243 cycles
+after the start is performed.
+
+Area and floorplan
+~~~~~~~~~~~~~~~~~~
+
+The plan's collars did not fit (review row B2), so the test works from the
+function's registers. One compare for each table, in place of one for both,
+costs about 840 um2 more and took the table read from +0.08 ns to +0.22 ns at
+the flow's parasitics, since the shared encoder had drawn both phasor
+registers towards the middle of the east side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.6
+     - Release 1.7
+   * - synthesis: cells, registers
+     - 30,929, 4,475
+     - 32,004, 4,550
+   * - synthesis: area with macros
+     - 797,158 um2
+     - 810,792 um2 (13,634 um2 added, budget 15,000 um2)
+   * - utilization at the floorplan
+     - 52.00%
+     - 52.89%
+   * - placed cells, standard-cell area
+     - 36,129, 589,477 um2
+     - 37,546, 602,667 um2
+   * - utilization, final
+     - 59.2%
+     - 60.1%
+
+The floorplan check holds 52% within one point. Outline, macro places and
+orientations, pins, grid, feed points and spare grid are release 1.6's, and
+sign-off's frozen check and ``make mbist-lef`` confirm the ports, pin shapes
+and outline against release 1.6's final layout and abstract. In the picture
+below the sequencer (blue) sits between the register file and the
+filterbank, the bank compare in the delay channel beside the word registers,
+and the table compares beside the phasor registers.
+
+.. image:: images/layout_mbist.png
+   :width: 700
+
+Timing and closure
+~~~~~~~~~~~~~~~~~~
+
+The test's access leaves the sequencer's registers and reaches the tables'
+pins, about 900 um away, through the arms' multiplexers with the SRAM clock
+0.73 ns early. The compare path runs from the capture registers through the
+XOR and encoder trees to the sequencer's result registers.
+
+The first routed layout kept the FFT's twiddle multipliers at +0.10 ns at
+the flow's parasitics, under the power recovery's floor of 0.15 ns, and the
+recovery stage stopped. ``flow/recover.tcl`` now repairs setup on the routed
+parasitics before the recovery when a release sets ``recover_setup_repair``,
+which only ``mbist/settings.tcl`` does (0.2 ns). The repair and the recovery
+together resized 638 cells and routed 1,176 nets again, to +0.204 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path, slow corner (own report at the flow's parasitics unless stated)
+     - Release 1.6
+     - Release 1.7
+   * - core_clk setup at sign-off
+     - +0.229 ns
+     - +0.267 ns
+   * - shift-mode setup at sign-off
+     - +1.214 ns
+     - +0.953 ns
+   * - hold at sign-off (fast corner)
+     - +0.104 ns
+     - +0.111 ns
+   * - model loop
+     - +0.682 ns
+     - +0.518 ns
+   * - bank read into the word registers
+     - +0.691 ns
+     - +0.551 ns
+   * - table read into the phasor registers
+     - +0.181 ns
+     - +0.218 ns
+   * - self-test access, sequencer to the macros' pins
+     - none
+     - +1.244 ns (u_mbist.stepping_q to the odd bank)
+   * - self-test compare, capture registers to the result
+     - none
+     - +0.882 ns (u_fraction.phasor[1] to u_mbist.bit_q)
+   * - SRAM clock advance, banks and tables
+     - 0.89 and 0.72 ns
+     - 0.78 and 0.73 ns
+   * - port skew at sign-off (shift mode); own report in func mode
+     - 0.406 ns; 0.259 ns
+     - 0.377 ns; 0.236 ns
+   * - clock skew at sign-off, clock-pin slew
+     - 0.667 ns, 71 ps
+     - 0.619 ns, 80 ps
+
+The SRAM clocks take release 1.6's aim of 0.6 ns early, and the tree builds
+each release's taps again, so the banks' advance came out 0.11 ns smaller.
+
+Power
+~~~~~
+
+``make mbist-predict`` ran the workload on the synthesized netlists of both
+releases, with no layout, and predicted +0.032 mW for the self-test idle
+(tests/power/README.rst). Sign-off measured +0.258 mW. The breakdown by unit
+(``make mbist-breakdown``) puts 0.090 mW in the sequencer and compares, 0.072
+mW in the delay buffer and 0.040 mW in the fraction unit, where the arms'
+multiplexers and the compares' inputs load the function's nets, and 0.037
+mW in the clock tree. The rest moves by up to 0.07 mW a unit in both
+directions with the new placement. The prediction counts pin capacitance
+alone, so the compares' and arms' wires, which switch with the function, are
+the main part it leaves out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Typical corner, workload (352,960.631 ns)
+     - Release 1.6 (run 31)
+     - Release 1.7 (run 34)
+   * - clock network
+     - 7.220 mW
+     - 7.257 mW
+   * - sequential
+     - 20.556 mW
+     - 20.551 mW
+   * - combinational
+     - 8.049 mW
+     - 8.276 mW
+   * - macros
+     - 5.942 mW
+     - 5.942 mW
+   * - total
+     - 41.768 mW
+     - 42.026 mW (goal at most 42.5 mW)
+
+.. image:: images/power_density_mbist.png
+   :width: 700
+
 Earlier releases
 ----------------
 
@@ -1750,7 +1930,7 @@ and 1.5 by group, unit and register group from their sign-off runs and the
 macro accesses of the workload, and ``make power-images`` draws the layout by
 unit and its power density.
 
-Release 1.6 comes last. ``make single-port-src`` applies
+Release 1.6 comes next. ``make single-port-src`` applies
 ``single_port/single_port.patch`` on top of release 1.5's patches to a sixth
 copy, ``make single-port-synth`` synthesizes it at 7.143 ns, and ``make
 single-port-gds single-port-views`` run release 1.5's flow with
@@ -1771,3 +1951,19 @@ checks, its deliberate bugs, its flow through stitching with the early
 sign-off, the equivalence of its stitched netlist and its floorplan check.
 Release 1.5's flow part left CI for ``make signoff`` with this change, and
 its lock, design, bench, coverage, mutant checks and deliberate bugs stay.
+
+Release 1.7 comes last. ``make mbist-src`` applies release 1.6's patches and
+``mbist/mbist.patch`` to a copy, ``make mbist-synth`` synthesizes it at
+7.143 ns, and ``make mbist-gds mbist-views`` run release 1.6's flow with
+``mbist/settings.tcl`` into ``build/agrigento_chan_mbist``, with the pins of
+release 1.6's floorplan and the post-route setup repair ahead of the power
+recovery. Its sign-off configuration (``signoff/agrigento_chan_mbist.toml``)
+runs next, and ``make mbist-checks`` runs release 1.6's own scripts on its
+files with the table read (``make table-read-check``) and the comparison of
+the abstract's size and pin shapes with release 1.6's (``make mbist-lef``).
+``make mbist-faults mbist-bugs mbist-mutants`` run the fault run, the
+self-test's deliberate bugs and release 1.6's bank bugs on 1.7's sources.
+CI runs release 1.7's lock, design, bench, coverage and mutant checks, the
+fault run and both sets of bugs, its flow through stitching with the early
+sign-off, the equivalence of its stitched netlist and its floorplan check.
+Release 1.6's flow part moved to ``make signoff``.

@@ -376,3 +376,89 @@ read-back and the excepted endpoints, with the spare report for 34 tied
 clusters and the comparison of the abstract's size and pin order with release
 1.5's, which fails on three broken copies and on an area bound 1 um2 under
 the abstract's.
+
+Release 1.7
+-----------
+
+Release 1.7 is verified from the copy that ``make mbist-src`` builds, with
+release 1.6's sources and ``mbist/mbist.patch``. The patch adds the
+sequencer, the compares, the test arms and the three registers to the RTL,
+the registers, the test's length and contents, the refusals and the resets'
+effects to the copy's model, and the self-test to the copy's bench. The
+version changes from 0x06 to 0x07 in all three.
+
+The bench keeps its twelve runs and adds the fault-free self-test to five of
+them, so that sign-off's bench, gate, coverage and mutant runs reach the new
+logic. The workload run, whose activity gives the power figure, is
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Self-test checks
+   * - regs
+     - reset values; writes that start nothing; SLVERR for writes to MBIST_STATUS and MBIST_FAIL and for a start in WAIT_START and in RUNNING; during a test, SLVERR for a second start, a CONTROL write that sets run and a table read and write, with no effect, while a CONTROL write with run clear and a coefficient write succeed; a full test that passes, with done bounded to the specification's cycle; table words read back as ``a[2] xor a[0]``
+   * - core_reset
+     - a core reset after a test and one halfway through a test, each followed by a read in the first cycle after the reset, with busy, done and MBIST_FAIL at 0; a new test that passes
+   * - axi_reset
+     - an AXI reset cuts a status read halfway through a test, which then ends on time and passes
+   * - segments
+     - a test before the case, a table read-back, the tables written again, then the whole case bit-exact, with the banks holding the test's pattern instead of zeros
+   * - ratio (three clock ratios)
+     - the regs, core_reset and axi_reset checks at each ratio
+
+No port shows the core cycle in which a transfer is performed, so the bench
+narrows, from the register crossing's two-flop synchronizers, the start
+edges that agree with every status read, and times one read on each side of
+the allowed done edge. The window is three to five core edges at 17.391 ns,
+two at 8.695 ns and about fifteen at 61.3 ns. The twelve runs take about 8 s
+together in Verilator.
+
+Sign-off's checks pass on 1.7's sources and netlists (run 34): bench, gate
+simulation on the synthesized and final netlists, coverage (98.6% of lines,
+98.4% of branches) and mutants (28 of 30, and 18 of 20 in control logic).
+Four mutants survive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Status
+   * - ``u_rotator.r_run_start`` stuck at 0
+     - as in every release at TAPS = 3 (above)
+   * - ``u_fraction.u_compare_0`` encoder tree, a bit stuck at 0
+     - in the fail path, which a fault-free macro cannot show; applied by hand as bit 31 leaving the table compares' tree (``tests/mbist/bugs/survivor_encoder_bit.patch``), it passed the first fault run and is caught by a case added for it, a table word that fails in bits 3 and 31
+   * - ``u_delay.second_half`` stuck at 1 in the odd bank's load
+     - release 1.6's survivor 95, caught only by the write register's assertion, which sign-off's mutant runs leave out (``load_on_first_half.patch``)
+   * - ``!table_read`` stuck at 1 in ``ack_q``
+     - release 1.0's early table acknowledge (above)
+
+The fault run (``make mbist-faults``) compiles a fault bench around the
+design with the project's model of the macro, ``tests/mbist/fault_sram.v``,
+in place of the kit's, and runs 37 cases, each with its faults chosen per
+macro by plusarg: stuck-at 0 and 1, transitions up and down, couplings in
+each direction and address-decoder faults on every macro, the review's
+coupling (found first in element 3 at address 100), two bits in one word,
+two macros failing on one read, an earlier read of a higher macro, a
+checkerboard-only fault, all four macros at once, and a coupling that March
+C- cannot find. Every result equals ``tests/mbist/predict.py``'s March C- on
+the same faults and the first failure worked out by hand, and one more run
+with a wrong expectation must fail.
+
+``make mbist-bugs`` applies seven deliberate bugs to copies of the sources,
+and the fault run fails on each while the unpatched copy passes: an element
+skipped, a descending element run upwards, one compare bit ignored, a fail
+bit that is not sticky, a start taken outside HELD, the test arm left on
+after done, and the survivor above. The copy's bench catches the start
+outside HELD and the arm left on as well. ``make mbist-mutants`` runs release
+1.6's bank bugs on 1.7's sources against the twelve bench runs and both
+memory cases. Fourteen apply and each is caught as on release 1.6.
+``write_ahead.patch`` no longer applies, since the arm moved the bank's
+address pin into a multiplexer, and it is left out. The test arm bypasses the
+write register, so the fault run catches none of these bank bugs.
+
+``make mbist-checks`` runs release 1.6's own scripts on 1.7's files, with the
+table read beside the bank read, and compares the abstract's size and every
+pin's shapes with release 1.6's (``tests/abstract/lef_same.py``), which fails
+on four broken copies.

@@ -504,6 +504,32 @@ the propagated clock tree. Cell counts leave out fill, decap and tap cells.
      - 2 tracks after global route
      - 0
      - :doc:`032_release_1_6`
+   * - 33
+     - 8079783
+     - 3
+     - first sign-off of release 1.7: FAIL on record alone (no row yet); releases 1.0 to 1.6 rebuilt byte for byte
+     - 37,546
+     - 602,667
+     - 60.1%
+     - +0.267
+     - 0
+     - +0.111
+     - not kept
+     - 0
+     - :doc:`033_mbist_first`
+   * - 34
+     - 8079783
+     - 3
+     - sign-off of release 1.7 with ``--record`` (PASS)
+     - 37,546
+     - 602,667
+     - 60.1%
+     - +0.267
+     - 0
+     - +0.111
+     - not kept
+     - 0
+     - :doc:`034_mbist_record`
 
 Runs 18, 19 and 20 (grade) are the 140 MHz grade's (release 1.2), timed with core_clk at
 7.143 ns. The grade met every target at its first attempt (record 018).
