@@ -615,3 +615,21 @@ write register, read address and enables, the tables' lookup and register
 port selects) are covered by neither, and only the chip's functional tests
 reach them. The macros' A_BIST_* pins
 are tied inactive and are not tested.
+
+Figures
+~~~~~~~
+
+* The block draws 42.03 mW on the workload at the typical corner with the
+  test idle, against 41.77 mW for release 1.6 (run 34). The static drop is
+  0.29% on the worst rail at release 1.6's 150 feed points.
+* Shift-mode port skew is 0.377 ns at sign-off against the 0.5 ns bound, and
+  functional port skew 0.236 ns in the own report. The timing views give
+  every port within 17.2 ps of the flat block at both corners (``make
+  views-check``).
+* The power during a test was not measured. The datapath is held then,
+  while all four macros take an access in every cycle.
+* The 34 spare clusters and the revision pairs are release 1.6's, tied, so
+  later metal changes start from release 1.7's layout as from release 1.6's.
+* The scan chains hold 4,482 registers, two chains of 561 and six of 560.
+* The views are built by ``make mbist-views`` into
+  ``build/agrigento_chan_mbist/views/``.

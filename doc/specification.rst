@@ -11,7 +11,9 @@ crosses the block from north to south through two register stages.
 The block is hardened flat as one level, ``agrigento_chan``, in IHP SG13G2 at
 115 MHz, and at 140 MHz (280 MS/s) in release 1.2, which has release 1.1's
 logic and outline, in release 1.3, which adds spare cells and an ID version
-set in metal, and in release 1.4, which adds an output mute in metal. The
+set in metal, in release 1.4, which adds an output mute in metal, in
+releases 1.5 and 1.6, laid out again for less power and for a smaller slot,
+and in release 1.7, which adds a built-in self-test of the SRAM macros. The
 crossing bound of one core_clk period follows the release's period.
 It contains about 32,000 placed cells and four SRAM macros. Ports and
 registers are specified in :doc:`interface`, and the floorplan, power grid and
