@@ -530,6 +530,19 @@ the propagated clock tree. Cell counts leave out fill, decap and tap cells.
      - not kept
      - 0
      - :doc:`034_mbist_record`
+   * - 35
+     - feabc62
+     - 3
+     - release sign-off of all eight releases: 1.7 PASS, 1.0, 1.2, 1.3, 1.5 and 1.6 PASS, 1.1 and 1.4 FAIL on equiv (open)
+     - 37,546
+     - 602,667
+     - 60.1%
+     - +0.267
+     - 0
+     - +0.111
+     - not kept
+     - 0
+     - :doc:`035_release_1_7`
 
 Runs 18, 19 and 20 (grade) are the 140 MHz grade's (release 1.2), timed with core_clk at
 7.143 ns. The grade met every target at its first attempt (record 018).
