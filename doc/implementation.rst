@@ -1623,7 +1623,7 @@ the main part it leaves out.
 Earlier releases
 ----------------
 
-.. list-table:: Targets and results of releases 1.0 to 1.6 (release 1.0: run 11, repeated by runs 16, 17 and 20; release 1.1: run 17, repeated by run 20; release 1.2: run 19, repeated by run 20; release 1.3: runs 21 and 22, repeated by run 23; release 1.4: run 25, repeated by run 26; release 1.5: runs 27 and 28, repeated by run 29; release 1.6: run 31, repeated by run 32; bank read: make bank-read-check on each release's routed layout)
+.. list-table:: Targets and results of releases 1.0 to 1.6 (release 1.0: run 11, repeated by runs 16, 17 and 20; release 1.1: run 17, repeated by run 20; release 1.2: run 19, repeated by run 20; release 1.3: runs 21 and 22, repeated by run 23; release 1.4: run 25, repeated by run 26; release 1.5: runs 27 and 28, repeated by run 29; release 1.6: run 31, repeated by runs 32 and 35; bank read: make bank-read-check on each release's routed layout)
    :header-rows: 1
 
    * - Target
