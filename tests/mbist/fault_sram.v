@@ -1,5 +1,14 @@
 `timescale 1ns / 1ps
 
+// Access counts of the four macros, and the sequencer's paused flag, which a
+// bench that can see it copies in so that the accesses during a pause are
+// counted apart.
+package fault_sram_count;
+  bit paused = 1'b0;
+  longint unsigned accesses [0:3] = '{default: 0};
+  longint unsigned paused_accesses [0:3] = '{default: 0};
+endpackage
+
 // Simulation model of RM_IHPSG13_1P_512x32_c2_bm_bist with injected faults,
 // compiled in place of the kit's model for the fault run only. The function
 // pins behave as the kit's model does. The A_BIST_* pins are tied inactive in
@@ -38,6 +47,8 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
   localparam integer ALSO_WRITE = 11;
   localparam integer WRITE_OTHER = 12;
   localparam integer READ_OTHER = 13;
+  localparam integer RETAIN_0 = 14;
+  localparam integer RETAIN_1 = 15;
 
   localparam integer MAX_FAULTS = 4;
 
@@ -50,6 +61,8 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
   integer fault_bit [0:MAX_FAULTS-1];
   integer fault_other_address [0:MAX_FAULTS-1];
   integer fault_other_bit [0:MAX_FAULTS-1];
+  longint fault_time [0:MAX_FAULTS-1];
+  longint unwritten [0:MAX_FAULTS-1];
 
   assign A_DOUT = read_word;
 
@@ -59,7 +72,14 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
     return text.substr(text.len() - tail.len(), text.len() - 1) == tail;
   endfunction
 
-  function automatic integer macro_number(input string path);
+  // A netlist's instance names are escaped, so the path is compared without
+  // backslashes and spaces.
+  function automatic integer macro_number(input string given);
+    string path;
+    path = "";
+    for (int index = 0; index < given.len(); index++) begin
+      if (given[index] != "\\" && given[index] != " ") path = {path, given.substr(index, index)};
+    end
     if (ends_with(path, "u_delay.u_bank_even.u_macro")) return 0;
     if (ends_with(path, "u_delay.u_bank_odd.u_macro")) return 1;
     if (ends_with(path, "u_fraction.u_table_0.u_macro")) return 2;
@@ -82,12 +102,15 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
       "also_write": return ALSO_WRITE;
       "write_other": return WRITE_OTHER;
       "read_other": return READ_OTHER;
+      "retain0": return RETAIN_0;
+      "retain1": return RETAIN_1;
       default: return 0;
     endcase
   endfunction
 
   // one fault: kind:address:bit, kind:address:bit:address:bit for a coupling
-  // (aggressor first), kind:address:address for the decoder
+  // (aggressor first), kind:address:address for the decoder,
+  // kind:address:bit:cycles for a retention fault
   task automatic add_fault(input string path, input string text);
     integer colon;
     integer kind;
@@ -108,10 +131,13 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
     if (kind == 0) $fatal(1, "%s: unknown fault kind '%s'", path, name);
     for (int index = 0; index < 4; index++) values[index] = -1;
     numbers = text.substr(colon + 1, text.len() - 1);
-    wanted = kind >= RISE_SET && kind <= FALL_FLIP ? 4 : 2;
+    wanted = kind >= RISE_SET && kind <= FALL_FLIP ? 4 : kind >= RETAIN_0 ? 3 : 2;
     if (wanted == 4) begin
       count = $sscanf(numbers, "%d:%d:%d:%d", values[0], values[1], values[2], values[3]);
       written = $sformatf("%0d:%0d:%0d:%0d", values[0], values[1], values[2], values[3]);
+    end else if (wanted == 3) begin
+      count = $sscanf(numbers, "%d:%d:%d", values[0], values[1], values[2]);
+      written = $sformatf("%0d:%0d:%0d", values[0], values[1], values[2]);
     end else begin
       count = $sscanf(numbers, "%d:%d", values[0], values[1]);
       written = $sformatf("%0d:%0d", values[0], values[1]);
@@ -124,7 +150,13 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
 
     fault_kind[fault_count] = kind;
     fault_address[fault_count] = values[0];
-    if (kind >= ALSO_WRITE) begin
+    fault_time[fault_count] = kind >= RETAIN_0 ? values[2] : 0;
+    unwritten[fault_count] = 0;
+    if (kind >= RETAIN_0) begin
+      fault_bit[fault_count] = values[1];
+      fault_other_address[fault_count] = 0;
+      fault_other_bit[fault_count] = 0;
+    end else if (kind >= ALSO_WRITE) begin
       fault_bit[fault_count] = 0;
       fault_other_address[fault_count] = values[1];
       fault_other_bit[fault_count] = 0;
@@ -223,6 +255,10 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
       end
       new_word = hold_stuck(targets[target], new_word);
       for (int number = 0; number < fault_count; number++) begin
+        if (fault_kind[number] >= RETAIN_0 && fault_address[number] == targets[target] && mask[fault_bit[number]])
+          unwritten[number] = 0;
+      end
+      for (int number = 0; number < fault_count; number++) begin
         if (fault_address[number] == targets[target]) begin
           bit_index = fault_bit[number];
           case (fault_kind[number])
@@ -260,9 +296,44 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
     return memory[source];
   endfunction
 
+  // A retention cell counts the A_CLK edges since it was last written and
+  // takes its value at the edge that makes the count exceed T, ahead of that
+  // edge's access. A_CLK is core_clk, never gated, so the count is in core
+  // cycles. The decay triggers no coupling.
+  task automatic decay();
+    for (int number = 0; number < fault_count; number++) begin
+      if (fault_kind[number] >= RETAIN_0) begin
+        unwritten[number] = unwritten[number] + 1;
+        if (unwritten[number] > fault_time[number])
+          memory[fault_address[number]][fault_bit[number]] = fault_kind[number] == RETAIN_1;
+      end
+    end
+  endtask
+
+  // access counts, printed with +count_accesses
+  longint unsigned access_count = 0;
+  longint unsigned paused_access_count = 0;
+
+  always @(posedge A_CLK) begin
+    if (A_MEN === 1'b1) begin
+      access_count = access_count + 1;
+      if (fault_sram_count::paused) paused_access_count = paused_access_count + 1;
+      if (macro >= 0 && macro < 4) begin
+        fault_sram_count::accesses[macro] = access_count;
+        fault_sram_count::paused_accesses[macro] = paused_access_count;
+      end
+    end
+  end
+
+  final begin
+    if ($test$plusargs("count_accesses"))
+      $display("fault model: %s accesses %0d, while paused %0d", instance_path, access_count, paused_access_count);
+  end
+
   // A write with REN returns the word as the array then holds it.
   always @(posedge A_CLK) begin
     if (A_BIST_EN === 1'b1) $fatal(1, "%m: A_BIST_EN is not modelled");
+    decay();
     if (A_MEN && A_WEN) begin
       write_word(A_ADDR, A_DIN, A_BM);
       if (A_REN) read_word <= read_from(A_ADDR);
