@@ -119,9 +119,10 @@ images: $(RESULTS)/final/$(DESIGN).def $(RESULTS)/grt/$(DESIGN).def flow/images.
 
 # Sign-off: every release built again from an empty build folder to its GDS
 # and views, then three lanes side by side, each with one sign-off run at a
-# time and the release's own scripts behind it: releases 1.0 and 1.1 (the ECO
-# on release 1.0's database), releases 1.2, 1.3 and 1.6, and releases 1.4 (the
-# metal change on release 1.3's database) and 1.5. Each lane's runs are pinned
+# time and the release's own scripts behind it: releases 1.0, 1.1 (the ECO on
+# release 1.0's database) and 1.6, releases 1.2, 1.3, 1.7 and 1.8 (the metal
+# change on release 1.7's database), and releases 1.4 (the metal change on
+# release 1.3's database) and 1.5. Each lane's runs are pinned
 # at SIGNOFF_LANE_CORES and LANE_THREADS. Every step runs, and the target
 # fails if one failed.
 SIGNOFF_LANE_CORES ?= 5
@@ -132,7 +133,7 @@ SIGNOFF_LOGS = build/signoff_lanes
 
 .PHONY: signoff signoff-build signoff-lane-1 signoff-lane-2 signoff-lane-3
 signoff:
-	rm -rf $(RESULTS) $(ECO) $(GRADE) $(SPARE) $(METAL) $(POWER) $(SINGLE) $(MBIST) $(SIGNOFF_LOGS)
+	rm -rf $(RESULTS) $(ECO) $(GRADE) $(SPARE) $(METAL) $(POWER) $(SINGLE) $(MBIST) $(RETENTION) $(SIGNOFF_LOGS)
 	$(MAKE) signoff-build
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
@@ -141,7 +142,7 @@ signoff:
 	    echo $$? > $(SIGNOFF_LOGS)/lane_$$lane.status ) & \
 	done; wait; \
 	for lane in 1 2 3; do \
-	  grep -E '^(SIGNOFF |mbist-checks:|single-port-checks:|power-checks:|spare-checks:|metal-checks:|grade-checks:|eco-checks:|[A-Z ]*MUTANTS|MBIST [A-Z ]*(PASS|FAIL)|lane )' \
+	  grep -E '^(SIGNOFF |retention-checks:|RETENTION [A-Z ]*(PASS|FAIL)|mbist-checks:|single-port-checks:|power-checks:|spare-checks:|metal-checks:|grade-checks:|eco-checks:|[A-Z ]*MUTANTS|MBIST [A-Z ]*(PASS|FAIL)|lane )' \
 	    $(SIGNOFF_LOGS)/lane_$$lane.log | sed "s/^/lane $$lane: /"; \
 	  [ "$$(cat $(SIGNOFF_LOGS)/lane_$$lane.status)" = 0 ] || status=1; \
 	done; exit $$status
@@ -156,6 +157,7 @@ signoff-build:
 	$(MAKE) power-gds power-views
 	$(MAKE) single-port-gds single-port-views
 	$(MAKE) mbist-gds mbist-views
+	$(MAKE) retention-gds retention-views
 
 signoff-lane-1:
 	status=0; $(LANE_SIGNOFF) signoff/$(DESIGN).toml || status=1; \
@@ -164,6 +166,8 @@ signoff-lane-1:
 	$(LANE_MAKE) premises taps-range views-check exception-cover || status=1; \
 	$(LANE_SIGNOFF) signoff/$(DESIGN)_eco.toml || status=1; \
 	$(LANE_MAKE) eco-checks || status=1; \
+	$(LANE_SIGNOFF) signoff/$(DESIGN)_1p.toml || status=1; \
+	$(LANE_MAKE) single-port-checks single-port-mutants single-port-early single-port-equiv || status=1; \
 	echo "lane 1: exit $$status"; exit $$status
 
 signoff-lane-2:
@@ -171,10 +175,12 @@ signoff-lane-2:
 	$(LANE_MAKE) grade-checks || status=1; \
 	$(LANE_SIGNOFF) signoff/$(DESIGN)_spare.toml || status=1; \
 	$(LANE_MAKE) spare-checks || status=1; \
-	$(LANE_SIGNOFF) signoff/$(DESIGN)_1p.toml || status=1; \
-	$(LANE_MAKE) single-port-checks single-port-mutants single-port-early single-port-equiv || status=1; \
 	$(LANE_SIGNOFF) signoff/$(DESIGN)_mbist.toml || status=1; \
 	$(LANE_MAKE) mbist-checks mbist-faults mbist-bugs mbist-mutants || status=1; \
+	$(LANE_SIGNOFF) signoff/$(DESIGN)_retention.toml || status=1; \
+	$(LANE_MAKE) retention-checks retention-faults retention-bugs || status=1; \
+	$(SIGNOFF) run -j $(SIGNOFF_LANE_CORES) signoff/$(DESIGN)_retention_test.toml --only power,ir \
+	  --out $(RETENTION)/test_power || status=1; \
 	echo "lane 2: exit $$status"; exit $$status
 
 signoff-lane-3:
