@@ -135,7 +135,8 @@ scan-hold: $(RESULTS)/final/$(DESIGN).v $(RESULTS)/final/$(DESIGN).spef flow/sca
 
 # What every landing runs: the sources and early layouts that the lanes share
 # come first, then three lanes side by side, each with its own log: release
-# 1.0 and 1.6's function checks, releases 1.1 to 1.5, and release 1.7.
+# 1.0 with the function checks of releases 1.6 and 1.8, releases 1.1 to 1.5,
+# and release 1.7.
 CI_LOGS = build/ci_logs
 CI_CORES = 5
 CI_MAKE = $(MAKE) --no-print-directory SIGNOFF_CORES=$(CI_CORES)
@@ -159,7 +160,7 @@ ci:
 
 ci-build:
 	$(MAKE) stitch
-	$(MAKE) eco-src spare-src metal-src power-src single-port-src mbist-src
+	$(MAKE) eco-src spare-src metal-src power-src single-port-src mbist-src retention-src
 	$(MAKE) mbist-stitch
 
 ci-lane-1:
@@ -172,6 +173,8 @@ ci-lane-1:
 	$(CI_MAKE) check-floorplan
 	$(CI_MAKE) single-port-mutants
 	$(CI_SIGNOFF) signoff/$(DESIGN)_1p.toml --only lock,design,bench,coverage,mutants --out $(SINGLE)/ci
+	$(CI_MAKE) retention-faults retention-bugs
+	$(CI_SIGNOFF) signoff/$(DESIGN)_retention.toml --only lock,design,bench,coverage,mutants --out $(RETENTION)/ci
 
 ci-lane-2:
 	$(CI_MAKE) eco-mutants
