@@ -136,8 +136,8 @@ proc output {inst pin name} {
 # cells and every output open.
 set used {}
 set spare_roles {}
-proc role {cluster name text} {
-  dict set ::spare_roles [db_name "u_spare\[$cluster\].$name"] $text
+proc role {cluster name text {held {}}} {
+  dict set ::spare_roles [db_name "u_spare\[$cluster\].$name"] [list $text $held]
 }
 
 proc spare {cluster name} {
@@ -220,7 +220,7 @@ role $c u_inv_0 "pause entry"
 role $c u_aoi "paused: entry or hold until resume"
 role $c u_nor_2 "paused: cleared by a start"
 role $c u_inv_1 "stepping gate: stepping inverted"
-role $c u_oai "stepping gate: stepping and not paused"
+role $c u_oai "stepping gate: stepping and not paused" B1=1
 role $c u_buf "stepping gate: drive to the sequencer and the test arms"
 role $s u_aoi "stepping hold: stepping and paused"
 role $s u_inv_0 "stepping hold: stepping register D"
@@ -232,8 +232,8 @@ role $r u_inv_0 "read-back: bit 2"
 role $r u_nand_1 "resume: access and address decode"
 role $r u_nand_2 "resume: address decode and strobe 0"
 role $r u_nor_2 "resume: MBIST_CTRL write"
-role $r u_aoi "resume: data bit 2"
-role $r u_oai "resume: data bit 0 clear"
+role $r u_aoi "resume: data bit 2" B1=0
+role $r u_oai "resume: data bit 0 clear" B1=1
 role $r u_inv_1 "resume inverted"
 role $r u_buf "resume: drive to the pause cluster"
 
@@ -615,9 +615,10 @@ foreach name $touched {
 puts "retention: [llength $used] spare cells used, [llength $touched] nets to route, [llength $edits] edits"
 
 set report [open $metal_dir/spares_used.tsv w]
-puts $report "cell\tfunction"
+puts $report "cell\tfunction\theld"
 foreach entry [lsort -index 0 $used] {
-  puts $report "[plain [lindex $entry 0]]\t[lindex $entry 1]"
+  lassign [lindex $entry 1] text held
+  puts $report "[plain [lindex $entry 0]]\t$text\t$held"
 }
 close $report
 set report [open $metal_dir/touched_nets.txt w]

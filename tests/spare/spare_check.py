@@ -203,7 +203,8 @@ def main():
     parser.add_argument("--placed-only-spares", action="store_true",
                         help="for a DEF whose standard cells are not placed yet: skip the distance check, "
                         "and let the revision cells wait for placement")
-    parser.add_argument("--used", help="cells that a metal change took, with their function (cell, tab, function)")
+    parser.add_argument("--used", help="cells that a metal change took, with their function (cell, tab, function), "
+                        "and any inputs held on the cluster's tie cells (tab, PIN=0 or PIN=1, comma-separated)")
     args = parser.parse_args()
 
     problems = []
@@ -267,6 +268,7 @@ def main():
 
     # spares that a metal change put to use
     used = {}
+    constants = {}
     if args.used:
         try:
             with open(args.used) as listing:
@@ -276,10 +278,16 @@ def main():
             print("spare-check: FAIL (1 problems)")
             return 1
         for row in rows:
-            if len(row) != 2 or not row[1]:
+            if len(row) not in (2, 3) or not row[1]:
                 problem(f"used-cell line {row} has no function")
                 continue
             used[unescape(row[0])] = row[1]
+            for item in (row[2].split(",") if len(row) == 3 and row[2] else []):
+                pin, _, value = item.partition("=")
+                if value not in ("0", "1"):
+                    problem(f"used-cell line {row} holds {item}, not PIN=0 or PIN=1")
+                    continue
+                constants[(unescape(row[0]), pin)] = TIE_HIGH if value == "1" else TIE_LOW
         if not used:
             problem(f"{args.used} names no cell")
         for name in sorted(set(used) - set(spares)):
@@ -400,6 +408,10 @@ def main():
                        if pair != (name, pin) and direction(*pair) in ("OUTPUT", "INOUT", "PORT")]
             if len(drivers) != 1:
                 problem(f"used cell {name} {pin} is on net {net_names[0]} with {len(drivers)} drivers")
+            elif (name, pin) in constants:
+                driver = drivers[0][0]
+                if spares.get(driver, (None,))[0] != spares[name][0] or components[driver]["master"] != constants[(name, pin)]:
+                    problem(f"used cell {name} {pin} is held by {driver}, expected a {constants[(name, pin)]} of its cluster")
             elif drivers[0][0] in components and components[drivers[0][0]]["master"] in TIE_PINS:
                 problem(f"used cell {name} {pin} is still tied by {drivers[0][0]}")
 
@@ -439,7 +451,7 @@ def main():
         if len(connected) > args.tie_loads:
             problem(f"tie net {net} of {tie} has {len(connected)} loads, more than {args.tie_loads}")
         for instance, pin in connected:
-            if instance in used:
+            if instance in used and (instance, pin) not in constants:
                 problem(f"tie net {net} of {tie} still loads used cell {instance} {pin}")
             elif spares.get(instance, (None,))[0] != index:
                 problem(f"tie net {net} of {tie} loads {instance} {pin}, outside cluster {index}")
@@ -563,7 +575,8 @@ def main():
         print(f"spare-check: {len(problems) - PRINT_LIMIT} more problems not printed")
     print(f"clusters: {len(clusters)} found, {args.clusters} expected, {len(spares)} spare cells")
     for name in sorted(used):
-        print(f"used: {name}, {used[name]}")
+        held = [f"{pin}={int(master == TIE_HIGH)}" for (cell, pin), master in sorted(constants.items()) if cell == name]
+        print(f"used: {name}, {used[name]}" + (f" ({', '.join(held)} held on a tie cell)" if held else ""))
     if args.used:
         tied = len([name for name in spares if name not in used and components[name]["master"] not in TIE_PINS])
         print(f"used: {len(used)} cells, {tied} other spare cells checked as tied")
