@@ -156,7 +156,7 @@ retention-check: retention
 
 # the same check with a wrong list of used cells, which must fail each time
 retention-bad-inputs: retention
-	bash tests/metal/bad_inputs.sh $(RETENTION)/final/$(DESIGN).def $(RETENTION_STDCELL_LEF) $(RETENTION_USED) \
+	bash tests/retention/spare_bad_inputs.sh $(RETENTION)/final/$(DESIGN).def $(RETENTION_STDCELL_LEF) $(RETENTION_USED) \
 	  $(RETENTION)/bad_inputs --clusters $(MBIST_CLUSTERS) --bound $(SPARE_BOUND_UM) --version $(RETENTION_VERSION)
 
 # mask layers that changed from release 1.7, handed over with the views; the
