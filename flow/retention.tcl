@@ -162,6 +162,44 @@ proc spare {cluster name} {
   return $inst
 }
 
+# A new load on a net of release 1.7 goes on the net itself while it has room
+# under the fanout limit, else on a buffered copy of it with room; the edit
+# names the net itself, which is the same signal.
+proc tap {net} {
+  set frontier [list [list $net 0]]
+  while {[llength $frontier] > 0} {
+    set next_frontier {}
+    foreach entry $frontier {
+      lassign $entry candidate parity
+      if {!$parity && [loads $candidate] < $::fanout_limit} {
+        if {$candidate ne $net} {
+          puts "retention: [$net getName] is full, its copy [$candidate getName] takes the new load"
+        }
+        return $candidate
+      }
+      foreach iterm [$candidate getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[string match u_spare* [$inst getName]]} {
+          continue
+        }
+        if {[regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName] -> kind]} {
+          set output [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+          lappend next_frontier [list $output [expr {$kind eq "inv" ? !$parity : $parity}]]
+        }
+      }
+    }
+    set frontier $next_frontier
+  }
+  error "retention: [$net getName] has no copy with room under the fanout limit"
+}
+
+proc connect_tap {inst pin net} {
+  connect $inst $pin [tap $net] [plain [$net getName]]
+}
+
 proc tie_high {cluster} {
   return [net "u_spare\[$cluster\].tie_hi"]
 }
@@ -202,8 +240,15 @@ set c $pause_cluster
 set s [nearest_cluster [center $stepping_register] [list $c]]
 set decode_place [lmap p [center [driver [net [object status_decode]]]] q [center $read_register] { expr {($p + $q) / 2} }]
 set r [nearest_cluster $decode_place [list $c $s]]
+# The first two resume decodes are joined in the cluster nearest their
+# drivers, since they sit on the register file's read paths, which a long
+# branch would slow.
+set access_place [lmap p [center [driver [net [object resume_decode_0]]]] q [center [driver [net [object resume_decode_1]]]] {
+  expr {($p + $q) / 2}
+}]
+set a [nearest_cluster $access_place [list $s $r]]
 foreach {cluster what place} [list $c "pause" [center $stepping_register] $s "stepping hold" [center $stepping_register] \
-    $r "resume and read-back" $decode_place] {
+    $r "resume and read-back" $decode_place $a "resume decode" $access_place] {
   puts [format "retention: cluster %s (%s), %.0f um from its logic" $cluster $what \
     [expr {[distance $place [center [cell "u_spare\[$cluster\].u_aoi"]]] / 1000.0}]]
 }
@@ -212,11 +257,11 @@ role $c u_ff_0 "pause request"
 role $c u_ff_1 "paused"
 role $c u_mux "pause request: load on start"
 role $c u_xor "pause entry: element advance"
-role $c u_nor_0 "pause entry: element 0 or 1"
+role $c u_nor_0 "pause entry: element 0 or 1 on the solid background"
 role $c u_nand_0 "pause entry: advance from element 0 or 1"
-role $c u_nor_1 "pause entry: solid background"
+role $c u_inv_0 "pause entry: leaving element 0 or 1"
 role $c u_nand_1 "pause entry: request set"
-role $c u_inv_0 "pause entry"
+role $c u_nor_1 "pause entry: both inputs on one net, as an inverter"
 role $c u_aoi "paused: entry or hold until resume"
 role $c u_nor_2 "paused: cleared by a start"
 role $c u_inv_1 "stepping gate: stepping inverted"
@@ -229,7 +274,7 @@ role $r u_nand_0 "read-back: paused and MBIST_STATUS decode"
 role $r u_nor_0 "read-back: outside a table read"
 role $r u_nor_1 "read-back: join bit 2"
 role $r u_inv_0 "read-back: bit 2"
-role $r u_nand_1 "resume: access and address decode"
+role $a u_nand_2 "resume: access and address decode"
 role $r u_nand_2 "resume: address decode and strobe 0"
 role $r u_nor_2 "resume: MBIST_CTRL write"
 role $r u_aoi "resume: data bit 2" B1=0
@@ -245,9 +290,10 @@ foreach name {u_mux u_xor u_nor_0 u_nand_0 u_nor_1 u_nand_1 u_inv_0 u_aoi u_nor_
 foreach name {u_aoi u_inv_0 u_inv_1} {
   set gate($s,$name) [spare $s $name]
 }
-foreach name {u_nand_0 u_nor_0 u_nor_1 u_inv_0 u_nand_1 u_nand_2 u_nor_2 u_aoi u_oai u_inv_1 u_buf} {
+foreach name {u_nand_0 u_nor_0 u_nor_1 u_inv_0 u_nand_2 u_nor_2 u_aoi u_oai u_inv_1 u_buf} {
   set gate($r,$name) [spare $r $name]
 }
+set gate($a,u_nand_2) [spare $a u_nand_2]
 
 set request [output $request_register Q pause_request]
 set paused [output $paused_register Q pause_paused]
@@ -310,30 +356,30 @@ set stepping_next [[$stepping_register findITerm D] getNet]
 set hold_n [output $gate($s,u_aoi) Y pause_stepping_hold_n]
 connect $gate($s,u_aoi) A1 $stepping
 connect $gate($s,u_aoi) A2 $paused
-connect $gate($s,u_aoi) B1 $stepping_next
+connect_tap $gate($s,u_aoi) B1 $stepping_next
 set hold [output $gate($s,u_inv_0) Y pause_stepping_next]
 connect $gate($s,u_inv_0) A $hold_n
 connect $stepping_register D $hold
 
 set start [output $gate($s,u_inv_1) Y pause_start]
-connect $gate($s,u_inv_1) A [net [object start_n]]
+connect_tap $gate($s,u_inv_1) A [net [object start_n]]
 
 # resume: an MBIST_CTRL write with bit 2 set and bit 0 clear
-set decode_a [output $gate($r,u_nand_1) Y pause_resume_a_n]
-connect $gate($r,u_nand_1) A [net [object resume_decode_0]]
-connect $gate($r,u_nand_1) B [net [object resume_decode_1]]
+set decode_a [output $gate($a,u_nand_2) Y pause_resume_a_n]
+connect_tap $gate($a,u_nand_2) A [net [object resume_decode_0]]
+connect_tap $gate($a,u_nand_2) B [net [object resume_decode_1]]
 set decode_b [output $gate($r,u_nand_2) Y pause_resume_b_n]
-connect $gate($r,u_nand_2) A [net [object resume_decode_2]]
-connect $gate($r,u_nand_2) B [net [object write_strobe_0]]
+connect_tap $gate($r,u_nand_2) A [net [object resume_decode_2]]
+connect_tap $gate($r,u_nand_2) B [net [object write_strobe_0]]
 set control_write [output $gate($r,u_nor_2) Y pause_control_write]
 connect $gate($r,u_nor_2) A $decode_a
 connect $gate($r,u_nor_2) B $decode_b
 set with_bit_2 [output $gate($r,u_aoi) Y pause_resume_c_n]
 connect $gate($r,u_aoi) A1 $control_write
-connect $gate($r,u_aoi) A2 [net [object write_data_2]]
+connect_tap $gate($r,u_aoi) A2 [net [object write_data_2]]
 set resume [output $gate($r,u_oai) Y pause_resume]
 connect $gate($r,u_oai) A1 $with_bit_2
-connect $gate($r,u_oai) A2 [net [object write_data_0]]
+connect_tap $gate($r,u_oai) A2 [net [object write_data_0]]
 connect $gate($r,u_oai) B1 [tie_high $r]
 set resume_n [output $gate($r,u_inv_1) Y pause_resume_n]
 connect $gate($r,u_inv_1) A $resume
@@ -342,31 +388,33 @@ connect $gate($r,u_buf) A $resume_n
 
 # pause request, loaded with each start
 set request_next [output $gate($c,u_mux) X pause_request_next]
-connect $gate($c,u_mux) S [net [object start_n]]
-connect $gate($c,u_mux) A0 [net [object write_data_1]]
+connect_tap $gate($c,u_mux) S [net [object start_n]]
+connect_tap $gate($c,u_mux) A0 [net [object write_data_1]]
 connect $gate($c,u_mux) A1 $request
 connect $request_register D $request_next
 
 # Pause entry: the element register's bit 0 changes as the sequencer leaves
-# element 0 or 1, so its D against its Q marks the step.
+# element 0 or 1, so its D against its Q marks the step. The last inverter is
+# a NOR with both inputs on one net, since both of the cluster's inverters
+# are taken.
 set element_next [[$element_register findITerm D] getNet]
 set advance [output $gate($c,u_xor) X pause_advance]
-connect $gate($c,u_xor) A [net [object element_0]]
-connect $gate($c,u_xor) B $element_next
-set early [output $gate($c,u_nor_0) Y pause_early_element]
-connect $gate($c,u_nor_0) A [net [object element_2]]
-connect $gate($c,u_nor_0) B [net [object element_1]]
+connect_tap $gate($c,u_xor) A [net [object element_0]]
+connect_tap $gate($c,u_xor) B $element_next
+set early_solid [output $gate($c,u_nor_0) Y pause_early_solid]
+connect_tap $gate($c,u_nor_0) A [net [object element_later]]
+connect_tap $gate($c,u_nor_0) B [net [object background]]
 set leave_n [output $gate($c,u_nand_0) Y pause_leave_n]
 connect $gate($c,u_nand_0) A $advance
-connect $gate($c,u_nand_0) B $early
-set leave_solid [output $gate($c,u_nor_1) Y pause_leave_solid]
-connect $gate($c,u_nor_1) A $leave_n
-connect $gate($c,u_nor_1) B [net [object background]]
+connect $gate($c,u_nand_0) B $early_solid
+set leave [output $gate($c,u_inv_0) Y pause_leave]
+connect $gate($c,u_inv_0) A $leave_n
 set enter_n [output $gate($c,u_nand_1) Y pause_enter_n]
-connect $gate($c,u_nand_1) A $leave_solid
+connect $gate($c,u_nand_1) A $leave
 connect $gate($c,u_nand_1) B $request
-set enter [output $gate($c,u_inv_0) Y pause_enter]
-connect $gate($c,u_inv_0) A $enter_n
+set enter [output $gate($c,u_nor_1) Y pause_enter]
+connect $gate($c,u_nor_1) A $enter_n
+connect $gate($c,u_nor_1) B $enter_n
 
 set staying_n [output $gate($c,u_aoi) Y pause_staying_n]
 connect $gate($c,u_aoi) A1 $paused
@@ -381,12 +429,12 @@ connect $paused_register D $paused_next
 set read_data [[$read_register findITerm D] getNet]
 set status_n [output $gate($r,u_nand_0) Y pause_status_n]
 connect $gate($r,u_nand_0) A $paused
-connect $gate($r,u_nand_0) B [net [object status_decode]]
+connect_tap $gate($r,u_nand_0) B [net [object status_decode]]
 set status [output $gate($r,u_nor_0) Y pause_status]
 connect $gate($r,u_nor_0) A $status_n
-connect $gate($r,u_nor_0) B [net [object table_wait]]
+connect_tap $gate($r,u_nor_0) B [net [object table_wait]]
 set read_n [output $gate($r,u_nor_1) Y pause_read_bit_n]
-connect $gate($r,u_nor_1) A $read_data
+connect_tap $gate($r,u_nor_1) A $read_data
 connect $gate($r,u_nor_1) B $status
 set read_bit [output $gate($r,u_inv_0) Y pause_read_bit]
 connect $gate($r,u_inv_0) A $read_n

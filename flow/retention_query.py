@@ -77,6 +77,14 @@ def main():
         found[f"element_{bit}"] = netlist.cells[name][1]["Q"]
     found["element_register"] = element[0]
     found["background"] = q_net(netlist, r"u_mbist\.background_q\$\S*")
+
+    # element 2 or 3 and above: element_q[1] feeds eight loads already
+    bits = [found[f"element_{bit}"] for bit in range(3)]
+    later = [net for net in netlist.pins if netlist.driver(net) and net in shared and len(netlist.loads(net)) < 8
+             and (False, {bits[1]: False, bits[2]: False}) in cubes_of(netlist, functions, net, bits)]
+    if not later:
+        sys.exit("retention_query: no net with room is element_q[2] or element_q[1]")
+    found["element_later"] = sorted(later)[0]
     found["start_n"] = start_net(netlist, functions)
     if found["start_n"] not in shared:
         sys.exit(f"retention_query: the start strobe {found['start_n']} is not in the synthesized netlist")
