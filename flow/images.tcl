@@ -31,6 +31,8 @@ if {$::env(IMAGE_KIND) eq "units"} {
     clock_tree  {13 #8b4513}
     u_mbist     {7  #0000ff}
   }
+  set net_colour {9 #ffffff}
+  set net_group [lindex $net_colour 0]
   set block [ord::get_db_block]
 
   # The map and the report name cells without the backslashes that the
@@ -144,6 +146,22 @@ proc draw_units {} {
     add_label -position [centre $inst] -anchor center -size 12 -color white "+"
   }
 
+  # nets that a metal change routed again, from its list (one name a line)
+  set ::rerouted 0
+  if {[info exists ::env(IMAGE_NETS)]} {
+    set file [open $::env(IMAGE_NETS)]
+    foreach name [split [read $file] \n] {
+      if {$name ne ""} {
+        select -type Net -name [string map {\\ {}} $name] -highlight $::net_group
+        incr ::rerouted
+      }
+    }
+    close $file
+    if {$::rerouted == 0} {
+      error "images: $::env(IMAGE_NETS) names no net"
+    }
+  }
+
   # legend: four entries a row under the die
   set die [$block getDieArea]
   set dbu [$block getDbUnitsPerMicron]
@@ -157,6 +175,9 @@ proc draw_units {} {
   }
   if {[llength $::marked] > 0} {
     lappend entries white + "used spare"
+  }
+  if {$::rerouted > 0} {
+    lappend entries [lindex $::net_colour 1] \u2500 "rerouted net"
   }
   set column [expr {$width / 4}]
   set row 50.0
