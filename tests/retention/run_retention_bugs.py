@@ -23,7 +23,7 @@ import run_retention  # noqa: E402
 # what each bug breaks
 BUGS = {
     "pause_on_checkerboard": "a third pause, after element 0 of the checkerboard",
-    "pause_element_late": "the first pause in cycle 1,537, and a 0 cell's decay found in element 2",
+    "pause_element_late": "the first pause in cycle 1,537, and a 0 cell's decay found in element 3",
     "read_while_paused": "the compares take a read in every paused cycle, and every macro fails",
     "access_while_paused": "the macros are read in every cycle of a pause",
     "request_kept": "the start without the pause bit after a paused test pauses",
