@@ -227,3 +227,26 @@ retention-checks: retention-gds retention-views
 	echo "retention-checks: every part passed"
 
 endif
+
+ifeq ($(filter $(RESULTS),$(ECO) $(GRADE) $(SPARE) $(METAL) $(POWER) $(SINGLE) $(MBIST) $(RETENTION)),)
+
+# Release 1.8's routed layout coloured by unit, with the used spares and the
+# rerouted nets marked, and its power density; the unit map comes from the
+# breakdown of its sign-off run.
+RETENTION_SIGNOFF_DIR = build/signoff/$(DESIGN)_retention
+.PHONY: retention-breakdown retention-images
+retention-breakdown:
+	@mkdir -p $(RETENTION)/breakdown
+	python3 tests/power/breakdown.py $(RETENTION_SIGNOFF_DIR)/report.json $(RETENTION_SIGNOFF_DIR)/power/instances.tsv \
+	  $(RETENTION)/final/$(DESIGN).v --map $(RETENTION)/breakdown/units.tsv > $(RETENTION)/breakdown/breakdown.txt
+	@echo "retention-breakdown: $(RETENTION)/breakdown"
+retention-images: retention
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen IMAGE_KIND=units IMAGE_UNITS=$(RETENTION)/breakdown/units.tsv IMAGE_SPARES=$(RETENTION_USED) \
+	  IMAGE_NETS=$(RETENTION)/metal/routed_nets.txt IMAGE_DEF=$(RETENTION)/final/$(DESIGN).def \
+	  IMAGE_PNG=doc/images/layout_retention.png $(OPENROAD) -exit flow/images.tcl > $(RETENTION)/final/image_layout.log 2>&1 || \
+	  (tail -20 $(RETENTION)/final/image_layout.log; exit 1)
+	python3 flow/power_map.py $(RETENTION_SIGNOFF_DIR)/power/instances.tsv $(RETENTION)/final/$(DESIGN).def \
+	  doc/images/power_density_retention.png --max 250 --title "release 1.8, routed, workload run"
+
+endif
