@@ -188,10 +188,11 @@ retention-idle: retention
 # the chains of release 1.8's final layout with the used spares in them.
 .PHONY: retention-floorplan
 retention-floorplan: retention mbist-floorplan
-	CHECK_LIMITS=signoff/$(DESIGN)_retention.limits.toml CHECK_STAGE=floorplan CHECK_DEF=$(MBIST)/floorplan/$(DESIGN).def \
+	FLOW_GRADE="$(MBIST_GRADE)" FLOW_PINS_DEF=$(MBIST_PINS_DEF) CHECK_LIMITS=signoff/$(DESIGN)_retention.limits.toml \
+	  CHECK_STAGE=floorplan CHECK_DEF=$(MBIST)/floorplan/$(DESIGN).def $(OPENROAD) -exit flow/check_floorplan.tcl
+	FLOW_GRADE="$(MBIST_GRADE)" FLOW_PINS_DEF=$(MBIST_PINS_DEF) CHECK_LIMITS=signoff/$(DESIGN)_retention.limits.toml \
+	  CHECK_USED_SPARES=$(RETENTION_USED) CHECK_STAGE=stitch CHECK_DEF=$(RETENTION)/final/$(DESIGN).def \
 	  $(OPENROAD) -exit flow/check_floorplan.tcl
-	CHECK_LIMITS=signoff/$(DESIGN)_retention.limits.toml CHECK_USED_SPARES=$(RETENTION_USED) CHECK_STAGE=stitch \
-	  CHECK_DEF=$(RETENTION)/final/$(DESIGN).def $(OPENROAD) -exit flow/check_floorplan.tcl
 
 # The abstract against release 1.7's: its size and every pin's shapes.
 .PHONY: retention-lef
