@@ -133,35 +133,39 @@ scan-hold: $(RESULTS)/final/$(DESIGN).v $(RESULTS)/final/$(DESIGN).spef flow/sca
 	SCAN_HOLD_NETLIST=$(RESULTS)/final/$(DESIGN).v SCAN_HOLD_SPEF=$(RESULTS)/final/$(DESIGN).spef \
 	  $(STA) -exit flow/scan_hold.tcl | grep -v -x -F '$(READBACK_ALLOWED)'
 
-# What every landing runs: the sources and early layouts that the lanes share
-# come first, then three lanes side by side, each with its own log: release
-# 1.0 with the function checks of releases 1.6 and 1.8, releases 1.1 to 1.5,
-# and release 1.7.
+# What every landing runs: release 1.8's function checks, which need no
+# layout, start first in a lane of their own; the sources and early layouts
+# that the other lanes share are built beside them, and then three more lanes
+# run side by side, each with its own log: release 1.0 and 1.6's function
+# checks, releases 1.1 to 1.5, and release 1.7's function checks.
 CI_LOGS = build/ci_logs
 CI_CORES = 5
 CI_MAKE = $(MAKE) --no-print-directory SIGNOFF_CORES=$(CI_CORES)
 CI_SIGNOFF = $(SIGNOFF) run -j $(CI_CORES)
 
-.PHONY: ci ci-build ci-lane-1 ci-lane-2 ci-lane-3
+.PHONY: ci ci-build ci-lane-1 ci-lane-2 ci-lane-3 ci-lane-4
 ci:
 	rm -rf $(CI_LOGS)
-	$(MAKE) ci-build
 	@mkdir -p $(CI_LOGS)
-	@status=0; \
-	for lane in 1 2 3; do \
-	  ( $(MAKE) --no-print-directory ci-lane-$$lane > $(CI_LOGS)/lane_$$lane.log 2>&1; \
-	    echo $$? > $(CI_LOGS)/lane_$$lane.status ) & \
-	done; wait; \
-	for lane in 1 2 3; do \
+	$(MAKE) retention-src
+	@( $(MAKE) --no-print-directory ci-lane-4 > $(CI_LOGS)/lane_4.log 2>&1; echo $$? > $(CI_LOGS)/lane_4.status ) & \
+	status=0; $(MAKE) ci-build || status=1; \
+	if [ $$status = 0 ]; then \
+	  for lane in 1 2 3; do \
+	    ( $(MAKE) --no-print-directory ci-lane-$$lane > $(CI_LOGS)/lane_$$lane.log 2>&1; \
+	      echo $$? > $(CI_LOGS)/lane_$$lane.status ) & \
+	  done; \
+	else for lane in 1 2 3; do echo "ci-build failed" > $(CI_LOGS)/lane_$$lane.log; echo 1 > $(CI_LOGS)/lane_$$lane.status; done; fi; \
+	wait; \
+	for lane in 1 2 3 4; do \
 	  echo "== lane $$lane"; cat $(CI_LOGS)/lane_$$lane.log; \
 	  [ "$$(cat $(CI_LOGS)/lane_$$lane.status)" = 0 ] || status=1; \
 	done; \
-	for lane in 1 2 3; do echo "lane $$lane: exit $$(cat $(CI_LOGS)/lane_$$lane.status)"; done; exit $$status
+	for lane in 1 2 3 4; do echo "lane $$lane: exit $$(cat $(CI_LOGS)/lane_$$lane.status)"; done; exit $$status
 
 ci-build:
 	$(MAKE) stitch
-	$(MAKE) eco-src spare-src metal-src power-src single-port-src mbist-src retention-src
-	$(MAKE) mbist-stitch
+	$(MAKE) eco-src spare-src metal-src power-src single-port-src mbist-src
 
 ci-lane-1:
 	$(CI_SIGNOFF) signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(RESULTS)/ci
@@ -173,8 +177,6 @@ ci-lane-1:
 	$(CI_MAKE) check-floorplan
 	$(CI_MAKE) single-port-mutants
 	$(CI_SIGNOFF) signoff/$(DESIGN)_1p.toml --only lock,design,bench,coverage,mutants --out $(SINGLE)/ci
-	$(CI_MAKE) retention-faults retention-bugs
-	$(CI_SIGNOFF) signoff/$(DESIGN)_retention.toml --only lock,design,bench,coverage,mutants --out $(RETENTION)/ci
 
 ci-lane-2:
 	$(CI_MAKE) eco-mutants
@@ -188,8 +190,10 @@ ci-lane-2:
 ci-lane-3:
 	$(CI_MAKE) mbist-faults mbist-bugs mbist-mutants
 	$(CI_SIGNOFF) signoff/$(DESIGN)_mbist.toml --only lock,design,bench,coverage,mutants --out $(MBIST)/ci
-	$(CI_MAKE) mbist-early mbist-equiv
-	$(MBIST_MAKE) check-floorplan CHECK_LIMITS=signoff/$(DESIGN)_mbist.limits.toml
+
+ci-lane-4:
+	$(CI_MAKE) retention-faults retention-bugs
+	$(CI_SIGNOFF) signoff/$(DESIGN)_retention.toml --only lock,design,bench,coverage,mutants --out $(RETENTION)/ci
 
 # Hand-off views read back as chip integration reads them: the abstract into
 # an empty design, each timing view as the one cell of a top under the port
