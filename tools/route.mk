@@ -176,7 +176,7 @@ signoff-lane-2:
 	$(LANE_SIGNOFF) signoff/$(DESIGN)_spare.toml || status=1; \
 	$(LANE_MAKE) spare-checks || status=1; \
 	$(LANE_SIGNOFF) signoff/$(DESIGN)_mbist.toml || status=1; \
-	$(LANE_MAKE) mbist-checks mbist-faults mbist-bugs mbist-mutants || status=1; \
+	$(LANE_MAKE) mbist-checks mbist-faults mbist-bugs mbist-mutants mbist-early mbist-equiv || status=1; \
 	$(LANE_SIGNOFF) signoff/$(DESIGN)_retention.toml || status=1; \
 	$(LANE_MAKE) retention-checks retention-faults retention-bugs || status=1; \
 	$(SIGNOFF) run -j $(SIGNOFF_LANE_CORES) signoff/$(DESIGN)_retention_test.toml --only power,ir \
