@@ -445,3 +445,44 @@ minor faults were found.
      - minor
      - The claim is dropped. The test's arm exercises the pins and the multiplexers' outputs, and the integration notes state what neither scan nor the test covers.
      - the integration notes (Release 1.7)
+
+Review of release 1.8
+---------------------
+
+The plan of release 1.8, a data-retention pause of the self-test made in
+metal on release 1.7's routed layout, was reviewed against the requirements,
+the whole plan, release 1.7's limits, the self-test's RTL and specification,
+release 1.4's metal stage and configuration, and sign-off's help. A paused
+test was worked through the sequencer and the wrappers' multiplexers, with the
+refusal rules against release 1.7's answers, the equivalence reference and
+the test-power figure. Two serious and two minor faults were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Gating the strobes alone leaves the macros reading during a pause. In release 1.7 each enable is ``test ? test_read | test_write : ...``, and ``test_read | test_write`` equals the stepping register, so synthesis can drive every MEN from it without the strobe nets. With ``test`` held, all four macros read word 0 in every cycle of a pause that can last milliseconds (about 20 mW), and a capture enable fed by an ungated copy makes every good macro fail at the second pause.
+     - serious
+     - The pause drops ``test`` as well as the strobes, so every arm falls back to the function's inputs, which are idle in HELD. The stepping register's loads are moved behind the pause gate, and every endpoint of a test access is found by function on the final netlist and shown idle with paused set.
+     - the fault run's access count case (10,240 accesses a macro, none while paused) on the sources and on the final netlist; ``make retention-idle`` (``flow/retention_idle.py``: 258 endpoints idle on the final netlist, 255 not idle on release 1.7's); sign-off's rtl check
+   * - T2
+     - The placed metal stage cannot build the equivalence reference. It puts clock, reset and scan pins on leaf nets and links scan chains, none of which exist in the synthesized netlist, so the same script stops there. A new synthesis of the patched sources would leave untouched multiply-accumulate registers undecided, as in releases 1.1 and 1.4.
+     - serious
+     - The stage writes its logical edits, and ``flow/retention_replay.tcl`` replays them on release 1.7's synthesized netlist with clock and reset pins on their roots, scan links left out and the used spares' scan pins tied. equiv covers the layout steps, and the change rests on the rtl check.
+     - sign-off's equiv (final netlist against the replayed netlist) and rtl (final netlist against the patched RTL) on release 1.8
+   * - T3
+     - The planned refusals change release 1.7's answers. In release 1.7 a write of 0 to MBIST_CTRL during a test answers OKAY, and 0x5 in HELD starts a test, since bit 2 is ignored. Refusing them contradicts a start without the new bit running release 1.7's test, and needs the whole start cone gated by bit 2.
+     - minor
+     - Every MBIST_CTRL answer stays release 1.7's. A resume outside a pause answers OKAY with no effect, and bit 2 is ignored in a start.
+     - the copy's bench, regs run (a resume in HELD and in the running part of a test, a start with resume during a pause, also at the three clock ratios); the model's tests of the pause
+   * - T4
+     - A script of the project's own for power and drop during a test would duplicate sign-off's power and drop checks.
+     - minor
+     - The figures come from sign-off's own checks with the unpaused test as the workload, through a second configuration with the same files (``signoff/agrigento_chan_retention_test.toml``), and are quoted in the integration notes.
+     - the run of that configuration with ``--only power,ir``, recorded in ``runs/`` (record 038)

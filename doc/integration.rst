@@ -633,3 +633,88 @@ Figures
 * The scan chains hold 4,482 registers, two chains of 561 and six of 560.
 * The views are built by ``make mbist-views`` into
   ``build/agrigento_chan_mbist/views/``.
+
+Release 1.8
+-----------
+
+Release 1.8 is release 1.7 with a data-retention pause of the memory
+self-test, made in metal alone on release 1.7's routed layout. It drops into
+release 1.7's place in the chip, and for the chip it changes the following.
+
+* Only signal wires and vias change. No cell is added, moved or resized, and
+  ports, pin shapes, pin order, outline and base layers are release 1.7's,
+  which sign-off's frozen check confirms. ``make retention-xor`` lists the
+  mask layers that differ from release 1.7's GDS and fails on any layer other
+  than Metal1 to Metal5 and Via1 to Via4, and ``make retention-lef`` compares
+  the abstract's size and pin shapes with release 1.7's.
+* ID's version field reads 0x08. Outside a self-test, and in a test started
+  without the pause bit, the block is release 1.7's.
+* The change takes 28 spare cells of clusters 11, 10 and 5, the two
+  flip-flops of cluster 11 among them. The views are built by
+  ``make retention-views`` into ``build/agrigento_chan_retention/views/``,
+  where ``spare_cells.tsv`` gives each used spare's function. Later metal
+  changes start from release 1.8's layout with the spares that it lists as
+  tied.
+* The two spare flip-flops, the pause request and paused, join chain 4 after
+  ``u_mbist.address_d[1][3]``, so chain 4 holds two more registers than in
+  release 1.7 and the other chains are unchanged. The tester's chain lengths
+  must follow the release.
+
+Data-retention test
+~~~~~~~~~~~~~~~~~~~
+
+At speed, the unpaused test reads a cell at 0 again within 2,045 core cycles
+of its write (address 0, from element 2 to element 3) and a cell at 1 within
+1,023, so it finds a retention fault only where the cell loses its value in
+less time than that (``tests/retention/README.rst``). A paused test holds
+every cell at 0 through the first pause and at 1 through the second, and
+finds a cell that loses its value within the pause. The chip's test program
+runs it after scan, from the AXI4-Lite port:
+
+#. Release both resets and leave CONTROL.run at 0, so that STATUS reads HELD.
+#. Write 0x3 to MBIST_CTRL (start and pause). The write answers SLVERR if the
+   core is not HELD or a test already runs.
+#. Poll MBIST_STATUS until paused (bit 2) reads 1. Every cell holds 0.
+#. Wait the chosen retention time.
+#. Write 0x4 to MBIST_CTRL (resume).
+#. Poll MBIST_STATUS until paused reads 1 again. Every cell holds 1.
+#. Wait the chosen retention time.
+#. Write 0x4 to MBIST_CTRL.
+#. Poll MBIST_STATUS until done (bit 1) reads 1.
+#. Read the fail bits and MBIST_FAIL as in release 1.7. A cell that lost a 0
+   is reported in element 1, and one that lost a 1 in element 2, both on
+   background 0.
+#. Write both phase tables again before the first run, as after any test.
+
+The test takes 10,243 core cycles plus the two pauses plus the polling. Each
+pause counts from the first cycle in which paused reads 1 to the cycle in
+which its resume is performed, so it holds the poll that sees paused, the
+chosen wait and the resume's crossing of the register port. The block adds
+nothing else. It has no timer, and the length of each pause and any change of
+the supply during it are the test program's. A resume written before paused
+is seen has no effect and is not kept, so the program must see paused before
+it resumes. A core reset during a pause ends the test with the macros'
+contents undefined, and an AXI reset alone leaves it paused.
+
+Power and drop during a test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power and static drop during a self-test come from sign-off's own power
+and drop checks, run on release 1.8's routed layout with the segments run's
+unpaused test (core edges 46 to 10,280 at 7.143 ns) as the workload, with the
+configuration ``signoff/agrigento_chan_retention_test.toml`` (record 038).
+The block draws 37.06 mW at the typical corner during the test, 18.72 mW of
+it in the four macros, with a static drop of 0.26% on the worst rail,
+against 42.03 mW and 0.29% on the workload. A pause
+was not measured. No macro is accessed then, and the datapath is held.
+
+What neither scan nor the test covers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7's list stands. The spare cells that release 1.8 uses are now
+logic like any other: the two flip-flops are on chain 4, and the gates that
+feed registers lie between scanned ones. The gates that release the test arms during a
+pause drive the macros' input multiplexers, which scan does not observe, and
+an access made during a pause changes no result unless it reaches a compare.
+The test therefore does not show a macro accessed during a pause. The design
+is checked for it on the final netlist (:doc:`verification`).

@@ -28,7 +28,7 @@ registers.
      -
      - west
      -
-     - datapath clock, 115 MHz (140 MHz in release 1.2)
+     - datapath clock, 115 MHz (140 MHz from release 1.2 on)
    * - axi_clk
      - in
      - 1
@@ -214,7 +214,8 @@ and reads as zero. SLVERR is returned for:
 * a PFB_COEF write, or any table access, when the state is not HELD in the
   core cycle in which the access is performed;
 * from release 1.7, a start of the self-test outside HELD or while a test
-  runs, and during a test a CONTROL write with run set and any table access;
+  runs (paused or not, from release 1.8), and during a test a CONTROL write
+  with run set and any table access;
 * every transfer that is in flight or accepted when the AXI side sees a core
   reset.
 
@@ -306,12 +307,13 @@ Bits not named read as zero and ignore writes.
    * - 0x0080
      - MBIST_CTRL (release 1.7)
      - WO, reads as zero
-     - 0 start
+     - 0 start, 1 pause (release 1.8, taken with a start), 2 resume
+       (release 1.8, with bit 0 clear)
    * - 0x0084
      - MBIST_STATUS (release 1.7)
      - RO
-     - 0 busy, 1 done, 4 fail bank even, 5 fail bank odd, 6 fail table 0,
-       7 fail table 1
+     - 0 busy, 1 done, 2 paused (release 1.8), 4 fail bank even, 5 fail bank
+       odd, 6 fail table 0, 7 fail table 1
    * - 0x0088
      - MBIST_FAIL (release 1.7)
      - RO
@@ -379,6 +381,10 @@ Software tells the releases apart by ID's version field.
      - 0x07
      - as release 1.1
      - mute
+   * - 1.8
+     - 0x08
+     - as release 1.1
+     - mute
 
 Release 1.2 is release 1.1's logic at core_clk 7.143 ns, so its registers and
 their timing in core_clk edges are those of release 1.1, and ID does not tell
@@ -402,6 +408,10 @@ Release 1.7 is release 1.6 with a memory self-test of the four SRAM macros
 (Memory self-test in :doc:`specification`), started and read through
 MBIST_CTRL, MBIST_STATUS and MBIST_FAIL. Outside a test its registers, ports,
 stream beats and timing in core_clk edges are release 1.6's.
+Release 1.8 is release 1.7 changed in metal alone. It adds a data-retention
+pause to the self-test (MBIST_CTRL bits 1 and 2, MBIST_STATUS bit 2, see
+Data-retention pause in :doc:`specification`). A start without bit 1, and
+everything outside a test, is release 1.7's.
 
 Full-scale count
 ~~~~~~~~~~~~~~~~
@@ -450,6 +460,14 @@ macros are numbered 0 (bank even), 1 (bank odd), 2 (table 0) and 3 (table 1),
 and MBIST_FAIL names the first failing read as the specification's March
 element and background. The phase tables must be written again after a test
 and before a run.
+
+From release 1.8 a start with bit 1 set (0x3) pauses the test twice, after
+element 0 with every cell at 0 and after element 1 with every cell at 1.
+MBIST_STATUS reads 0x5 (busy and paused) during a pause. A write of bit 2
+with bit 0 clear (0x4) resumes the test if it is paused and otherwise has no
+effect. Bit 2 is ignored in a start, and bit 1 is ignored outside one. The
+test ends 10,243 core cycles after the start plus the cycles in which paused
+read 1.
 
 Requests that meet
 ------------------
@@ -501,6 +519,18 @@ Requests that meet
      - the test ends at once; busy, done, the fail bits and MBIST_FAIL read 0, and the contents of all four macros are undefined
    * - an AXI reset during a test (release 1.7)
      - the test runs on and ends as if no reset had come; only the transfer in flight is affected, as for any AXI reset
+   * - a resume performed in the first core cycle in which paused reads 1 (release 1.8)
+     - the pause ends; paused reads 0 from the next cycle, in which the next access is made
+   * - a resume performed one core cycle before paused first reads 1 (release 1.8)
+     - OKAY, no effect, and not kept; the pause comes and needs a resume of its own
+   * - a start (0x1), or a start with resume (0x5), during a pause (release 1.8)
+     - SLVERR, no effect; the test stays paused
+   * - a resume outside a pause (release 1.8): no test, a test's running part, or after done
+     - OKAY, no effect
+   * - a core reset during a pause (release 1.8)
+     - the test ends; busy, done, paused, the fail bits and MBIST_FAIL read 0, and the contents of all four macros are undefined
+   * - an AXI reset during a pause (release 1.8)
+     - the test stays paused; a resume performed after the reset completes it
 
 After each reset the port is closed until its synchronizer releases: an access
 presented in the first axi_clk cycle after the reset ends waits for the ready

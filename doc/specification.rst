@@ -13,7 +13,8 @@ The block is hardened flat as one level, ``agrigento_chan``, in IHP SG13G2 at
 logic and outline, in release 1.3, which adds spare cells and an ID version
 set in metal, in release 1.4, which adds an output mute in metal, in
 releases 1.5 and 1.6, laid out again for less power and for a smaller slot,
-and in release 1.7, which adds a built-in self-test of the SRAM macros. The
+in release 1.7, which adds a built-in self-test of the SRAM macros, and in
+release 1.8, which adds a data-retention pause to that test in metal. The
 crossing bound of one core_clk period follows the release's period.
 It contains about 32,000 placed cells and four SRAM macros. Ports and
 registers are specified in :doc:`interface`, and the floorplan, power grid and
@@ -40,6 +41,12 @@ CONTROL.mute, and ``u_spare[36].u_ff_0``, clocked through
 ``u_spare[36].u_cg``, holds the frame decision. The release's RTL patch
 instantiates them by these names, so the patched RTL, its synthesis and the
 changed layout contain the same registers.
+
+Release 1.8 adds the data-retention pause of the memory self-test (below) to
+release 1.7's routed layout in the same way. Its two registers are the spare
+flip-flops of cluster 11 of release 1.7: ``u_spare[11].u_ff_0`` holds the
+pause request and ``u_spare[11].u_ff_1`` holds paused. Both take the
+sequencer's gated clock and the core reset of the sequencer's registers.
 
 Data path
 ---------
@@ -522,6 +529,82 @@ run start reads both banks again before the capture registers use their
 words, and the positions from before it read as zero. The phase-table lookups
 and the table reads through the register port each read the macro.
 
+Data-retention pause (release 1.8)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.8 can hold the self-test twice while every cell of all four macros
+holds a known value, so that a cell that loses its value over a long wait is
+found. A start with MBIST_CTRL bit 1 (pause) set runs the test above with two
+pauses, both on the solid background. The first comes after element 0, when
+every cell holds 0, and the second after element 1, when every cell holds 1.
+The sequencer stops before the first access of element 1 and before that of
+element 2, so every cell waits at least the whole pause between its write and
+its next read. A start without bit 1 runs release 1.7's test exactly. The
+pause request is loaded with each start, so a start without bit 1 never
+pauses, whatever an earlier start asked for.
+
+While paused, MBIST_STATUS reads busy and paused (bit 2) and no macro is
+accessed. The sequencer holds its address, element, operation and background,
+and the test arms let go of the macros' pins, which take the function's
+inputs. These are idle in HELD: no bank read is due, no write waits, no lookup
+is made and the table port is refused. The compare pipeline and the result
+registers run on, so a read issued before the pause is compared as in release
+1.7. Every rule of a running test holds during a pause: a CONTROL write with
+run set and every table access answer SLVERR and have no effect.
+
+A resume is an MBIST_CTRL write with byte strobe 0 set, bit 2 set and bit 0
+clear. Performed in a cycle in which paused reads 1, it ends the pause, and
+the next access follows in the cycle after. A resume performed at any other
+time answers OKAY, has no effect and is not kept. One performed in cycle 512,
+one cycle before the first pause, therefore leaves that pause to come. Bit 2
+is ignored in a start, so a start with resume (0x5) in HELD starts an
+unpaused test, and during a test, paused or not, it answers SLVERR and has no
+effect like any other start. Every answer to an MBIST_CTRL write is release
+1.7's.
+
+With the start of a paused test performed in core cycle 0, the test runs as
+follows. R1 and R2 are the cycles in which the two resumes are performed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - element 0 (write 0, 512 accesses)
+     - 1 to 512
+   * - first pause: paused reads 1, no access
+     - from 513
+   * - first resume
+     - R1, at least 513
+   * - paused reads 0; element 1 reads address 0
+     - R1 + 1
+   * - last access of element 1
+     - R1 + 1,024
+   * - second pause: paused reads 1, no access
+     - from R1 + 1,025
+   * - second resume
+     - R2, at least R1 + 1,025
+   * - paused reads 0; element 2 reads address 0
+     - R2 + 1
+   * - busy reads 0 and done reads 1
+     - from R2 + 8,707
+
+Busy reads 1 from cycle 1 until done. With P1 = R1 - 512 and
+P2 = R2 - R1 - 1,024, the numbers of cycles in which paused reads 1, done reads
+1 from cycle 10,243 + P1 + P2, and the test without bit 1 is the case
+P1 = P2 = 0. Resumes performed in the first cycle of each pause (R1 = 513,
+R2 = 1,538) give done from cycle 10,245. Each macro takes exactly 10,240
+accesses, none of them while paused.
+
+A core reset during a pause ends the test as during any test: busy, done,
+paused, the fail bits, MBIST_FAIL and the pause request clear, and the
+contents of all four macros are undefined. An AXI reset alone leaves the test
+paused, and a resume performed after it completes the test with the cycles
+above.
+
+The block has no timer. The length of each pause, and any change of the
+supply during it, are left to the test program (:doc:`integration`).
+
 Rotator
 ~~~~~~~
 
@@ -676,7 +759,7 @@ Clocks, resets and modes
      - Value
      - Use
    * - core_clk
-     - 8.695 ns (115 MHz); 7.143 ns (140 MHz) in releases 1.2 to 1.4
+     - 8.695 ns (115 MHz); 7.143 ns (140 MHz) from release 1.2 on
      - datapath, register file, frame bus, all four SRAMs
    * - axi_clk
      - 17.391 ns (57.5 MHz), asynchronous to core_clk
@@ -760,7 +843,7 @@ Modes
      - Clocks
      - Straps
    * - func
-     - core_clk 8.695 ns (7.143 ns in releases 1.2 to 1.4), axi_clk 17.391 ns
+     - core_clk 8.695 ns (7.143 ns from release 1.2 on), axi_clk 17.391 ns
      - test_mode = 0, scan_en = 0
    * - shift
      - both at 40 ns

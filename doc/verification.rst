@@ -462,3 +462,168 @@ write register, so the fault run catches none of these bank bugs.
 table read beside the bank read, and compares the abstract's size and every
 pin's shapes with release 1.6's (``tests/abstract/lef_same.py``), which fails
 on four broken copies.
+
+Release 1.8
+-----------
+
+Release 1.8 is verified from the copy that ``make retention-src`` builds,
+with release 1.7's sources and ``retention/retention.patch``. The patch adds
+the pause to the RTL, the pauses and their exact cycles to the copy's model,
+and paused tests to the copy's bench, and changes the version from 0x07 to
+0x08 in all three. The model's own tests add eight cases of the pause: both
+pauses with long waits, a resume in the first paused cycle, a resume one
+cycle before a pause, resumes outside a pause, the refusals while paused, a
+core reset and an AXI reset during a pause, and a start without the pause bit
+after a paused test.
+
+The bench keeps its twelve runs and adds paused tests to three of them, and
+so to the three ratio runs, which play those three in turn. Their time limits
+go up to 800 us (regs, core_reset, axi_reset) and 3,000 us (ratio). The
+workload run is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Pause checks
+   * - regs
+     - a resume in HELD, in the running part of an unpaused test and after done, each OKAY with no effect; a paused test whose first pause is resumed at once and whose element 1 takes a resume that does nothing; in the second pause, SLVERR with MBIST_STATUS still 0x5 for a start, a start with resume (0x5), a paused start (0x3), a CONTROL write with run set, a table read and write and a write to MBIST_STATUS; a wait of 3,000 core cycles, the resume, done bounded to R2 + 8,707 and the tables' pattern; then a start without the pause bit that runs to done with no pause
+   * - core_reset
+     - a core reset in the first pause, with MBIST_STATUS and MBIST_FAIL 0 in the first access after it, a resume that does nothing, and a new test that passes
+   * - axi_reset
+     - an AXI reset that cuts a status read in the first pause; the test stays paused through 3,000 more core cycles, and the two resumes complete it on time
+   * - ratio (three clock ratios)
+     - the regs, core_reset and axi_reset checks at each ratio
+
+The bench sees the ports alone. As for release 1.7, it bounds each change of
+MBIST_STATUS, each start and each resume to a window of core edges from the
+crossing's synchronizers, and checks that every status read agrees with the
+predicted cycles. A resume is sent to fall on the first edge that agrees with
+the start of its pause. When its window reaches ahead of the pause, a status
+read tells whether it acted, and a resume that did not act is taken as early
+and sent again. A design that ignores a resume in the first paused cycle
+therefore passes the bench. This is a weakness of the bench, and the fault
+run's exact case below covers it.
+
+Fault run
+~~~~~~~~~
+
+``make retention-faults`` runs the fault run of ``tests/retention``. Its bench
+(``retention_tb.sv``) drives the test through the register port around
+release 1.7's model of the macro, which now also takes retention faults (a
+cell that takes 0 or 1 once it has gone unwritten for more than T core
+cycles) and counts each macro's accesses, in all and while paused. Every
+result is compared with ``predict_retention.py``, which runs March C- on the
+same faults at the bench's pause cycles, and with the first failure worked
+out by hand. On the sources the bench checks the exact cycles of the
+specification (first pause in cycle 513, paused reads 0 from R + 1, second
+pause from R1 + 1,025, done from R2 + 8,707 or 10,243), and with
+``+force_resume`` it performs each resume in an exact cycle on the register
+file's resume strobe. The run plays release 1.7's 37 cases without the pause
+bit, each with done in cycle 10,243, and 22 cases of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cases
+     - Result
+   * - retention faults with T of 4,000 on each macro, at 0 and at 1, holds of 5,000 cycles
+     - found in element 1 (a lost 0) or element 2 (a lost 1) with macro, address and bit; missed without the pause and with holds of 1,000, which the run reports as expected misses
+   * - the longest waits of the unpaused test
+     - at 0, T of 2,044 found in element 3 and 2,045 missed; at 1, T of 1,022 found in element 2 and 1,023 missed
+   * - a first pause around a retention time of 3,000 (forced resumes)
+     - found with R1 of 3,001, missed with R1 of 3,000
+   * - access counts, unpaused and paused
+     - 10,240 accesses a macro, none while paused
+   * - a resume in the first cycle of each pause (forced)
+     - R1 513, R2 1,538, done from 10,245
+   * - the same with a second pause of 3,000 cycles (forced)
+     - R2 4,538, done from 13,245
+   * - a resume forced in cycle 512, one cycle ahead of the first pause
+     - the pause still comes in cycle 513
+   * - a start without the pause bit after a paused test
+     - no pause, done from 10,243
+   * - a core reset in the first pause, then an unpaused test
+     - paused and MBIST_STATUS 0 after the reset, 10,240 accesses a macro in the next test
+   * - release 1.7's review coupling and a stuck-at cell in a paused test
+     - as without the pause
+
+One more run gives the bench the fault-free result for a retention fault
+that a paused test finds, and must fail. The 60 simulations take about 3.5 s.
+``make retention-faults-netlist`` runs the 55 cases without forced resumes on
+the final netlist, with paused taken from ``u_spare[11].u_ff_1``. There the
+cycles of the start and of done are not checked, while the pauses, the second
+pause 1,025 cycles after the first resume and the access counts are. Every
+case passes on the final netlist and on a netlist of synthesis alone, and a
+netlist synthesized from a copy with ``access_while_paused.patch`` fails the
+paused access case with 682 accesses on each macro while paused.
+
+Deliberate bugs
+~~~~~~~~~~~~~~~
+
+``make retention-bugs`` (``tests/retention/run_retention_bugs.py``) applies
+each patch of ``tests/retention/bugs`` and each of release 1.7's bugs that
+still applies to a fresh copy of the sources, and the fault run must fail on
+every copy after the unpatched copy has passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bug
+     - Caught by
+   * - a third pause, after element 0 of the checkerboard (``pause_on_checkerboard``)
+     - every paused case that runs to done
+   * - the pauses after elements 1 and 2 (``pause_element_late``)
+     - every paused case, with the first pause in cycle 1,537 and a lost 0 found in element 3
+   * - test_read not gated by paused (``read_while_paused``)
+     - every paused case that runs to done, where the compares take a read in each paused cycle and every macro fails
+   * - neither test nor test_read gated by paused (``access_while_paused``)
+     - the four paused cases that count accesses to done, for instance 682 accesses a macro while paused
+   * - a start without the pause bit that keeps an earlier request (``request_kept``)
+     - the start without the pause bit after a paused test, alone
+   * - paused not cleared by a core reset (``paused_not_reset``)
+     - the core reset in a pause, alone
+   * - a resume outside a pause kept for the next pause (``resume_remembered``)
+     - the resume forced in cycle 512, alone
+   * - a resume in the first paused cycle ignored (``resume_first_cycle_ignored``)
+     - the four cases with forced resumes, for instance "resume performed in cycle 513, still paused in cycle 514"
+   * - release 1.7's ``arm_after_done``, ported to 1.8's lines (``ported_arm_after_done``)
+     - the table checks after the test
+   * - release 1.7's ``element_skipped``, ported (``ported_element_skipped``)
+     - every case, with done from cycle 9,219
+
+Five of release 1.7's seven bugs (``compare_bit_ignored``, ``descending_up``,
+``fail_not_sticky``, ``start_outside_held`` and ``survivor_encoder_bit``)
+apply unchanged and are caught as on release 1.7. ``element_skipped`` and
+``arm_after_done`` no longer apply, since release 1.8 changed the lines that
+they edit, and they are carried as the two ported patches.
+
+Netlist checks
+~~~~~~~~~~~~~~
+
+In release 1.7's netlist the macros' enables can be driven from the stepping
+register without the strobe nets, so gating the strobes alone would leave
+the macros accessed during a pause. ``make retention-idle``
+(``flow/retention_idle.py``) therefore finds, by function on the final
+netlist, every endpoint that the stepping register reaches: each macro's
+A_MEN, A_REN and A_WEN, the 36 A_ADDR, 128 A_DIN and 64 A_BM bits whose cone
+holds it, and 18 register inputs, 258 endpoints in all. With paused set, each
+must take the same value with the stepping register at 1 as at 0, over every
+assignment of its cone's other inputs (2,000 random ones above 12 inputs).
+All 258 pass on the final netlist. On release 1.7's final netlist, with busy
+standing in for paused, 255 fail, and the target fails unless they do.
+
+Sign-off's equivalence reference is release 1.7's synthesized netlist with
+the metal stage's edits replayed on it. The stage (``flow/retention.tcl``)
+finds its objects by function with ``flow/retention_query.py`` and writes
+each logical edit (98 for the final layout) to ``metal/edits.txt``.
+``flow/retention_replay.tcl`` replays them with clock and reset pins on their
+roots, scan links left out and the used spares' scan pins tied. Sign-off's
+equiv compares the final netlist with that reference, and its rtl check the
+final netlist with the patched RTL.
+
+Sign-off's coverage on release 1.8 is 98.6% of lines and 98.4% of branches,
+and its mutants 93.3%, 95% in control logic (run 38). ``make retention-checks`` runs release 1.7's own scripts on
+release 1.8's files, with the idle check, the spare report and its wrong
+inputs, the mask-layer XOR, the abstract against release 1.7's and the fault
+run on the final netlist.
