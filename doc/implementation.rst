@@ -1620,10 +1620,217 @@ the main part it leaves out.
 .. image:: images/power_density_mbist.png
    :width: 700
 
+Release 1.8: data-retention pause in metal
+------------------------------------------
+
+Release 1.8 adds the self-test's data-retention pause (:doc:`specification`)
+to release 1.7's routed layout in metal alone. Every cell of release 1.7,
+fill, decap and ties included, keeps its master and place, and only signal
+wires and vias on Metal1 to Metal5 change. The change is one scripted stage
+on release 1.7's final database (``flow/retention.tcl``), the scratch route
+of release 1.4 for the nets it touches (``flow/metal_route.tcl``), and
+release 1.7's finish step, GDS and views in
+``build/agrigento_chan_retention``. Its sources are release 1.7's with
+``retention/retention.patch`` applied to a copy (``make retention-src``).
+Releases 1.0 to 1.7 rebuild byte for byte (record 036).
+
+Objects
+~~~~~~~
+
+``flow/retention_query.py`` reads release 1.7's final netlist and finds each
+net that the change joins by its function, with the cone evaluation of
+release 1.4's query. It takes only nets that release 1.7's synthesized
+netlist also holds, so that the edits can be replayed there, and it stops
+with an error when an object is missing.
+
+.. list-table:: Objects found in release 1.7's final netlist (``build/agrigento_chan_retention/metal/query.log``)
+   :header-rows: 1
+
+   * - Object
+     - Found as
+     - Net
+   * - stepping register, its D, element and background bits
+     - ``u_mbist.stepping_q``, ``u_mbist.element_q[2:0]``, ``u_mbist.background_q`` and the D net of ``element_q[0]``
+     - ``u_mbist.stepping_q``, ``_15590_``, ``_14504_``
+   * - element 2 or above
+     - a net whose function is element_q[1] OR element_q[2], with room under the fanout limit, since element_q[1] drives eight loads
+     - ``_00809_``
+   * - start strobe
+     - the net S in busy's D cone for which D equals NOT S OR (busy AND NOT last)
+     - ``_01779_`` (low active)
+   * - MBIST_CTRL write decode
+     - three product terms whose literals together are the access, the write and address 0x80
+     - ``_00672_``, ``_00687_``, ``_01564_``
+   * - MBIST_STATUS read decode
+     - a product term of address 0x84
+     - ``_01670_``
+   * - write data bits 0 to 2, byte strobe 0, table_wait_q, response bit 2
+     - their registers' Q, and D of ``u_regs.rsp_rdata_q[2]``
+     - ``_13048_`` at the response register
+
+Stepping gate and hold
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7's synthesis merged the stepping register's condition into the
+next-state gates of the address, element, operation and background
+registers, and repair put inverter pairs and buffers between the register
+and its loads, so there is no enable net to gate. The stage moves every load
+of ``u_mbist.stepping_q`` behind one gate, stepping AND NOT paused
+(``pause_step``). The next-state logic then sees no step while paused, so
+every stepping register holds, and the test arm select and both strobes,
+which all derive from the same register, drop together (T1). The register
+itself keeps its value with an OR at its D, D OR (stepping AND paused). The
+patched RTL writes the same function: ``step = stepping_q & !paused``
+replaces ``stepping_q`` everywhere but in the register's own hold. One moved
+load carried the scan data to ``u_mbist.address_q[8]`` through two
+inverters; that SCD pin goes back on the register's output.
+
+``make retention-idle`` (``flow/retention_idle.py``) then finds, on the final
+netlist, every macro input pin (MEN, REN, WEN, address, data and mask) and
+every register D and clock-gate enable that the stepping register reaches,
+and evaluates each with paused set, once with stepping high and once low. All
+258 endpoints (240 macro pin bits and 18 register D pins, the capture
+registers and the compare pipeline's read flag among them) take the same
+value, which is the function's. Release 1.7's netlist fails the same check
+on 255 of them.
+
+Spares
+~~~~~~
+
+.. list-table:: Spare cells used (``build/agrigento_chan_retention/metal/spares_used.tsv``)
+   :header-rows: 1
+
+   * - Cluster
+     - Cells
+     - Function
+   * - 11, at (534, 593) um, 19 um from the sequencer's stepping registers
+     - u_ff_0, u_mux; u_ff_1, u_aoi, u_nor_2
+     - pause request, loaded on the start; paused, set on entry, held until a resume, cleared by a start
+   * - 11
+     - u_xor, u_nor_0, u_nand_0, u_inv_0, u_nand_1, u_nor_1
+     - pause entry: element_q[0]'s D against its Q marks the step out of element 0 or 1, on the solid background, with the request set
+   * - 11
+     - u_inv_1, u_oai, u_buf
+     - stepping gate and its drive to the sequencer and the arms
+   * - 11, 99 um from the decodes' drivers
+     - u_nand_2
+     - resume: access, write and the upper address bits
+   * - 10, at (534, 427) um, 148 um from the stepping register
+     - u_aoi, u_inv_0, u_inv_1
+     - the stepping register's hold, and the start strobe's inverse
+   * - 5, at (341, 597) um, 77 um from the status decode and the response register's midpoint
+     - u_nand_2, u_nor_2, u_aoi, u_oai, u_inv_1, u_buf
+     - resume: the rest of the address, byte strobe 0, data bit 2 set and bit 0 clear, driven to cluster 11
+   * - 5
+     - u_nand_0, u_nor_0, u_nor_1, u_inv_0
+     - paused into bit 2 of the response register's D, outside a table read
+
+Three gates keep an input on their cluster's tie cells as a constant (both
+O21AI with B1 high, which makes them NOR2s, and one A21OI with B1 low, a
+NAND2), and the used list declares them (``B1=1``), which the spare report
+checks. Cluster 11 has no inverter left for the entry, so its last inverter
+is a NOR2 with both inputs on one net. 28 spare cells are used, and 516
+others are checked as still tied.
+
+The first layout joined all three resume decodes in cluster 5, and its
+235 um branch slowed ``_00687_``, a NOR4 of drive 1 on the register file's
+read path, past the crossing bound by 0.028 ns (record 036). The first two
+decodes are now joined in cluster 11, beside their drivers. Before it taps
+any net, the stage takes a buffered copy if the net already drives eight
+loads.
+
+Both flip-flops take the sequencer's gated clock (``clknet_leaf_7__00132_``,
+7 loads with them), the sequencer's reset branch ``net3320`` (8 loads) and
+scan_en leaves with room. They join chain 4 between
+``u_mbist.address_d[1][3]`` and ``u_mbist.address_d[0][5]``, on the same
+leaf, paused first, which makes chain 4 two registers longer. The version
+goes from 0x07 to 0x08: ID bits 8 to 10 move to their tie-low cells and bit
+11 to its tie-high cell.
+
+Route
+~~~~~
+
+The stage removes the wires of the 70 nets whose pins changed, and the
+scratch route holds every other net as special wiring. Fifteen nets with
+wire or via over a touched spare pin on Metal1 or Metal2 are routed again
+too, three of them nets of the sequencer's clock tree (``_00132_``,
+``clknet_2_1__f__00132_`` and ``clknet_leaf_6__00132_``) and one a model
+loop net (``u_model.p[53]``). The 85 nets are spliced back and the layout
+finished as release 1.7's was. Sign-off's frozen check counts 84 rerouted
+nets and no cell added, removed, moved or resized, and the wire grew by
+4,515 um to 1,818,325 um.
+
+A layer-by-layer XOR of release 1.7's and release 1.8's GDS (``make
+retention-xor``, ``build/agrigento_chan_retention/views/mask_layers.tsv``)
+shows 8 changed mask layers: Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4
+and Metal5. Every base layer and Metal1 is unchanged, and the check fails on
+any other layer.
+
+Closure
+~~~~~~~
+
+The second layout (record 036) closed timing with no repair.
+
+.. list-table:: Release 1.8 against release 1.7 (runs 34 and 38, sign-off's figures unless noted)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.7
+     - Release 1.8
+   * - setup, func, slow corner
+     - +0.267 ns
+     - +0.258 ns
+   * - setup, shift, slow corner
+     - +0.953 ns
+     - +0.564 ns (req_addr[11] to rsp_rdata_q[2], the crossing bound)
+   * - hold, worst (fast corner)
+     - +0.111 ns
+     - +0.111 ns
+   * - model loop, flow parasitics
+     - +0.518 ns
+     - +0.500 ns
+   * - bank read and table read, flow parasitics
+     - +0.551 ns, +0.218 ns
+     - +0.551 ns, +0.218 ns
+   * - self-test access, flow parasitics
+     - +1.244 ns
+     - +0.721 ns (through the stepping gate)
+   * - self-test compare, flow parasitics
+     - +0.882 ns
+     - +0.883 ns
+   * - worst path through a touched net, flow parasitics
+     - not applicable
+     - setup +0.406 ns, hold +0.179 ns (``make retention-paths``)
+   * - clock skew, port skew (shift mode), clock-pin slew
+     - 0.619 ns, 0.377 ns, 80 ps
+     - 0.623 ns, 0.381 ns, 80 ps
+   * - power at the workload, typical
+     - 42.026 mW
+     - 42.031 mW
+   * - power and static drop during a self-test, typical
+     - not measured
+     - 37.06 mW, 0.26% (record 038)
+   * - static drop at the workload
+     - 0.29%
+     - 0.29%
+
+Two figures moved. The test's access now passes the stepping gate's
+inverter, O21AI and buffer ahead of release 1.7's path, 0.52 ns more, and
+keeps 0.72 ns. The shift mode's worst path is now the read of MBIST_STATUS
+through the read-back into response bit 2, whose D net travels 312 um from
+cluster 5 to the register, at +0.564 ns against the 7.143 ns crossing bound
+that both modes keep; func mode's worst path is release 1.7's.
+
+.. image:: images/layout_retention.png
+   :width: 700
+
+The picture shows release 1.8's routed layout by unit, with the used spares
+(+) and the 85 rerouted nets drawn over it (``make retention-images``).
+
 Earlier releases
 ----------------
 
-.. list-table:: Targets and results of releases 1.0 to 1.6 (release 1.0: run 11, repeated by runs 16, 17 and 20; release 1.1: run 17, repeated by run 20; release 1.2: run 19, repeated by run 20; release 1.3: runs 21 and 22, repeated by run 23; release 1.4: run 25, repeated by run 26; release 1.5: runs 27 and 28, repeated by run 29; release 1.6: run 31, repeated by runs 32 and 35; bank read: make bank-read-check on each release's routed layout)
+.. list-table:: Targets and results of releases 1.0 to 1.7 (release 1.0: run 11, repeated by runs 16, 17 and 20; release 1.1: run 17, repeated by run 20; release 1.2: run 19, repeated by run 20; release 1.3: runs 21 and 22, repeated by run 23; release 1.4: run 25, repeated by run 26; release 1.5: runs 27 and 28, repeated by run 29; release 1.6: run 31, repeated by runs 32 and 35; release 1.7: run 34, repeated by run 35; bank read: make bank-read-check on each release's routed layout)
    :header-rows: 1
 
    * - Target
@@ -1635,6 +1842,7 @@ Earlier releases
      - Release 1.4
      - Release 1.5
      - Release 1.6
+     - Release 1.7
    * - core_clk setup, slow corner, func
      - 8.695 ns, 0.26 ns uncertainty, 5% OCV
      - WNS +1.462 ns, TNS 0
@@ -1644,6 +1852,7 @@ Earlier releases
      - 7.143 ns: WNS +0.390 ns (bank read), TNS 0
      - WNS +0.262 ns, TNS 0
      - WNS +0.229 ns, TNS 0
+     - WNS +0.267 ns, TNS 0
    * - setup, shift mode, slow corner
      - 40 ns
      - WNS +2.098 ns, TNS 0
@@ -1653,6 +1862,7 @@ Earlier releases
      - WNS +1.054 ns, TNS 0
      - WNS +0.972 ns, TNS 0
      - WNS +1.214 ns, TNS 0
+     - WNS +0.953 ns, TNS 0
    * - hold, slow and fast corners, both modes
      - 0.05 ns uncertainty
      - worst +0.105 ns (fast corner)
@@ -1662,6 +1872,7 @@ Earlier releases
      - worst +0.102 ns (fast corner)
      - worst +0.091 ns (fast corner)
      - worst +0.104 ns (fast corner)
+     - worst +0.111 ns (fast corner)
    * - model loop, routed, slow corner, no exception
      - positive slack; 1.1 at least +1.700 ns
      - +1.750 ns, u_model.p1[0] to u_model.p[79]
@@ -1671,6 +1882,7 @@ Earlier releases
      - +1.091 ns, u_model.p1[3] to u_model.p[79]
      - +0.586 ns, u_model.p1[1] to u_model.p1[71] (flow's parasitics)
      - +0.682 ns, u_model.p1[0] to u_model.p[79] (flow's parasitics)
+     - +0.518 ns (flow's parasitics)
    * - SRAM bank read, routed, slow corner
      - positive slack
      - +1.724 ns
@@ -1680,6 +1892,7 @@ Earlier releases
      - +0.354 ns (flow parasitics), +0.390 ns at sign-off
      - +0.326 ns (flow's parasitics)
      - +0.691 ns (flow's parasitics)
+     - +0.551 ns, table read +0.218 ns (flow's parasitics)
    * - sustained run
      - segment swaps, input-valid gaps, output, delay and phase bit-exact
      - a run start and 5 swaps, 15 gaps, 24,976 beats and 10 snapshots bit-exact
@@ -1689,6 +1902,7 @@ Earlier releases
      - as 1.3, with the version 0x04 and mute toggled outside the gap-free window
      - as release 1.4, with the version 0x05
      - as release 1.5, with the version 0x06
+     - as release 1.6, with the version 0x07, and after a self-test in the segments run
    * - throughput
      - 2.0 channel samples per cycle
      - 2.000 over the workload's gap-free window
@@ -1698,8 +1912,10 @@ Earlier releases
      - 2.000, mute at 0 over the window
      - 2.000
      - 2.000
+     - 2.000
    * - frame bus latency
      - exactly two core_clk cycles
+     - two, checked in every bench run
      - two, checked in every bench run
      - two, checked in every bench run
      - two, checked in every bench run
@@ -1716,6 +1932,7 @@ Earlier releases
      - 35,841, release 1.3's cells, none added
      - 36,071 with clock tree and repair, spares included
      - 36,129 with clock tree and repair, spares included
+     - 37,546 with clock tree and repair, spares included
    * - ECO size (1.1)
      - at most 400 cells added, none moved
      - not applicable
@@ -1725,6 +1942,7 @@ Earlier releases
      - not applicable
      - not applicable
      - not applicable
+     - none
    * - outline
      - 3:2, 52% starting utilization, frozen at RTL freeze
      - 1,655.94 x 1,103.96 um, 52.0% at the floorplan, 57.9% final
@@ -1734,6 +1952,7 @@ Earlier releases
      - unchanged, release 1.3's layout; 58.9% final
      - unchanged, with release 1.2's pins; 52.96% at the floorplan, 59.1% final
      - 1,545.06 x 1,030.04 um (1.6: at most 1,620,000 um2), release 1.5's pin order; 52.00% at the floorplan, 59.2% final
+     - release 1.6's 1,545.06 x 1,030.04 um (at most 1,591,500 um2), pins and shapes; 52.89% at the floorplan, 60.1% final
    * - static IR drop per rail
      - 3%
      - 0.15% VDD, 0.16% VSS, fed at the chip's TopMetal2 crossings
@@ -1743,6 +1962,7 @@ Earlier releases
      - 0.25% VDD, 0.16% VSS, fed alike
      - 0.28% worst rail, fed alike
      - 0.21% worst rail, fed at the crossings of the smaller outline
+     - 0.29% worst rail, at release 1.6's feed points
    * - clock skew, port skew, clock-pin slew
      - port skew 500 ps with macros, slew 150 ps
      - 137 ps, 80 ps, 90 ps
@@ -1752,8 +1972,10 @@ Earlier releases
      - 220 ps (own report, slow corner), 177 ps (shift mode; 58 ps in func mode), 83 ps
      - 815 ps (own report, slow corner, gated registers later), 483 ps (shift mode), 76 ps
      - 667 ps (sign-off), 406 ps (shift mode), 71 ps
+     - 619 ps (sign-off), 377 ps (shift mode), 80 ps
    * - DRC, LVS, antennas
      - none
+     - 0, clean, clean
      - 0, clean, clean
      - 0, clean, clean
      - 0, clean, clean
@@ -1770,6 +1992,7 @@ Earlier releases
      - 100% and 99.3%; 28 of 30 and 19 of 20; 6 of 6 mute bugs
      - 99.7% and 99.0%; 96.7% and 95%; 9 of 9 mute and memory bugs
      - 99.7% and 99.0%; 96.7% and 90%; 15 of 15 deliberate bugs
+     - 98.6% and 98.4%; 93.3% and 90%; 7 of 7 self-test bugs in the fault run, 14 of 14 bank bugs
    * - equivalence
      - netlist equal to the RTL
      - proved by sign-off
@@ -1777,6 +2000,7 @@ Earlier releases
      - proved by sign-off
      - proved by sign-off
      - sign-off: 26 registers undecided (open); proved by the flow's checker
+     - proved by sign-off
      - proved by sign-off
      - proved by sign-off
    * - scan
@@ -1788,6 +2012,7 @@ Earlier releases
      - 8 chains of 542 and 541, the two used spare flops on chains 4 and 5, one lockup latch; shift passes through all
      - 8 chains of 544 and 543, one lockup latch, spare flops tied off; shift passes through all
      - 8 chains of 551 and 550, one lockup latch, spare flops tied off; shift passes through all
+     - 8 chains of 561 and 560, one lockup latch, spare flops tied off; shift passes through all
    * - hand-off views read back
      - the block's own port timing
      - every port within 14 ps at both corners, the resets under the chip's bound
@@ -1797,6 +2022,7 @@ Earlier releases
      - every port within 17 ps at both corners; abstract equal to 1.3's apart from obstructions
      - every port within 22 ps at both corners; abstract equal to release 1.4's by pin name apart from obstructions and antenna figures
      - every port within 12.3 ps at both corners; abstract 12.9% smaller with release 1.5's pins on the same edges in the same order
+     - every port within 17.2 ps at both corners; abstract with release 1.6's size and pin shapes
    * - power, workload at the typical corner
      - none
      - 39.1 mW
@@ -1806,6 +2032,7 @@ Earlier releases
      - 47.2 mW
      - 41.682 mW over 352,960.631 ns (14,712 nJ), against 47.244 mW for release 1.4
      - 41.768 mW over 352,960.631 ns (14,742 nJ), against 41.682 mW for release 1.5
+     - 42.026 mW over 352,960.631 ns (14,834 nJ), with the self-test idle, against 41.768 mW for release 1.6
    * - metal change (1.4)
      - no cell added, moved or resized; signal wires and vias only
      - not applicable
@@ -1815,6 +2042,7 @@ Earlier releases
      - 0 added, moved, resized or removed; 89 nets rerouted
      - not applicable, a new layout
      - not applicable
+     - none
    * - changed mask layers (1.4)
      - Metal1 to Metal5 and their vias at most
      - not applicable
@@ -1823,6 +2051,7 @@ Earlier releases
      - not applicable
      - Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
      - every layer, a new layout
+     - not applicable
      - not applicable
    * - spare cells
      - about 33 clusters within about 200 um of every cell (plan)
@@ -1833,6 +2062,7 @@ Earlier releases
      - 17 of 798 cells used, in clusters 15, 16, 22, 28, 33, 36 and 37; the rest tied, worst distance 191.1 um
      - 38 clusters, 798 cells, every one tied
      - 34 clusters on the new grid, 714 cells, every one tied, every cell within 193.5 um
+     - release 1.6's 34 clusters, every one tied
    * - ID version
      - a value of its own for each release
      - 0x01
@@ -1842,6 +2072,17 @@ Earlier releases
      - 0x04, three revision bits rewired in metal
      - 0x05
      - 0x06
+     - 0x07
+   * - memory self-test (1.7)
+     - March C- on the four macros at speed, started and read on the register port, the first failure reported
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - 10,243 core cycles (73.16 us at 140 MHz); 37 fault cases agree with the predictor, 7 of 7 deliberate bugs caught
 
 
 Building the releases
@@ -1952,7 +2193,7 @@ sign-off, the equivalence of its stitched netlist and its floorplan check.
 Release 1.5's flow part left CI for ``make signoff`` with this change, and
 its lock, design, bench, coverage, mutant checks and deliberate bugs stay.
 
-Release 1.7 comes last. ``make mbist-src`` applies release 1.6's patches and
+Release 1.7 comes next. ``make mbist-src`` applies release 1.6's patches and
 ``mbist/mbist.patch`` to a copy, ``make mbist-synth`` synthesizes it at
 7.143 ns, and ``make mbist-gds mbist-views`` run release 1.6's flow with
 ``mbist/settings.tcl`` into ``build/agrigento_chan_mbist``, with the pins of
@@ -1967,3 +2208,20 @@ CI runs release 1.7's lock, design, bench, coverage and mutant checks, the
 fault run and both sets of bugs, its flow through stitching with the early
 sign-off, the equivalence of its stitched netlist and its floorplan check.
 Release 1.6's flow part moved to ``make signoff``.
+
+Release 1.8 comes last. ``make retention-src`` applies release 1.7's patches
+and ``retention/retention.patch`` to a copy, which the bench and the fault
+run use; the layout takes none of its synthesis. ``make retention-gds``
+finds the objects in release 1.7's final netlist, runs the metal stage on
+its final database, routes the touched nets and finishes the layout, and
+``make retention-synth`` replays the stage's edits on release 1.7's
+synthesized netlist as the reference that sign-off's equiv reads. Its
+sign-off configuration (``signoff/agrigento_chan_retention.toml``) runs next,
+then ``make retention-checks`` with release 1.7's own scripts on its files,
+the idle check, the spare report and its bad inputs, the mask-layer XOR, the
+abstract against release 1.7's and the fault run's access count on the final
+netlist, and ``make retention-faults retention-bugs``. The second
+configuration (``signoff/agrigento_chan_retention_test.toml``) measures power
+and drop during an unpaused self-test with ``--only power,ir``. CI runs
+release 1.8's lock, design, bench, coverage and mutant checks, its fault run
+and its deliberate bugs.
