@@ -543,6 +543,45 @@ the propagated clock tree. Cell counts leave out fill, decap and tap cells.
      - not kept
      - 0
      - :doc:`035_release_1_7`
+   * - 36
+     - 308ea40
+     - 3
+     - release 1.8's first metal change on release 1.7's layout, sign-off stopped after timing: FAIL on setup (the crossing bound) and fanout
+     - 37,546
+     - 602,667
+     - 60.1%
+     - -0.028
+     - -0.028
+     - passed
+     - not kept
+     - 0
+     - :doc:`036_retention_first`
+   * - 37
+     - e2a88d2
+     - 3
+     - release 1.8 with the resume decode beside its drivers, sign-off's slack and electrical checks alone: PASS
+     - 37,546
+     - 602,667
+     - 60.1%
+     - +0.258
+     - 0
+     - +0.111
+     - not kept
+     - not run
+     - :doc:`036_retention_first`
+   * - 38
+     - 52cb01d
+     - 3
+     - release 1.8 sign-off with ``--record`` (PASS), own scripts, and power and drop during a self-test
+     - 37,546
+     - 602,667
+     - 60.1%
+     - +0.258
+     - 0
+     - +0.111
+     - not kept
+     - 0
+     - :doc:`038_retention_record`
 
 Runs 18, 19 and 20 (grade) are the 140 MHz grade's (release 1.2), timed with core_clk at
 7.143 ns. The grade met every target at its first attempt (record 018).
@@ -555,7 +594,11 @@ metal, with the same cells. Its first route closed every target (record
 1.4's function with its power recovered. Record 027 breaks down release
 1.4's power before any change. Runs 30 and 31 are release 1.6's, release 1.5's function on
 single-port delay banks in a smaller outline. Run 30's layout differs from
-run 31's only in the two clock gates that run 31 moves up the tree.
+run 31's only in the two clock gates that run 31 moves up the tree. Runs 36
+to 38 are release 1.8's, release 1.7's layout changed in metal with the same
+cells. Run 36's first layout missed the crossing bound and the fanout limit
+where it tapped release 1.7's nets, and the layout of runs 37 and 38 closes
+both (record 036).
 
 Records 006 to 009 are checks without a layout of their own: register pairing
 inside the FFT (:doc:`006_fft_pairing`), the crossing premises and the

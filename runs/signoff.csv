@@ -97,6 +97,20 @@ agrigento_chan_power,setup_slack_ns,0.262099
 agrigento_chan_power,synth_cells,30872
 agrigento_chan_power,timed_endpoints,28093
 agrigento_chan_power,wire_length_um,1.8372e+06
+agrigento_chan_retention,bench_samples_per_cycle,2
+agrigento_chan_retention,cell_area_um2,602667
+agrigento_chan_retention,core_area_um2,1.53332e+06
+agrigento_chan_retention,die_area_um2,1.59147e+06
+agrigento_chan_retention,excepted_endpoints,4216
+agrigento_chan_retention,exceptions,19
+agrigento_chan_retention,hold_slack_ns,0.110732
+agrigento_chan_retention,max_delays_ns,7.143
+agrigento_chan_retention,period_ns,7.143
+agrigento_chan_retention,power_mw,42.0312
+agrigento_chan_retention,setup_slack_ns,0.257738
+agrigento_chan_retention,synth_cells,32000
+agrigento_chan_retention,timed_endpoints,28851
+agrigento_chan_retention,wire_length_um,1.81832e+06
 agrigento_chan_spare,bench_samples_per_cycle,2
 agrigento_chan_spare,cell_area_um2,580882
 agrigento_chan_spare,core_area_um2,1.76847e+06
