@@ -2224,4 +2224,7 @@ netlist, and ``make retention-faults retention-bugs``. The second
 configuration (``signoff/agrigento_chan_retention_test.toml``) measures power
 and drop during an unpaused self-test with ``--only power,ir``. CI runs
 release 1.8's lock, design, bench, coverage and mutant checks, its fault run
-and its deliberate bugs.
+and its deliberate bugs, in a lane that starts beside the shared build.
+Release 1.7's flow part (stitching, early sign-off, stitched equivalence and
+floorplan check) moved to ``make signoff``, which runs ``make mbist-early
+mbist-equiv`` after release 1.7's own scripts.
