@@ -623,7 +623,14 @@ equiv compares the final netlist with that reference, and its rtl check the
 final netlist with the patched RTL.
 
 Sign-off's coverage on release 1.8 is 98.6% of lines and 98.4% of branches,
-and its mutants 93.3%, 95% in control logic (run 38). ``make retention-checks`` runs release 1.7's own scripts on
-release 1.8's files, with the idle check, the spare report and its wrong
+and its mutants 93.3%, 95% in control logic (run 38). Three mutants survive,
+all as on release 1.7: ``u_rotator.r_run_start`` stuck at 0, bit 31 leaving
+the table compares' tree (mutant 14, caught by the fault run's
+``two_bits_top`` case through ``survivor_encoder_bit.patch``, which the
+retention bug run applies to release 1.8's sources), and ``!table_read``
+stuck at 1 in the acknowledge (the early table acknowledge). Two of the
+drawn mutants sit in the pause logic, the request's D stuck at 0 and the
+resume decode stuck at 0, and the axi_reset run catches both. ``make retention-checks`` runs release 1.7's own
+scripts on release 1.8's files, with the idle check, the spare report and its wrong
 inputs, the mask-layer XOR, the abstract against release 1.7's and the fault
 run on the final netlist.
