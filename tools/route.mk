@@ -157,7 +157,7 @@ signoff-build:
 	$(MAKE) power-gds power-views
 	$(MAKE) single-port-gds single-port-views
 	$(MAKE) mbist-gds mbist-views
-	$(MAKE) retention-gds retention-views
+	$(MAKE) retention-src retention-gds retention-views
 
 signoff-lane-1:
 	status=0; $(LANE_SIGNOFF) signoff/$(DESIGN).toml || status=1; \
@@ -179,8 +179,6 @@ signoff-lane-2:
 	$(LANE_MAKE) mbist-checks mbist-faults mbist-bugs mbist-mutants mbist-early mbist-equiv || status=1; \
 	$(LANE_SIGNOFF) signoff/$(DESIGN)_retention.toml || status=1; \
 	$(LANE_MAKE) retention-checks retention-faults retention-bugs || status=1; \
-	$(SIGNOFF) run -j $(SIGNOFF_LANE_CORES) signoff/$(DESIGN)_retention_test.toml --only power,ir \
-	  --out $(RETENTION)/test_power || status=1; \
 	echo "lane 2: exit $$status"; exit $$status
 
 signoff-lane-3:
@@ -188,6 +186,8 @@ signoff-lane-3:
 	$(LANE_MAKE) metal-checks || status=1; \
 	$(LANE_SIGNOFF) signoff/$(DESIGN)_power.toml || status=1; \
 	$(LANE_MAKE) power-checks power-mutants || status=1; \
+	$(SIGNOFF) run -j $(SIGNOFF_LANE_CORES) signoff/$(DESIGN)_retention_test.toml --only power,ir \
+	  --out $(RETENTION)/test_power || status=1; \
 	echo "lane 3: exit $$status"; exit $$status
 
 # the model loop's worst path on the routed database, with no exception on it
