@@ -582,6 +582,19 @@ the propagated clock tree. Cell counts leave out fill, decap and tap cells.
      - not kept
      - 0
      - :doc:`038_retention_record`
+   * - 39
+     - b41eac6
+     - 3
+     - first release run of release 1.8, stopped: release 1.8's sources were not built (1.0, 1.2, 1.3 and 1.7 PASS; 1.1 and 1.4 FAIL on equiv, open)
+     - 37,546
+     - 602,667
+     - 60.1%
+     - not run
+     - not run
+     - not run
+     - not kept
+     - not run
+     - :doc:`039_release_1_8_stopped`
 
 Runs 18, 19 and 20 (grade) are the 140 MHz grade's (release 1.2), timed with core_clk at
 7.143 ns. The grade met every target at its first attempt (record 018).
