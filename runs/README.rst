@@ -595,6 +595,19 @@ the propagated clock tree. Cell counts leave out fill, decap and tap cells.
      - not kept
      - not run
      - :doc:`039_release_1_8_stopped`
+   * - 40
+     - 3dc94ef
+     - 3
+     - release sign-off of all nine releases: 1.8 PASS, 1.0, 1.2, 1.3, 1.5, 1.6 and 1.7 PASS, 1.1 and 1.4 FAIL on equiv (open)
+     - 37,546
+     - 602,667
+     - 60.1%
+     - +0.258
+     - 0
+     - +0.111
+     - not kept
+     - 0
+     - :doc:`040_release_1_8`
 
 Runs 18, 19 and 20 (grade) are the 140 MHz grade's (release 1.2), timed with core_clk at
 7.143 ns. The grade met every target at its first attempt (record 018).
