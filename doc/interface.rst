@@ -187,9 +187,14 @@ RUNNING, are not processed. They are still counted outside a core reset.
 
 The channel stream gives one beat per accepted input cycle on average: each
 complete frame of 8 input pairs gives 8 output beats, unless CONTROL.mute
-(release 1.4) withholds it. The latency from an input pair to the beats of
-its frame is fixed, and the gaps of the input stream appear in the output
-stream, moved by the FFT's reordering within a frame.
+(release 1.4) withholds it. The gaps of the input stream appear in the
+output stream, moved by the FFT's reordering within a frame.
+
+The latency counts input pairs, not cycles. Beat 0 of a frame leaves on the
+25th core edge after the edge that takes the frame's last pair, and beat j
+(1 to 7) on the 25th edge after the one that takes the j-th pair after it. In
+a drain the zero pairs count, one on every edge. While the input pauses in
+RUNNING, beats 1 to 7 of the last complete frame therefore wait in the block.
 
 Register port
 -------------
@@ -203,7 +208,8 @@ same cycle, the write is taken first. The next transfer is taken only after
 the response handshake (BVALID with BREADY, or RVALID with RREADY).
 
 Byte strobes are honored on every writable register and table word. A write
-with no strobe set completes with OKAY and has no effect.
+with no strobe set completes with OKAY and has no effect, unless the map or
+the state calls for SLVERR, which it then gets.
 
 Responses are OKAY (00) or SLVERR (10). A transfer with SLVERR has no effect
 and reads as zero. SLVERR is returned for:
@@ -263,7 +269,7 @@ Bits not named read as zero and ignore writes.
    * - 0x001C
      - CLIP_COUNT (release 1.1)
      - RW
-     - 15:0 full-scale rotated samples, saturating at 0xFFFF; a write of any value clears it
+     - 15:0 full-scale rotated samples, saturating at 0xFFFF; a write of any value, with or without strobes, clears it
    * - 0x0020, 0x0024
      - SEG_DELAY_LO, _HI
      - RW
@@ -424,8 +430,8 @@ scale. Every accepted input pair is counted, including the pairs of a frame
 that a stop later discards. The count has no run-state term, so the pairs
 still in the pipeline at a stop are counted as well. The zero pairs of a drain
 and delayed samples that read as zero are never at full scale. The count
-stops at 0xFFFF. A core reset clears it, and so does a write of any value
-with any strobes.
+stops at 0xFFFF. A core reset clears it, and so does a write of any value,
+with or without strobes.
 
 A register access is performed on the core_clk edge on which the register
 file takes it, which is the edge on which a write takes effect and on which a
@@ -444,8 +450,10 @@ A write of 1 to SNAP_CTRL.take copies the sample count, the delay and the phase
 of the model stage into the SNAP registers in the core cycle in which the write
 is performed. The count is the even count ``n`` of the next input pair. In
 RUNNING, SNAP_DELAY and SNAP_PHASE are ``D(n)`` and ``P(n)`` of that count
-exactly. In other states they hold the values of the pair after the last one
-accepted, and SNAP_COUNT_HI bits 17:16 tell the state. The SNAP registers
+exactly. Where the next pair is a frame start due to take an armed segment,
+the snapshot gives that segment's D0 and P0, even if a cancel performed
+afterwards stops the swap. In other states they hold the values of the pair
+after the last one accepted, and SNAP_COUNT_HI bits 17:16 tell the state. The SNAP registers
 change only at the next snapshot, so a 48-bit value read in two halves is
 always one value.
 
@@ -487,6 +495,10 @@ Requests that meet
      - an arm performed in core cycle t takes part in frame starts from cycle t + 3; for a frame start in cycles t to t + 2, whether that frame or the next takes the swap is free
    * - SEG_CTRL.cancel against the swap
      - a cancel performed in cycle t is seen by frame starts from t + 3; for a frame start in cycles t to t + 2, whether the swap takes place is free; SWAP_COUNT and STATUS.armed tell which
+   * - CONTROL.run = 1 against the frame start of an armed segment
+     - a write performed in core cycle t lets frame starts from cycle t + 3 start the run; for a frame start in cycles t to t + 2, whether that frame or the next starts it is free
+   * - a register read against a swap, a run start or a clamp
+     - a read performed two or more core edges after the edge that takes the swap's pair sees SWAP_COUNT, STATUS.armed and FLAGS.swap_late changed, and STATUS.state from one edge after; FLAGS.delay_clamp from three edges after the frame start's pair
    * - a SEG write while armed
      - SLVERR, no effect
    * - a second arm while armed
@@ -500,11 +512,11 @@ Requests that meet
    * - a CONTROL.mute write and a frame-start beat on the same core edge (release 1.4)
      - the frame takes mute as it was before that edge, so the write applies from the next frame start on
    * - CONTROL.run = 0 against a valid input pair
-     - the last pair accepted is one of those presented up to three core cycles after the write is performed; which one is free, and SNAP_COUNT tells it once HELD is reached
+     - the last pair accepted is one of those presented up to three core cycles after the write is performed; which one is free, and SNAP_DELAY and SNAP_PHASE of a snapshot taken in HELD are those of the pair after it
    * - a 48-bit SNAP or SEG value read in two halves
      - SNAP: one value until the next snapshot; SEG: changes only by writes
    * - a core reset during a bridge transfer
-     - from the axi_clk edge on which the synchronized reset is seen, the transfer completes with SLVERR and has no effect (its effect, if the core performed it, is cleared by the reset); a response already given stands
+     - from the axi_clk edge on which the synchronized reset is seen, the transfer completes with SLVERR and has no effect (its effect, if the core performed it, is cleared by the reset); a response already given stands; a table write that the core performed stays written
    * - an AXI reset during a bridge transfer
      - the transfer gets no response; a write whose request was raised is performed once or not at all, and no other register changes
    * - both resets together

@@ -164,8 +164,8 @@ counted, do not step the model, are not written to the delay buffer and give
 no output. HELD is reached at most 64 core cycles after the write is
 performed, whether or not the input stream is still valid.
 
-Writing CONTROL.run = 1 while DRAINING is remembered, and WAIT_START follows
-the drain. The state after a run start is RUNNING.
+When the drain ends, the state becomes WAIT_START if CONTROL.run is then 1,
+and HELD if it is 0. The state after a run start is RUNNING.
 
 A run start clears the filterbank history and the delay buffer's written
 state. Positions written before the run start read as zero in the new run.
