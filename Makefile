@@ -10,6 +10,10 @@ SIGNOFF_CORES ?= 8
 
 .DEFAULT_GOAL := place
 
+# the files that every layout stage reads, set ahead of the make includes,
+# whose rules name them as inputs
+FLOW_COMMON = flow/settings.tcl flow/setup.tcl tools/layout.mk tools/layout_step.tcl Makefile $(FLOW_GRADE)
+
 include $(wildcard tools/*.mk)
 
 FORCE:
@@ -33,8 +37,6 @@ FLOW_PINS_DEF ?=
 ifneq ($(FLOW_PINS_DEF),)
 export FLOW_PINS_DEF
 endif
-
-FLOW_COMMON = flow/settings.tcl flow/setup.tcl tools/layout.mk tools/layout_step.tcl Makefile $(FLOW_GRADE)
 
 # floorplan: outline, macros, keep-outs and pins
 $(RESULTS)/floorplan/inputs.sha256: $(NETLIST) flow/floorplan.tcl $(FLOW_PINS_DEF) $(FLOW_COMMON) FORCE
