@@ -135,11 +135,13 @@ scan-hold: $(RESULTS)/final/$(DESIGN).v $(RESULTS)/final/$(DESIGN).spef flow/sca
 	SCAN_HOLD_NETLIST=$(RESULTS)/final/$(DESIGN).v SCAN_HOLD_SPEF=$(RESULTS)/final/$(DESIGN).spef \
 	  $(STA) -exit flow/scan_hold.tcl | grep -v -x -F '$(READBACK_ALLOWED)'
 
-# What every landing runs: release 1.8's function checks, which need no
+# What every landing runs: release 1.9's function checks, which need no
 # layout, start first in a lane of their own; the sources and early layouts
 # that the other lanes share are built beside them, and then three more lanes
 # run side by side, each with its own log: release 1.0 and 1.6's function
-# checks, releases 1.1 to 1.5, and release 1.7's function checks.
+# checks, releases 1.1 to 1.5, and release 1.7's function checks with release
+# 1.9's flow through stitching, its early check, equivalence and floorplan
+# check.
 CI_LOGS = build/ci_logs
 CI_CORES = 5
 CI_MAKE = $(MAKE) --no-print-directory SIGNOFF_CORES=$(CI_CORES)
@@ -149,7 +151,7 @@ CI_SIGNOFF = $(SIGNOFF) run -j $(CI_CORES)
 ci:
 	rm -rf $(CI_LOGS)
 	@mkdir -p $(CI_LOGS)
-	$(MAKE) retention-src
+	$(MAKE) retention-src reset-src
 	@( $(MAKE) --no-print-directory ci-lane-4 > $(CI_LOGS)/lane_4.log 2>&1; echo $$? > $(CI_LOGS)/lane_4.status ) & \
 	status=0; $(MAKE) ci-build || status=1; \
 	if [ $$status = 0 ]; then \
@@ -192,10 +194,11 @@ ci-lane-2:
 ci-lane-3:
 	$(CI_MAKE) mbist-faults mbist-bugs mbist-mutants
 	$(CI_SIGNOFF) signoff/$(DESIGN)_mbist.toml --only lock,design,bench,coverage,mutants --out $(MBIST)/ci
+	$(CI_MAKE) reset-early reset-equiv reset-floorplan-check
 
 ci-lane-4:
-	$(CI_MAKE) retention-faults retention-bugs
-	$(CI_SIGNOFF) signoff/$(DESIGN)_retention.toml --only lock,design,bench,coverage,mutants --out $(RETENTION)/ci
+	$(CI_MAKE) reset-tests reset-faults reset-bugs
+	$(CI_SIGNOFF) signoff/$(DESIGN)_reset.toml --only lock,design,bench,coverage,mutants --out $(RESET)/ci
 
 # Hand-off views read back as chip integration reads them: the abstract into
 # an empty design, each timing view as the one cell of a top under the port

@@ -56,11 +56,33 @@ proc clock_branch {inst} {
   }
 }
 
+# A spare flip-flop is in use when its clock comes from a clock, not from a
+# tie cell; buffers and inverters on the way are passed.
+proc tied_clock {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set iterm [driver_of $net]
+    if {$iterm eq ""} {
+      return 0
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+      return 1
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+      return 0
+    }
+    set net [[[$iterm getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
 # scan registers by clock, in units that stay together in a chain
 set registers {}
-# spare flip-flops stay tied off until a metal change uses them
+# spare flip-flops stay tied off until a change uses them
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in [dict values $scan_twins] && ![string match u_spare* [$inst getName]]} {
+  if {[[$inst getMaster] getName] in [dict values $scan_twins] &&
+      (![string match u_spare* [$inst getName]] || ![tied_clock $inst])} {
     lappend registers $inst
   }
 }
@@ -309,12 +331,25 @@ lappend chains [end_on_reset [concat $axi_band [order_band [lindex $bands end]]]
 
 # the scan enable reaches every scan register through the tree built below
 set scan_en_net [$block findNet scan_en]
+# A used spare flip-flop and its tie nets are dont_touch, which blocks the
+# edit: the flag is cleared for it and set again after.
 proc connect_pin {inst pin net} {
   set iterm [$inst findITerm $pin]
-  if {[$iterm getNet] ne "NULL"} {
+  set old [$iterm getNet]
+  set held {}
+  foreach object [list $inst $old] {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend held $object
+    }
+  }
+  if {$old ne "NULL"} {
     $iterm disconnect
   }
   $iterm connect $net
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
 }
 
 # New names keep to letters, digits and underscores, which every netlist and

@@ -1,4 +1,4 @@
-include = ["signoff/agrigento_chan.limits.toml", "signoff/agrigento_chan_common.toml", "signoff/agrigento_chan_supply.toml"]
+include = ["signoff/agrigento_chan.limits.toml", "signoff/agrigento_chan_common.toml", "signoff/agrigento_chan_async_reset.toml", "signoff/agrigento_chan_supply.toml"]
 design = "design.json"
 
 # modes, functional first

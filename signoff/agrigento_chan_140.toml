@@ -1,4 +1,4 @@
-include = ["signoff/agrigento_chan_140.limits.toml", "signoff/agrigento_chan_common.toml", "signoff/agrigento_chan_supply.toml"]
+include = ["signoff/agrigento_chan_140.limits.toml", "signoff/agrigento_chan_common.toml", "signoff/agrigento_chan_async_reset.toml", "signoff/agrigento_chan_supply.toml"]
 design = "build/agrigento_chan_140/design.json"
 
 # modes, functional first

@@ -43,19 +43,6 @@ from = ["u_regs.rsp_rdata_q*", "u_regs.rsp_err_q*"]
 gated_by = ["u_bridge.u_ack_sync.stage2_q*"]
 reason = "held response, loaded before the acknowledge rises and taken by the bridge only behind the synchronized acknowledge"
 
-# resets
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses both reset synchronizers, so the tester drives the resets on the shift clock"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "axi_rst_n"]
-modes = ["func"]
-reason = "asynchronous resets, asserted at once and released through each domain's own reset synchronizer"
-
 [[crossing]]
 scheme = "static"
 from = ["test_mode"]

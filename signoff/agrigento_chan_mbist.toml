@@ -1,4 +1,4 @@
-include = ["signoff/agrigento_chan_mbist.limits.toml", "signoff/agrigento_chan_common.toml", "signoff/agrigento_chan_1p_supply.toml"]
+include = ["signoff/agrigento_chan_mbist.limits.toml", "signoff/agrigento_chan_common.toml", "signoff/agrigento_chan_async_reset.toml", "signoff/agrigento_chan_1p_supply.toml"]
 design = "build/agrigento_chan_mbist/design.json"
 
 # modes, functional first

@@ -1,4 +1,4 @@
-include = ["signoff/agrigento_chan_metal.limits.toml", "signoff/agrigento_chan_common.toml", "signoff/agrigento_chan_supply.toml"]
+include = ["signoff/agrigento_chan_metal.limits.toml", "signoff/agrigento_chan_common.toml", "signoff/agrigento_chan_async_reset.toml", "signoff/agrigento_chan_supply.toml"]
 design = "build/agrigento_chan_metal/design.json"
 
 # modes, functional first

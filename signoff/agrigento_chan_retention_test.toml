@@ -1,7 +1,7 @@
 # Release 1.8 during a self-test: the same files as agrigento_chan_retention,
 # with the segments run's unpaused test (core edges 46 to 10,280 at 7.143 ns)
 # as the workload, for power and drop alone (--only power,ir).
-include = ["signoff/agrigento_chan_retention.limits.toml", "signoff/agrigento_chan_common.toml", "signoff/agrigento_chan_1p_supply.toml"]
+include = ["signoff/agrigento_chan_retention.limits.toml", "signoff/agrigento_chan_common.toml", "signoff/agrigento_chan_async_reset.toml", "signoff/agrigento_chan_1p_supply.toml"]
 design = "build/agrigento_chan_retention/design.json"
 
 [[mode]]

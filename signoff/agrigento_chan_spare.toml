@@ -1,4 +1,4 @@
-include = ["signoff/agrigento_chan_spare.limits.toml", "signoff/agrigento_chan_common.toml", "signoff/agrigento_chan_supply.toml"]
+include = ["signoff/agrigento_chan_spare.limits.toml", "signoff/agrigento_chan_common.toml", "signoff/agrigento_chan_async_reset.toml", "signoff/agrigento_chan_supply.toml"]
 design = "build/agrigento_chan_spare/design.json"
 
 # modes, functional first
