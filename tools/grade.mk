@@ -64,19 +64,20 @@ GRADE_CHECK_MAKE = $(GRADE_MAKE) $(GRADE_MADE)
 # the bench's core_clk period, as sign-off passes it
 GRADE_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(GRADE)/design.json"))["clocks"][0]["period_ns"])')
 
-# The abstract keeps release 1.1's outline and pins. Its pins' antenna figures
-# come from the new layout, so they are counted and not compared.
+# The abstract keeps the outline and pins of release 1.0, which release 1.1
+# kept. Its pins' antenna figures come from the new layout, so they are
+# counted and not compared.
 .PHONY: grade-lef
-grade-lef: grade-views eco-views
-	@sed -e '/^ *OBS *$$/,/^ *END *$$/d' $(ECO)/views/$(DESIGN).lef > $(GRADE)/views/lef_eco.txt
+grade-lef: grade-views views
+	@sed -e '/^ *OBS *$$/,/^ *END *$$/d' $(RESULTS)/views/$(DESIGN).lef > $(GRADE)/views/lef_base.txt
 	@sed -e '/^ *OBS *$$/,/^ *END *$$/d' $(GRADE)/views/$(DESIGN).lef > $(GRADE)/views/lef_grade.txt
-	@for side in eco grade; do \
+	@for side in base grade; do \
 	  awk '/^ *PIN / { pin = $$2 } /^ *ANTENNA/ { print pin ": " $$0 }' $(GRADE)/views/lef_$$side.txt > $(GRADE)/views/antenna_$$side.txt; \
 	  sed -i -e '/^ *ANTENNA/d' $(GRADE)/views/lef_$$side.txt; \
 	done
-	@pins=$$(diff $(GRADE)/views/antenna_eco.txt $(GRADE)/views/antenna_grade.txt | sed -n 's/^[<>] \([^:]*\):.*/\1/p' | sort -u | wc -l); \
+	@pins=$$(diff $(GRADE)/views/antenna_base.txt $(GRADE)/views/antenna_grade.txt | sed -n 's/^[<>] \([^:]*\):.*/\1/p' | sort -u | wc -l); \
 	echo "grade-lef: antenna figures differ on $$pins pins, see $(GRADE)/views/antenna_*.txt"
-	@if diff $(GRADE)/views/lef_eco.txt $(GRADE)/views/lef_grade.txt > $(GRADE)/views/lef.diff; then \
+	@if diff $(GRADE)/views/lef_base.txt $(GRADE)/views/lef_grade.txt > $(GRADE)/views/lef.diff; then \
 	  echo "grade-lef: the abstracts differ only in obstructions and antenna figures"; \
 	else echo "grade-lef: the abstracts differ elsewhere, see $(GRADE)/views/lef.diff"; exit 1; fi
 

@@ -103,10 +103,11 @@ power-check: power
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --clusters $(SPARE_CLUSTERS) \
 	  --bound $(SPARE_BOUND_UM) --version $(POWER_VERSION) --report $(POWER)/views/spare_cells.tsv
 
-# The abstract keeps release 1.4's outline and pins, compared by pin name.
+# The abstract keeps the outline and pins of release 1.3, which release 1.4
+# kept, compared by pin name.
 .PHONY: power-lef
-power-lef: power-views metal-views
-	python3 tests/metal/lef_compare.py $(METAL)/views/$(DESIGN).lef $(POWER)/views/$(DESIGN).lef
+power-lef: power-views spare-views
+	python3 tests/metal/lef_compare.py $(SPARE)/views/$(DESIGN).lef $(POWER)/views/$(DESIGN).lef
 
 # Every part runs, and the target fails if one failed.
 .PHONY: power-checks

@@ -117,14 +117,15 @@ images: $(RESULTS)/final/$(DESIGN).def $(RESULTS)/grt/$(DESIGN).def flow/images.
 	QT_QPA_PLATFORM=offscreen IMAGE_KIND=congestion IMAGE_DEF=$(RESULTS)/grt/$(DESIGN).def IMAGE_PNG=doc/images/congestion.png \
 	  $(OPENROAD) -exit flow/images.tcl > $(RESULTS)/final/image_congestion.log 2>&1 || (tail -20 $(RESULTS)/final/image_congestion.log; exit 1)
 
-# Sign-off: every release built again from an empty build folder to its GDS
-# and views, then three lanes side by side, each with one sign-off run at a
-# time and the release's own scripts behind it: releases 1.0, 1.1 (the ECO on
-# release 1.0's database) and 1.6, releases 1.2, 1.3, 1.7 and 1.8 (the metal
-# change on release 1.7's database), and releases 1.4 (the metal change on
-# release 1.3's database) and 1.5. Each lane's runs are pinned
-# at SIGNOFF_LANE_CORES and LANE_THREADS. Every step runs, and the target
-# fails if one failed.
+# Sign-off: every release that has a layout of its own built again from an
+# empty build folder to its GDS and views, then three lanes side by side, each
+# with one sign-off run at a time and the release's own scripts behind it:
+# releases 1.9 and 1.0, releases 1.2, 1.3 and 1.7, and releases 1.5 and 1.6.
+# Releases 1.1, 1.4 and 1.8, made by an ECO or a metal change on an earlier
+# release's database, are not built here: release 1.9 needs none of their
+# layout scripts, which stay in the tree and run at an earlier commit (README).
+# Each lane's runs are pinned at SIGNOFF_LANE_CORES and LANE_THREADS. Every
+# step runs, and the target fails if one failed.
 SIGNOFF_LANE_CORES ?= 5
 LANE_THREADS ?= 4
 LANE_MAKE = $(MAKE) --no-print-directory LAYOUT_THREADS=$(LANE_THREADS) SIGNOFF_CORES=$(SIGNOFF_LANE_CORES)
@@ -133,7 +134,7 @@ SIGNOFF_LOGS = build/signoff_lanes
 
 .PHONY: signoff signoff-build signoff-lane-1 signoff-lane-2 signoff-lane-3
 signoff:
-	rm -rf $(RESULTS) $(ECO) $(GRADE) $(SPARE) $(METAL) $(POWER) $(SINGLE) $(MBIST) $(RETENTION) $(SIGNOFF_LOGS)
+	rm -rf $(RESULTS) $(ECO) $(GRADE) $(SPARE) $(METAL) $(POWER) $(SINGLE) $(MBIST) $(RETENTION) $(RESET) $(SIGNOFF_LOGS)
 	$(MAKE) signoff-build
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
@@ -142,7 +143,7 @@ signoff:
 	    echo $$? > $(SIGNOFF_LOGS)/lane_$$lane.status ) & \
 	done; wait; \
 	for lane in 1 2 3; do \
-	  grep -E '^(SIGNOFF |retention-checks:|RETENTION [A-Z ]*(PASS|FAIL)|mbist-checks:|single-port-checks:|power-checks:|spare-checks:|metal-checks:|grade-checks:|eco-checks:|[A-Z ]*MUTANTS|MBIST [A-Z ]*(PASS|FAIL)|lane )' \
+	  grep -E '^(SIGNOFF |reset: [0-9]|reset-checks:|reset-timing:|RESET [A-Z ]*(PASS|FAIL)|RETENTION [A-Z ]*(PASS|FAIL)|mbist-checks:|single-port-checks:|power-checks:|spare-checks:|grade-checks:|[A-Z ]*MUTANTS|MBIST [A-Z ]*(PASS|FAIL)|lane )' \
 	    $(SIGNOFF_LOGS)/lane_$$lane.log | sed "s/^/lane $$lane: /"; \
 	  [ "$$(cat $(SIGNOFF_LOGS)/lane_$$lane.status)" = 0 ] || status=1; \
 	done; exit $$status
@@ -150,24 +151,20 @@ signoff:
 # every layout, GDS and view first, so that the lanes share no step
 signoff-build:
 	$(MAKE) gds views
-	$(MAKE) eco-gds eco-views
 	$(MAKE) grade-gds grade-views
 	$(MAKE) spare-gds spare-views
-	$(MAKE) metal-gds metal-views
 	$(MAKE) power-gds power-views
 	$(MAKE) single-port-gds single-port-views
 	$(MAKE) mbist-gds mbist-views
-	$(MAKE) retention-src retention-gds retention-views
+	$(MAKE) retention-src reset-src reset-gds reset-views
 
 signoff-lane-1:
-	status=0; $(LANE_SIGNOFF) signoff/$(DESIGN).toml || status=1; \
+	status=0; $(LANE_SIGNOFF) signoff/$(DESIGN)_reset.toml || status=1; \
+	$(LANE_MAKE) reset-checks reset-tests reset-faults reset-bugs reset-early reset-equiv || status=1; \
+	$(LANE_SIGNOFF) signoff/$(DESIGN).toml || status=1; \
 	$(LANE_MAKE) scan-shift skew loop-check bank-read-check four-state check-floorplan || status=1; \
 	$(LANE_MAKE) four-state-netlist NETLIST=$(RESULTS)/final/$(DESIGN).v || status=1; \
 	$(LANE_MAKE) premises taps-range views-check exception-cover || status=1; \
-	$(LANE_SIGNOFF) signoff/$(DESIGN)_eco.toml || status=1; \
-	$(LANE_MAKE) eco-checks || status=1; \
-	$(LANE_SIGNOFF) signoff/$(DESIGN)_1p.toml || status=1; \
-	$(LANE_MAKE) single-port-checks single-port-mutants single-port-early single-port-equiv || status=1; \
 	echo "lane 1: exit $$status"; exit $$status
 
 signoff-lane-2:
@@ -177,17 +174,13 @@ signoff-lane-2:
 	$(LANE_MAKE) spare-checks || status=1; \
 	$(LANE_SIGNOFF) signoff/$(DESIGN)_mbist.toml || status=1; \
 	$(LANE_MAKE) mbist-checks mbist-faults mbist-bugs mbist-mutants mbist-early mbist-equiv || status=1; \
-	$(LANE_SIGNOFF) signoff/$(DESIGN)_retention.toml || status=1; \
-	$(LANE_MAKE) retention-checks retention-faults retention-bugs || status=1; \
 	echo "lane 2: exit $$status"; exit $$status
 
 signoff-lane-3:
-	status=0; $(LANE_SIGNOFF) signoff/$(DESIGN)_metal.toml || status=1; \
-	$(LANE_MAKE) metal-checks || status=1; \
-	$(LANE_SIGNOFF) signoff/$(DESIGN)_power.toml || status=1; \
+	status=0; $(LANE_SIGNOFF) signoff/$(DESIGN)_power.toml || status=1; \
 	$(LANE_MAKE) power-checks power-mutants || status=1; \
-	$(SIGNOFF) run -j $(SIGNOFF_LANE_CORES) signoff/$(DESIGN)_retention_test.toml --only power,ir \
-	  --out $(RETENTION)/test_power || status=1; \
+	$(LANE_SIGNOFF) signoff/$(DESIGN)_1p.toml || status=1; \
+	$(LANE_MAKE) single-port-checks single-port-mutants single-port-early single-port-equiv || status=1; \
 	echo "lane 3: exit $$status"; exit $$status
 
 # the model loop's worst path on the routed database, with no exception on it
