@@ -111,11 +111,12 @@ reset-check: reset
 	  --clusters $(MBIST_CLUSTERS) --bound $(SPARE_BOUND_UM) --version $(RESET_VERSION) --used $(RESET_USED) \
 	  --report $(RESET)/views/spare_cells.tsv
 
-# floorplan and scan, with the used spare flip-flops in the chains
+# floorplan and scan, with the used spare flip-flops as logic and in the chains
 .PHONY: reset-floorplan-check
 reset-floorplan-check: reset-stitch
 	FLOW_GRADE="$(RESET_GRADE)" FLOW_PINS_DEF=$(RESET_PINS_DEF) CHECK_LIMITS=signoff/$(DESIGN)_reset.limits.toml \
-	  CHECK_STAGE=floorplan CHECK_DEF=$(RESET)/floorplan/$(DESIGN).def $(OPENROAD) -exit flow/check_floorplan.tcl
+	  CHECK_USED_SPARES=$(RESET_USED) CHECK_STAGE=floorplan CHECK_DEF=$(RESET)/floorplan/$(DESIGN).def \
+	  $(OPENROAD) -exit flow/check_floorplan.tcl
 	FLOW_GRADE="$(RESET_GRADE)" FLOW_PINS_DEF=$(RESET_PINS_DEF) CHECK_LIMITS=signoff/$(DESIGN)_reset.limits.toml \
 	  CHECK_USED_SPARES=$(RESET_USED) CHECK_STAGE=stitch CHECK_DEF=$(RESET)/stitch/$(DESIGN).def \
 	  $(OPENROAD) -exit flow/check_floorplan.tcl
