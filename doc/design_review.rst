@@ -57,8 +57,8 @@ Plan review
    * - R8
      - An asynchronous clear of the chan_* flops at an arbitrary time, with skew across them, shows the formatter a half-cleared beat.
      - serious
-     - The channel output registers are reset synchronously; a cut frame ends at the last beat before the reset acts.
-     - ``test=core_reset`` (assertion that every chan_* change falls on a rising edge); four-state check after reset
+     - The channel output registers are reset synchronously, and the core reset synchronizer takes core_rst_n on both edges (release 1.9), so every register they depend on enters reset just after an edge. A cut frame ends with the beat loaded on the second edge that samples core_rst_n low. Releases 1.0 to 1.8 cleared the synchronizer asynchronously, which let the reset reach their D inputs between edges (V2).
+     - ``test=core_reset`` (every chan_* change falls on a rising edge, no beat after the third edge of a reset); four-state check after reset; ``tests/reset`` run ``reset_running``; ``make reset-timing``
    * - R9
      - scan_en held at 0 in func and 1 in shift leaves its own tree untimed; the clock gates' test enable was given as both scan_en and test_mode.
      - serious
@@ -486,3 +486,37 @@ the test-power figure. Two serious and two minor faults were found.
      - minor
      - The figures come from sign-off's own checks with the unpaused test as the workload, through a second configuration with the same files (``signoff/agrigento_chan_retention_test.toml``), and are quoted in the integration notes.
      - the run of that configuration with ``--only power,ir``, recorded in ``runs/`` (record 038)
+
+Faults mended in release 1.9
+----------------------------
+
+Three faults of release 1.8, each present since release 1.0, came to light
+after its sign-off. No test had caught them: the snapshot was never taken outside
+RUNNING at a frame start with a segment armed, and zero-delay simulation
+changes every D input at the instant the reset falls, which no check looked
+for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - In HELD with the input still valid, a segment is armed with SEG_COUNT = 0 and the input stops where the next pair's count is a multiple of 16. A snapshot gives the armed segment's D0 and P0, although no swap takes place (STATUS.armed stays 1). The same happens in DRAINING and WAIT_START. The snapshot's select had no run-state term.
+     - serious
+     - The snapshot selects the segment only while RUNNING.
+     - ``tests/reset`` runs ``snapshot_held``, ``snapshot_wait`` and ``snapshot_drain``; the copy's bench, regs run (snapshots in HELD and WAIT_START at count 48); both fail on release 1.8's sources
+   * - V2
+     - core_rst_n falls a few hundred picoseconds before a core_clk edge in traffic. The synchronizer's output falls at once, reaches the D inputs of the chan_* registers through the reset tree and the asynchronously cleared f_valid, f_frame_start and mute_frame, and the edge takes the reset in some registers and not in others. chan_tvalid's D can change inside its setup window.
+     - serious
+     - The core reset synchronizer takes core_rst_n as data on both edges, so the synchronized reset asserts just after an edge. The crossing check lists core_rst_n as a synchronizer input, and the functional constraints bound it into the first stage's D.
+     - ``tests/reset`` run ``reset_running`` (no input of the output stage changes away from a rising edge, 20 offsets across a cycle); ``make reset-timing`` (the reset reaches every chan_* D as data, setup and hold at both corners); the copy's bench, core_reset and reset_sweep runs
+   * - V3
+     - A core reset falls just ahead of the edge that performs a phase-table write, or while the tables are read in RUNNING. A_MEN, A_WEN and A_ADDR of the macros change inside their setup window, and the written word, or any word, can be lost without a sign. With the reset taken on edges alone, the cleared registers still reach A_MEN up to 2.3 ns after the next edge at the slow corner, through clear arcs that no timing check covers.
+     - serious
+     - As V2, and each SRAM wrapper gates A_MEN with the synchronized reset, so the macro is idle from the next edge on a path that every timing check covers. The macro's Liberty checks A_WEN, A_REN and A_ADDR only while A_MEN is high.
+     - ``tests/reset`` runs ``reset_running`` and ``reset_table_write`` (macro pins, the written word kept or written whole, the other words kept); ``make reset-timing`` (the reset reaches every A_MEN as data; release 1.7's netlist fails)

@@ -1827,10 +1827,111 @@ that both modes keep; func mode's worst path is release 1.7's.
 The picture shows release 1.8's routed layout by unit, with the used spares
 (+) and the 85 rerouted nets drawn over it (``make retention-images``).
 
+Release 1.9: snapshot and core reset mended, laid out again
+-----------------------------------------------------------
+
+Release 1.9 is release 1.8 with three faults mended (review rows V1 to V3),
+synthesized and laid out again in the slot of releases 1.6 to 1.8. Its
+sources are release 1.8's with ``reset/reset.patch`` applied after the 1.1 to
+1.8 patches (``make reset-src``), and its constraints are those in
+``reset/``. The layout runs release 1.7's flow with ``reset/settings.tcl``
+last into ``build/agrigento_chan_reset`` and takes every pin from release
+1.7's floorplan. Release 1.8's metal stage is not needed and is not run.
+
+Changes
+~~~~~~~
+
+* The snapshot selects an armed segment's D0 and P0 only while RUNNING, so a
+  snapshot outside RUNNING gives the held terms.
+* The core reset synchronizer takes core_rst_n as data on both edges. Its
+  output falls just after the second rising edge that samples core_rst_n low,
+  so every core register enters reset just after an edge. The functional
+  constraints bound core_rst_n into the first stage's D by one core period,
+  as they bound it into its clear before, and the crossing check lists it as
+  a synchronizer input. axi_rst_n still clears the bridge asynchronously.
+* Each SRAM wrapper gates A_MEN with the synchronized reset. The cleared
+  registers reach A_WEN, A_REN and A_ADDR through their clear arcs up to
+  2.3 ns after the next edge at the slow corner (first layout), which no
+  constraint times; the gate holds A_MEN low from that edge on a timed path,
+  and the macro does not check its other pins while A_MEN is low.
+* Spare flip-flops whose clock is not tied (the two of cluster 11 that hold
+  the pause) join the scan chains at stitching, as release 1.8's metal stage
+  joined them.
+
+Closure
+~~~~~~~
+
+The first layout, without the A_MEN gate, met timing at the flow's
+parasitics (+0.187 ns), but ``make reset-timing`` with the clear arcs on
+found 39 of the 48 SRAM enable, write and address pins late by up to
+2.31 ns (u_fraction.u_table_1's A_MEN, reached through the acknowledge
+register ``u_regs.ack_q`` 3.4 ns down the reset tree). With the gate the
+power recovery stopped at +0.115 ns, under its floor of 0.15 ns, on the
+table read, whose macro clock landed 0.23 ns ahead of the phasor registers
+against the 0.6 ns planned. ``reset/settings.tcl`` clocks the single-port
+macros 0.8 ns early, as the two-port banks were, and the layout closed at
++0.180 ns with the table read at +0.209 ns (record 041).
+The first sign-off (run 42) missed the power goal by 0.071 mW. Against
+release 1.7 the clock network took 0.40 mW more, since the tree builder had
+made core_clk's tree of buffers with 105 ps at the registers where release
+1.7's was mostly small inverters with 124 ps. ``reset/settings.tcl`` adds a
+load ratio of 0.7 to the tree's options, which raises its slew aim by a
+sixth within the 150 ps clock-pin limit. The largest slew at a register came
+to 124 ps and the clock network to 7.17 mW (run 43).
+
+.. list-table:: Release 1.9 against release 1.7 (sign-off's figures unless noted)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.7 (run 34)
+     - Release 1.9 (run 44)
+   * - synthesis: cells, registers
+     - 32,004, 4,550
+     - 32,244, 4,550
+   * - placed cells, standard-cell area
+     - 37,546, 602,667 um2
+     - 37,532, 602,770 um2
+   * - setup, func, slow corner
+     - +0.267 ns
+     - +0.245 ns (the table read)
+   * - setup, shift, slow corner
+     - +0.953 ns
+     - +1.038 ns
+   * - hold, worst (fast corner)
+     - +0.111 ns
+     - +0.107 ns
+   * - model loop, flow parasitics
+     - +0.518 ns
+     - +0.368 ns (u_model.d2[47] to u_model.d[91])
+   * - bank read and table read, flow parasitics
+     - +0.551 ns, +0.218 ns
+     - +0.733 ns, +0.204 ns
+   * - SRAM clock advance, banks and tables (own report, slow corner)
+     - 0.78 and 0.73 ns
+     - 0.79 and 0.60 ns
+   * - core reset into A_MEN and chan_* D, slow corner, flow parasitics
+     - not reached as data
+     - setup +2.565 and +1.203 ns, hold +2.463 and +2.216 ns (``make reset-timing``)
+   * - clock skew, port skew (shift mode), clock-pin slew
+     - 0.619 ns, 0.377 ns, 80 ps
+     - 0.671 ns, 0.393 ns, 81 ps
+   * - power at the workload, typical
+     - 42.026 mW
+     - 41.897 mW (goal at most 42.5 mW)
+   * - static drop at the workload
+     - 0.29%
+     - 0.24%
+
+.. image:: images/layout_reset.png
+   :width: 700
+
+The picture shows release 1.9's routed layout by unit (``make
+reset-images``), from the breakdown of its sign-off run.
+
 Earlier releases
 ----------------
 
-.. list-table:: Targets and results of releases 1.0 to 1.7 (release 1.0: run 11, repeated by runs 16, 17 and 20; release 1.1: run 17, repeated by run 20; release 1.2: run 19, repeated by run 20; release 1.3: runs 21 and 22, repeated by run 23; release 1.4: run 25, repeated by run 26; release 1.5: runs 27 and 28, repeated by run 29; release 1.6: run 31, repeated by runs 32 and 35; release 1.7: run 34, repeated by run 35; bank read: make bank-read-check on each release's routed layout)
+.. list-table:: Targets and results of releases 1.0 to 1.8 (release 1.0: run 11, repeated by runs 16, 17 and 20; release 1.1: run 17, repeated by run 20; release 1.2: run 19, repeated by run 20; release 1.3: runs 21 and 22, repeated by run 23; release 1.4: run 25, repeated by run 26; release 1.5: runs 27 and 28, repeated by run 29; release 1.6: run 31, repeated by runs 32 and 35; release 1.7: run 34, repeated by runs 35 and 40; release 1.8: run 38, repeated by run 40; bank read: make bank-read-check on each release's routed layout)
    :header-rows: 1
 
    * - Target
@@ -1843,6 +1944,7 @@ Earlier releases
      - Release 1.5
      - Release 1.6
      - Release 1.7
+     - Release 1.8
    * - core_clk setup, slow corner, func
      - 8.695 ns, 0.26 ns uncertainty, 5% OCV
      - WNS +1.462 ns, TNS 0
@@ -1853,6 +1955,7 @@ Earlier releases
      - WNS +0.262 ns, TNS 0
      - WNS +0.229 ns, TNS 0
      - WNS +0.267 ns, TNS 0
+     - WNS +0.258 ns, TNS 0
    * - setup, shift mode, slow corner
      - 40 ns
      - WNS +2.098 ns, TNS 0
@@ -1863,6 +1966,7 @@ Earlier releases
      - WNS +0.972 ns, TNS 0
      - WNS +1.214 ns, TNS 0
      - WNS +0.953 ns, TNS 0
+     - WNS +0.564 ns, TNS 0
    * - hold, slow and fast corners, both modes
      - 0.05 ns uncertainty
      - worst +0.105 ns (fast corner)
@@ -1872,6 +1976,7 @@ Earlier releases
      - worst +0.102 ns (fast corner)
      - worst +0.091 ns (fast corner)
      - worst +0.104 ns (fast corner)
+     - worst +0.111 ns (fast corner)
      - worst +0.111 ns (fast corner)
    * - model loop, routed, slow corner, no exception
      - positive slack; 1.1 at least +1.700 ns
@@ -1883,6 +1988,7 @@ Earlier releases
      - +0.586 ns, u_model.p1[1] to u_model.p1[71] (flow's parasitics)
      - +0.682 ns, u_model.p1[0] to u_model.p[79] (flow's parasitics)
      - +0.518 ns (flow's parasitics)
+     - +0.500 ns (flow's parasitics)
    * - SRAM bank read, routed, slow corner
      - positive slack
      - +1.724 ns
@@ -1892,6 +1998,7 @@ Earlier releases
      - +0.354 ns (flow parasitics), +0.390 ns at sign-off
      - +0.326 ns (flow's parasitics)
      - +0.691 ns (flow's parasitics)
+     - +0.551 ns, table read +0.218 ns (flow's parasitics)
      - +0.551 ns, table read +0.218 ns (flow's parasitics)
    * - sustained run
      - segment swaps, input-valid gaps, output, delay and phase bit-exact
@@ -1903,6 +2010,7 @@ Earlier releases
      - as release 1.4, with the version 0x05
      - as release 1.5, with the version 0x06
      - as release 1.6, with the version 0x07, and after a self-test in the segments run
+     - as release 1.7, with the version 0x08
    * - throughput
      - 2.0 channel samples per cycle
      - 2.000 over the workload's gap-free window
@@ -1913,8 +2021,10 @@ Earlier releases
      - 2.000
      - 2.000
      - 2.000
+     - 2.000
    * - frame bus latency
      - exactly two core_clk cycles
+     - two, checked in every bench run
      - two, checked in every bench run
      - two, checked in every bench run
      - two, checked in every bench run
@@ -1933,6 +2043,7 @@ Earlier releases
      - 36,071 with clock tree and repair, spares included
      - 36,129 with clock tree and repair, spares included
      - 37,546 with clock tree and repair, spares included
+     - release 1.7's 37,546; none added, removed, moved or resized
    * - ECO size (1.1)
      - at most 400 cells added, none moved
      - not applicable
@@ -1942,6 +2053,7 @@ Earlier releases
      - not applicable
      - not applicable
      - not applicable
+     - none
      - none
    * - outline
      - 3:2, 52% starting utilization, frozen at RTL freeze
@@ -1953,6 +2065,7 @@ Earlier releases
      - unchanged, with release 1.2's pins; 52.96% at the floorplan, 59.1% final
      - 1,545.06 x 1,030.04 um (1.6: at most 1,620,000 um2), release 1.5's pin order; 52.00% at the floorplan, 59.2% final
      - release 1.6's 1,545.06 x 1,030.04 um (at most 1,591,500 um2), pins and shapes; 52.89% at the floorplan, 60.1% final
+     - release 1.7's outline, pins and shapes; 60.1% final
    * - static IR drop per rail
      - 3%
      - 0.15% VDD, 0.16% VSS, fed at the chip's TopMetal2 crossings
@@ -1962,6 +2075,7 @@ Earlier releases
      - 0.25% VDD, 0.16% VSS, fed alike
      - 0.28% worst rail, fed alike
      - 0.21% worst rail, fed at the crossings of the smaller outline
+     - 0.29% worst rail, at release 1.6's feed points
      - 0.29% worst rail, at release 1.6's feed points
    * - clock skew, port skew, clock-pin slew
      - port skew 500 ps with macros, slew 150 ps
@@ -1973,8 +2087,10 @@ Earlier releases
      - 815 ps (own report, slow corner, gated registers later), 483 ps (shift mode), 76 ps
      - 667 ps (sign-off), 406 ps (shift mode), 71 ps
      - 619 ps (sign-off), 377 ps (shift mode), 80 ps
+     - 623 ps (sign-off), 381 ps (shift mode), 80 ps
    * - DRC, LVS, antennas
      - none
+     - 0, clean, clean
      - 0, clean, clean
      - 0, clean, clean
      - 0, clean, clean
@@ -1993,6 +2109,7 @@ Earlier releases
      - 99.7% and 99.0%; 96.7% and 95%; 9 of 9 mute and memory bugs
      - 99.7% and 99.0%; 96.7% and 90%; 15 of 15 deliberate bugs
      - 98.6% and 98.4%; 93.3% and 90%; 7 of 7 self-test bugs in the fault run, 14 of 14 bank bugs
+     - 98.6% and 98.4%; 93.3% and 95%; 10 of 10 pause bugs and 7 of 7 self-test bugs in the fault runs
    * - equivalence
      - netlist equal to the RTL
      - proved by sign-off
@@ -2003,6 +2120,7 @@ Earlier releases
      - proved by sign-off
      - proved by sign-off
      - proved by sign-off
+     - proved by sign-off, against the replayed reference netlist and the patched RTL
    * - scan
      - every register on a chain
      - 8 chains of 539 and 538, one lockup latch, shift passes through all
@@ -2013,6 +2131,7 @@ Earlier releases
      - 8 chains of 544 and 543, one lockup latch, spare flops tied off; shift passes through all
      - 8 chains of 551 and 550, one lockup latch, spare flops tied off; shift passes through all
      - 8 chains of 561 and 560, one lockup latch, spare flops tied off; shift passes through all
+     - 8 chains of 562 and 560, one lockup latch, the two used spare flops on chain 4; shift passes through all
    * - hand-off views read back
      - the block's own port timing
      - every port within 14 ps at both corners, the resets under the chip's bound
@@ -2023,6 +2142,7 @@ Earlier releases
      - every port within 22 ps at both corners; abstract equal to release 1.4's by pin name apart from obstructions and antenna figures
      - every port within 12.3 ps at both corners; abstract 12.9% smaller with release 1.5's pins on the same edges in the same order
      - every port within 17.2 ps at both corners; abstract with release 1.6's size and pin shapes
+     - every port within 17.2 ps at both corners; abstract with release 1.7's size and pin shapes
    * - power, workload at the typical corner
      - none
      - 39.1 mW
@@ -2033,6 +2153,7 @@ Earlier releases
      - 41.682 mW over 352,960.631 ns (14,712 nJ), against 47.244 mW for release 1.4
      - 41.768 mW over 352,960.631 ns (14,742 nJ), against 41.682 mW for release 1.5
      - 42.026 mW over 352,960.631 ns (14,834 nJ), with the self-test idle, against 41.768 mW for release 1.6
+     - 42.031 mW over 352,960.631 ns, with the self-test idle; 37.06 mW and 0.26% drop during an unpaused self-test (record 038)
    * - metal change (1.4)
      - no cell added, moved or resized; signal wires and vias only
      - not applicable
@@ -2043,6 +2164,7 @@ Earlier releases
      - not applicable, a new layout
      - not applicable
      - none
+     - the pause (1.8): 98 edits with 28 spare cells on release 1.7's layout, 85 nets routed again
    * - changed mask layers (1.4)
      - Metal1 to Metal5 and their vias at most
      - not applicable
@@ -2053,6 +2175,7 @@ Earlier releases
      - every layer, a new layout
      - not applicable
      - not applicable
+     - 8: Via1 to Metal5 (1.8)
    * - spare cells
      - about 33 clusters within about 200 um of every cell (plan)
      - none
@@ -2063,6 +2186,7 @@ Earlier releases
      - 38 clusters, 798 cells, every one tied
      - 34 clusters on the new grid, 714 cells, every one tied, every cell within 193.5 um
      - release 1.6's 34 clusters, every one tied
+     - 28 cells of clusters 5, 10 and 11 used, 516 others tied
    * - ID version
      - a value of its own for each release
      - 0x01
@@ -2073,6 +2197,7 @@ Earlier releases
      - 0x05
      - 0x06
      - 0x07
+     - 0x08
    * - memory self-test (1.7)
      - March C- on the four macros at speed, started and read on the register port, the first failure reported
      - none
@@ -2083,7 +2208,18 @@ Earlier releases
      - none
      - none
      - 10,243 core cycles (73.16 us at 140 MHz); 37 fault cases agree with the predictor, 7 of 7 deliberate bugs caught
-
+     - as release 1.7, and with pauses done at the second resume plus 8,707 cycles; 10,240 accesses a macro, none while paused
+   * - data-retention pause (1.8)
+     - two pauses on the solid background, every cell at 0 and then at 1, for as long as the test program chooses
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+     - retention faults found in element 1 or 2 with pauses longer than their time, missed without pauses; 60 fault-run cases agree with the predictor
 
 Building the releases
 ~~~~~~~~~~~~~~~~~~~~~
@@ -2108,8 +2244,8 @@ release 1.0's own scripts on the grade's files: the scan shift, the four-state
 check on the final netlist, the skew report, the model loop, the bank read
 report (``make bank-read-check``), the floorplan check, the crossing premises
 on the patched sources at 7.143 ns, the views' read-back, the excepted
-endpoints and the comparison of the abstract with release 1.1's
-(``make grade-lef``). That comparison leaves out the pins' antenna figures,
+endpoints and the comparison of the abstract with release 1.0's, whose
+outline and pins release 1.1 kept (``make grade-lef``). That comparison leaves out the pins' antenna figures,
 which a new layout changes, and counts them instead. The bench at other TAPS
 lengths is not run on the grade, since it checks release 1.0's RTL at other
 filter lengths and the grade changes no RTL. Up to release 1.2, CI ran the
@@ -2163,7 +2299,8 @@ recovery stage (``make power-recover``) between the route and the final
 database. Its sign-off configuration (``signoff/agrigento_chan_power.toml``)
 runs next, and ``make power-checks`` runs release 1.3's own scripts on its
 files, the spare report for 38 tied clusters and the comparison of its
-abstract with release 1.4's by pin name. ``make power-mutants`` runs the six
+abstract by pin name with release 1.3's, whose outline and pins release 1.4
+kept. ``make power-mutants`` runs the six
 mute bugs and the three memory bugs on copies of the patched sources, each
 against the twelve bench runs and the memory case, after the unpatched copy
 has passed them all. ``make power-breakdown`` gives the power of releases 1.4
@@ -2209,7 +2346,7 @@ fault run and both sets of bugs, its flow through stitching with the early
 sign-off, the equivalence of its stitched netlist and its floorplan check.
 Release 1.6's flow part moved to ``make signoff``.
 
-Release 1.8 comes last. ``make retention-src`` applies release 1.7's patches
+Release 1.8 comes next. ``make retention-src`` applies release 1.7's patches
 and ``retention/retention.patch`` to a copy, which the bench and the fault
 run use; the layout takes none of its synthesis. ``make retention-gds``
 finds the objects in release 1.7's final netlist, runs the metal stage on
@@ -2228,3 +2365,29 @@ and its deliberate bugs, in a lane that starts beside the shared build.
 Release 1.7's flow part (stitching, early sign-off, stitched equivalence and
 floorplan check) moved to ``make signoff``, which runs ``make mbist-early
 mbist-equiv`` after release 1.7's own scripts.
+
+Release 1.9 comes last. ``make reset-src`` applies release 1.8's patches and
+``reset/reset.patch`` to a copy with the constraints of ``reset/``, ``make
+reset-synth`` synthesizes it at 7.143 ns, and ``make reset-gds reset-views``
+run release 1.7's flow with ``reset/settings.tcl`` into
+``build/agrigento_chan_reset``, with the pins of release 1.7's floorplan. Its
+sign-off configuration (``signoff/agrigento_chan_reset.toml``) runs next,
+then ``make reset-checks`` with release 1.7's own scripts on its files, the
+reset timing (``make reset-timing``), the spare report with the two used
+flip-flops, the floorplan check with them as logic, the abstract against
+release 1.7's and the fault run's access count on the final netlist, and
+``make reset-tests reset-faults reset-bugs reset-early reset-equiv``. CI runs
+release 1.9's lock, design, bench, coverage and mutant checks, the bench of
+``tests/reset`` on releases 1.9 and 1.8, the fault runs and the deliberate
+bugs in the lane that starts beside the shared build, and its flow through
+stitching with the early sign-off, the stitched equivalence and the
+floorplan check after release 1.7's checks. Release 1.8's function checks
+left CI, since release 1.9's sources carry them.
+
+From release 1.9 on, ``make signoff`` builds and signs off the releases with
+a layout of their own (1.0, 1.2, 1.3, 1.5, 1.6, 1.7 and 1.9). The ECO of
+release 1.1 and the metal changes of releases 1.4 and 1.8 stay in the tree
+with their configurations, outside ``make signoff`` and CI, and run at commit
+3dc94ef, whose release run (record 040) signed off release 1.8 and
+rebuilt all three byte for byte. Their patches stay in the build, since
+release 1.9's sources apply them.

@@ -176,7 +176,10 @@ below (run 11, ``make skew``).
 
 core_rst_n and axi_rst_n are asynchronous and active low, and each is
 synchronized inside the block, so the chip needs no reset synchronizer of its
-own for them. Their minimum lengths are five axi_clk periods (87 ns at
+own for them. From release 1.9 the core side takes core_rst_n on core_clk
+edges alone, so core_clk must run while core_rst_n is low: the core enters
+reset on the second rising edge that samples it low (see the specification,
+Resets). Their minimum lengths are five axi_clk periods (87 ns at
 17.391 ns) for core_rst_n, three (52 ns) for axi_rst_n, and five for both
 together. They may be released in either order. A transfer accepted while the core is in reset
 completes with SLVERR, and after axi_rst_n the bridge accepts a new transfer

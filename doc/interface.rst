@@ -528,7 +528,7 @@ Requests that meet
    * - a table access during a test (release 1.7)
      - SLVERR, no effect; PFB_COEF and the other registers behave as in HELD
    * - a core reset during a test (release 1.7)
-     - the test ends at once; busy, done, the fail bits and MBIST_FAIL read 0, and the contents of all four macros are undefined
+     - the test ends when the synchronized reset asserts, after the second core edge that samples core_rst_n low; busy, done, the fail bits and MBIST_FAIL read 0, and the contents of all four macros are undefined
    * - an AXI reset during a test (release 1.7)
      - the test runs on and ends as if no reset had come; only the transfer in flight is affected, as for any AXI reset
    * - a resume performed in the first core cycle in which paused reads 1 (release 1.8)

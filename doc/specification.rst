@@ -518,8 +518,9 @@ bits and MBIST_FAIL.
 
 While a test runs, a CONTROL write that sets run (bit 0 written as 1) and
 every access to a phase table answer SLVERR and have no effect. Every other register behaves as in
-HELD. A core reset ends a test at once: busy, done, the fail bits and
-MBIST_FAIL clear, and the contents of all four macros are undefined. An AXI
+HELD. A core reset ends a test when the synchronized reset asserts (see
+Resets): busy, done, the fail bits and MBIST_FAIL clear, and the contents of
+all four macros are undefined. An AXI
 reset alone does not affect a running test.
 
 After a test, every macro holds at address ``a`` the word whose bits all
@@ -783,25 +784,38 @@ delay. Other ratios are therefore checked in simulation only.
 Resets
 ~~~~~~
 
-Both resets are active low and asserted asynchronously.
+Both resets are active low and may assert at any time.
 
-* core_rst_n is released through a two-flop reset synchronizer in core_clk.
-  It clears the datapath, the model, the sample count and the register file.
-  A pair taken on the first or second rising core_clk edge after core_rst_n
+* core_rst_n is taken in core_clk by a two-flop reset synchronizer, on both
+  edges from release 1.9 on. Let E1 be the first rising core_clk edge that
+  samples core_rst_n low (the edge after the fall, or the next one for a fall
+  within the setup and hold window) and E2 the edge after it. The synchronized
+  reset asserts just after E2 and clears the datapath, the model, the sample
+  count and the register file, so pairs taken on E1 and E2 are still
+  processed and counted. Every register of the core therefore enters reset
+  just after a rising edge, and no D input and no SRAM pin moves between
+  edges. The channel output registers are reset synchronously from the
+  synchronizer's output, so every chan_* port changes only on a rising
+  core_clk edge. A frame cut by a core reset ends with the beat that these
+  registers load on E2, the last before E3, the first rising edge at which
+  the synchronized reset is active. chan_tvalid is low from E3 until the
+  first frame of a new run. The frame bus is not reset. On the release, a
+  pair taken on the first or second rising core_clk edge after core_rst_n
   rises is not counted, and every pair from the third edge on is, provided
-  that core_rst_n rises at least the recovery time ahead of the first edge.
-  The channel output registers are reset synchronously from the synchronizer's
-  output, so every chan_* port changes only on a rising core_clk edge. A
-  frame cut by a core reset ends at the last beat before the first rising edge
-  at which the synchronized reset is active; chan_tvalid is then low until
-  the first frame of a new run. The frame bus is not reset.
+  that core_rst_n rises at least the setup time ahead of the first edge.
+  core_clk must therefore run while core_rst_n is low. Releases 1.0 to 1.8
+  cleared both stages asynchronously, so the core entered reset at once,
+  between clock edges.
 * core_rst_n also enters axi_clk through a plain two-flop synchronizer,
   both edges, whose output the bridge reads as data. From the edge on which it
   is seen, AWREADY, WREADY and ARREADY are low, and a transfer in flight or
   accepted on that edge completes with SLVERR and has no effect. The bridge
   drops its request there, so the core never performs it after the reset.
-* axi_rst_n is released through a two-flop reset synchronizer in axi_clk. It
-  clears the bridge's handshake state only. The datapath keeps running. A
+* axi_rst_n clears the bridge's handshake state asynchronously, so that the
+  port's valid outputs are low throughout the reset, as AXI4-Lite asks, and
+  is released through a two-flop reset synchronizer in axi_clk. It reaches no
+  register that resets synchronously and no SRAM pin, and it clears the
+  bridge's handshake state only. The datapath keeps running. A
   write whose request was raised before the reset is performed once or not at
   all; a transfer in flight gets no response. After the reset the bridge
   accepts a new transfer only once the core's acknowledge is low.
@@ -826,9 +840,10 @@ live request.
      - 5 axi_clk periods
      - as core_rst_n
 
-No minimum in core_clk periods applies. core_rst_n clears the core side
-asynchronously, and its synchronizer holds the core in reset for two more
-core_clk edges after the release.
+The core side needs core_rst_n low on one rising core_clk edge, with setup
+and hold, which five axi_clk periods give at every ratio, since axi_clk is
+never faster than core_clk. The synchronized reset then lasts as many core_clk
+edges as core_rst_n was sampled low, and it follows the release by two edges.
 
 In test_mode both reset synchronizers are bypassed, so scan controls the
 resets directly.

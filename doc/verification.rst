@@ -634,3 +634,89 @@ resume decode stuck at 0, and the axi_reset run catches both. ``make retention-c
 scripts on release 1.8's files, with the idle check, the spare report and its wrong
 inputs, the mask-layer XOR, the abstract against release 1.7's and the fault
 run on the final netlist.
+
+Release 1.9
+-----------
+
+Release 1.9 is verified from the copy that ``make reset-src`` builds, with
+release 1.8's sources and ``reset/reset.patch``. The patch changes the
+snapshot's select, the core reset synchronizer and the SRAM wrappers' A_MEN,
+and the version to 0x09 in the RTL, the copy's model and the copy's bench.
+The model already gave the held terms outside RUNNING.
+
+Own bench
+~~~~~~~~~
+
+``tests/reset`` is a bench of its own around the patched sources, written
+from the interface and the specification, with five cases. ``make
+reset-tests`` runs it on release 1.9's sources, where every case must pass,
+and on release 1.8's, where every case must fail. A case that does not build
+or run counts as an error there, never as an expected failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Checks
+     - Release 1.8
+   * - snapshot_held
+     - a segment armed in HELD with the input stopped at a frame start past its count: the snapshot gives the held terms, STATUS.armed stays 1, no swap
+     - fails: the armed segment's D0 and P0
+   * - snapshot_wait
+     - the same in WAIT_START, then the run start at that count with the segment's terms
+     - fails: the armed segment's D0 and P0
+   * - snapshot_drain
+     - a snapshot in RUNNING before the swap (the segment's D0 and P0) and in DRAINING and HELD after a stop (the held terms)
+     - fails in DRAINING
+   * - reset_running
+     - core_rst_n falls at 20 offsets across a core_clk cycle in traffic, with both tables read on every beat; no input of the output stage and no A_MEN, A_REN, A_WEN or A_ADDR of the four macros changes between a falling edge and the next rising edge, nor anywhere but on a rising edge; every new run repeats the first run's 96 beats
+     - fails at every offset
+   * - reset_table_write
+     - core_rst_n falls at 24 points around the edge that performs a table write; the same two rules, the word holds the old or the new value and the new one if the write answered OKAY, every other word is kept
+     - fails at every point
+
+Zero-delay simulation shows release 1.8's fault at the instant core_rst_n
+falls, so the bench finds it without delays. Release 1.9's layout is held to
+the same rule by ``make reset-timing``, below.
+
+Sign-off's bench
+~~~~~~~~~~~~~~~~
+
+The copy's bench judges the channel output from the third edge of a core
+reset, since the chan_* registers now take the reset on the third rising
+edge that samples core_rst_n low, and refuses a beat after that edge. The
+regs run takes two more snapshots: in HELD at count 48, a frame start past
+the armed segment's count, and in WAIT_START at the same count, each of which
+must give the held delay and phase. Release 1.8's RTL fails the regs run on
+both.
+
+Reset timing
+~~~~~~~~~~~~
+
+The synchronized reset asserts just after a core_clk edge, and the registers
+that it clears change through their clear arcs, which static timing leaves
+out by default. ``make reset-timing`` (``flow/reset_timing.tcl``) therefore
+times the reset as data from the synchronizer's second stage into each
+macro's A_MEN and each chan_* register's D, at both corners on the final
+netlist and parasitics, and fails on a path that is missing or misses setup
+or hold. The macro's Liberty checks A_WEN, A_REN and A_ADDR only while A_MEN
+is high. The script then reports, without judging, the paths through the
+clear arcs. The same script fails with 6.5 ns of setup uncertainty on
+core_clk, and on release 1.7's final netlist, whose reset reaches no A_MEN as
+data.
+
+Sign-off's coverage on release 1.9 is 98.6% of lines and 98.4% of branches,
+and its mutants 93.3%, 95% in control logic (run 44). The survivors are
+release 1.8's three: ``u_rotator.r_run_start`` stuck at 0, bit 31 leaving the
+table compares' tree (caught by the fault run's ``two_bits_top`` case, which
+``make reset-bugs`` runs on release 1.9's sources through
+``survivor_encoder_bit.patch``), and ``!table_read`` stuck at 1 in the
+acknowledge. One drawn mutant fell in the changed logic,
+``u_core_reset.stage1_q`` stuck at 1, and the hold run catches it; none fell
+in the snapshot's select or the A_MEN gates, which the bench of
+``tests/reset`` covers. ``make reset-checks`` runs release 1.7's own
+scripts on release 1.9's files, with the reset timing, the spare report with
+the two used flip-flops, the abstract against release 1.7's and the fault
+run's access count on the final netlist. The messages of ``make reset-bugs``
+name release 1.8's sources, since its runner was written for them; it runs
+on release 1.9's.

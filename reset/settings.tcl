@@ -7,3 +7,9 @@ set sdc_dir reset
 # of the phasor registers with 0.6 ns planned, so the single-port macros are
 # clocked 0.8 ns early, as the two-port banks were.
 set sram_early [dict create $sram_2p 0.8 $sram_1p 0.8]
+
+# The builder's default slew aim gave 105 ps at the registers and a clock
+# network of 7.66 mW, 0.4 mW above release 1.7's. A load ratio of 0.7 raises
+# the aim by a sixth, within the 150 ps clock-pin limit, and gave 124 ps and
+# 7.17 mW in a trial.
+lappend clock_tree_options -load_ratio 0.7

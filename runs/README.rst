@@ -608,6 +608,58 @@ the propagated clock tree. Cell counts leave out fill, decap and tap cells.
      - not kept
      - 0
      - :doc:`040_release_1_8`
+   * - 41
+     - 4e2c4e3
+     - 3
+     - release 1.9's layouts: the reset timed into the SRAMs (39 pins up to 2.31 ns late through clear arcs), A_MEN gated, the tables clocked 0.8 ns early
+     - not kept
+     - 607,110
+     - 60.4%
+     - +0.180
+     - 0
+     - +0.086
+     - not kept
+     - not run
+     - :doc:`041_reset_record`
+   * - 42
+     - c3f329a
+     - 3
+     - release 1.9 sign-off with ``--record``: FAIL on the power goal (42.571 mW), every other check PASS
+     - not kept
+     - 607,110
+     - 60.4%
+     - +0.246
+     - 0
+     - +0.098
+     - not kept
+     - 0
+     - :doc:`041_reset_record`
+   * - 43
+     - c3f329a
+     - 3
+     - five trials of the clock tree's settings, sign-off's power check alone
+     - not kept
+     - not kept
+     - not kept
+     - +0.160 to +0.324
+     - 0
+     - not run
+     - not kept
+     - not run
+     - :doc:`041_reset_record`
+   * - 44
+     - c3f329a with the tree's load ratio
+     - 3
+     - release 1.9 sign-off with ``--record`` (PASS) and its own scripts
+     - 37,532
+     - 602,770
+     - 60.1%
+     - +0.245
+     - 0
+     - +0.107
+     - not kept
+     - 0
+     - :doc:`041_reset_record`
 
 Runs 18, 19 and 20 (grade) are the 140 MHz grade's (release 1.2), timed with core_clk at
 7.143 ns. The grade met every target at its first attempt (record 018).
@@ -624,7 +676,10 @@ run 31's only in the two clock gates that run 31 moves up the tree. Runs 36
 to 38 are release 1.8's, release 1.7's layout changed in metal with the same
 cells. Run 36's first layout missed the crossing bound and the fanout limit
 where it tapped release 1.7's nets, and the layout of runs 37 and 38 closes
-both (record 036).
+both (record 036). Runs 41 to 44 are release 1.9's, synthesized and laid out
+again in release 1.7's slot: the reset timed into the SRAMs, the power goal
+missed by run 42 and met by run 44 with the clock tree's slew aim raised
+(record 041).
 
 Records 006 to 009 are checks without a layout of their own: register pairing
 inside the FFT (:doc:`006_fft_pairing`), the crossing premises and the

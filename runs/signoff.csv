@@ -97,6 +97,20 @@ agrigento_chan_power,setup_slack_ns,0.262099
 agrigento_chan_power,synth_cells,30872
 agrigento_chan_power,timed_endpoints,28093
 agrigento_chan_power,wire_length_um,1.8372e+06
+agrigento_chan_reset,bench_samples_per_cycle,2
+agrigento_chan_reset,cell_area_um2,602765
+agrigento_chan_reset,core_area_um2,1.53332e+06
+agrigento_chan_reset,die_area_um2,1.59147e+06
+agrigento_chan_reset,excepted_endpoints,4214
+agrigento_chan_reset,exceptions,19
+agrigento_chan_reset,hold_slack_ns,0.10737
+agrigento_chan_reset,max_delays_ns,7.143
+agrigento_chan_reset,period_ns,7.143
+agrigento_chan_reset,power_mw,41.8972
+agrigento_chan_reset,setup_slack_ns,0.244499
+agrigento_chan_reset,synth_cells,32240
+agrigento_chan_reset,timed_endpoints,28849
+agrigento_chan_reset,wire_length_um,1.85967e+06
 agrigento_chan_retention,bench_samples_per_cycle,2
 agrigento_chan_retention,cell_area_um2,602667
 agrigento_chan_retention,core_area_um2,1.53332e+06
