@@ -20,6 +20,6 @@ gds = "build/agrigento_chan_140/final/agrigento_chan.gds"
 
 # the grade drops into release 1.1's place in the chip
 [frozen]
-start = "build/agrigento_chan_eco/final/agrigento_chan.def"
+start = "build/agrigento_chan/final/agrigento_chan.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "a new synthesis and layout of release 1.1's logic in the same outline, with the same pins"
+reason = "a new synthesis and layout of release 1.1's logic in the same outline, with the same pins, which are release 1.0's, since release 1.1's ECO kept them"

@@ -21,6 +21,6 @@ gds = "build/agrigento_chan_power/final/agrigento_chan.gds"
 
 # release 1.5 drops into release 1.4's place in the chip
 [frozen]
-start = "build/agrigento_chan_metal/final/agrigento_chan.def"
+start = "build/agrigento_chan_spare/final/agrigento_chan.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "a new synthesis and layout of release 1.4's function with its power recovered, in the same outline and with the same pins"
+reason = "a new synthesis and layout of release 1.4's function with its power recovered, in the same outline and with the same pins, which are release 1.3's, since release 1.4's metal change kept them"
