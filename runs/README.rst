@@ -660,6 +660,32 @@ the propagated clock tree. Cell counts leave out fill, decap and tap cells.
      - not kept
      - 0
      - :doc:`041_reset_record`
+   * - 45
+     - 02d4cda
+     - 3
+     - release run of the seven releases with a layout of their own: 1.9 PASS, 1.0, 1.3, 1.6 and 1.7 PASS, 1.2 and 1.5 FAIL on frozen alone (start no longer built)
+     - 37,532
+     - 602,770
+     - 60.1%
+     - +0.245
+     - 0
+     - +0.107
+     - not kept
+     - 0
+     - :doc:`045_release_1_9`
+   * - 46
+     - 5b3d65a
+     - 3
+     - releases 1.2 and 1.5 signed off again with ``--release`` on run 45's layouts, their frozen start corrected: PASS
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - not kept
+     - not kept
+     - 0
+     - :doc:`045_release_1_9`
 
 Runs 18, 19 and 20 (grade) are the 140 MHz grade's (release 1.2), timed with core_clk at
 7.143 ns. The grade met every target at its first attempt (record 018).
@@ -679,7 +705,9 @@ where it tapped release 1.7's nets, and the layout of runs 37 and 38 closes
 both (record 036). Runs 41 to 44 are release 1.9's, synthesized and laid out
 again in release 1.7's slot: the reset timed into the SRAMs, the power goal
 missed by run 42 and met by run 44 with the clock tree's slew aim raised
-(record 041).
+(record 041). Run 45 is release 1.9's release run and run 46 the sign-offs of
+releases 1.2 and 1.5 again after their frozen start was corrected (record
+045).
 
 Records 006 to 009 are checks without a layout of their own: register pairing
 inside the FFT (:doc:`006_fft_pairing`), the crossing premises and the
