@@ -80,3 +80,7 @@ Every layout came out byte for byte as in records 040 and 041:
 The stitching script now takes spare flip-flops with a clock into the
 chains, and the Makefile now names the layout stages' common inputs ahead
 of the make includes; neither changed a layout of releases 1.0 to 1.7.
+
+CI (``.ci/run``) passed on a clean clone of 0678bff with an empty build
+folder and an empty HOME in 21.2 minutes, with the machine otherwise idle.
+All four lanes exited 0; release 1.9's function lane ended last.
